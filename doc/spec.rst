@@ -1,0 +1,397 @@
+.. ===========================================================================
+.. spec.rst : Lousada-DSC specification
+.. ===========================================================================
+
+==============================
+Lousada-DSC specification
+==============================
+
+1 Design
+========
+
+Lousada-DSC despreads and combines the superframe spread data of six
+DVB-S2X VL-SNR carriers. Six copies of one hardened partition, the slice
+(``dsc_slice``, instances ``u_slice_0`` to ``u_slice_5``), sit under the top
+(``dsc_top``). Each slice serves one carrier: three bonded carriers on the
+serving beam and three on the target beam during a make-before-break
+handover. The top holds the AHB-Lite register slave and its crossing into
+the core clock, the 8-to-6 crossbar from the channelizer, and the aggregator
+that merges the six soft-symbol streams into two FEC ports.
+
+The kit is ASAP7. Each slice holds four ``fakeram_256x64`` banks, 24 in all.
+Ports and registers are given in the interface document
+(``doc/interface.rst``). This document gives the function that those ports
+must show, exactly enough that the reference model (``model/``) and the RTL
+give the same soft symbols bit for bit.
+
+The levels are listed in the following table.
+
+=========  ==============  ===========  =============  =====================
+Level      Module          Instances    Planned cells  Macros
+=========  ==============  ===========  =============  =====================
+partition  ``dsc_slice``   6            24,000 each    4 ``fakeram_256x64``
+top        ``dsc_top``     1            14,000 own     6 ``dsc_slice``
+=========  ==============  ===========  =============  =====================
+
+2 Clocks, resets and modes
+==========================
+
+The clocks are listed in the following table. The two functional clocks are
+asynchronous to each other.
+
+=========  =======  ==================  ============  ======================
+Clock      Port     Functional period   Shift period  Domain
+=========  =======  ==================  ============  ======================
+``clk``    clk      1.111 ns (900 MHz)  10 ns         core, both levels
+``hclk``   hclk     2.5 ns (400 MHz)    10 ns         AHB slave, top only
+=========  =======  ==================  ============  ======================
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode
+``shift`` holds both at 1 and runs both clocks at 10 ns.
+
+``rst_n`` is asserted asynchronously at the top and released through a
+two-stage synchronizer. It reaches each slice as a registered synchronous
+reset. ``hresetn`` is released synchronously to ``hclk`` by the AHB fabric,
+so the ``hclk`` logic uses it directly as a synchronous reset, and it is
+synchronized only where it enters ``clk``. Each domain's reset state is
+synchronized into the other.
+
+3 Slice function
+================
+
+3.1 Chip framing
+----------------
+
+A pilot interval is 1,476 chips: a pilot field of 36 chips followed by 1,440
+data chips. A superframe is a whole number of pilot intervals and starts
+with a pilot field. The slice numbers the chips that it accepts from the
+first chip of the superframe at which it acquired, from c = 0 upward. Chip c
+lies in interval j = floor(c / 1476) at position pos = c mod 1476. It is a
+pilot chip when pos < 36. Data chip n (0 to 1,439) of interval j is chip
+c = 1476 j + 36 + n.
+
+The slice has three states: disabled, waiting and running.
+
+* Disabled (after reset, or after ``ENABLE`` is written 0): every chip is
+  dropped, the reader stops, symbols not yet sent are discarded and the
+  residual-phase loop is cleared.
+* Waiting (after ``ENABLE`` is written 1, or after a framing error): chips
+  are dropped until a chip with ``chip_slot`` at 1, which becomes chip 0.
+* Running: every valid chip is numbered, descrambled, written to the ring
+  and, in a pilot field, correlated.
+
+A framing error is a running chip whose ``chip_pilot`` differs from
+pos < 36, or a running chip with ``chip_slot`` at 1 and pos other than 0.
+It sets ``STATUS.FRAME_ERR`` and returns the slice to waiting, as a new
+enable does. The chip that caused it is dropped. A chip with ``chip_slot``
+at 1 and pos = 0 starts a new superframe: the descrambler is seeded again
+and the numbering goes on.
+
+3.2 Descrambling
+----------------
+
+The descrambler is a Gold sequence generator of two 18-bit registers x and
+y. At each superframe start x is loaded with ``SEED`` (a seed of 0 loads 1)
+and y with all ones. For each running chip, taken in order, the scrambling
+value R (0 to 3) is computed from the present state, and then both registers
+advance:
+
+* a = x[0] ^ y[0]
+* b = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^
+  y[12] ^ y[13] ^ y[14] ^ y[15]
+* R = 2 b + a
+* x becomes {x[0] ^ x[7], x[17:1]}
+* y becomes {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]}
+
+The first chip of a superframe uses the seeded state. The received chip
+(I, Q) is descrambled to (dI, dQ) by a rotation of -R quarter turns, as the
+following table shows, where neg(v) is -v with -(-128) taken as 127.
+
+====  ===========  ===========
+R     dI           dQ
+====  ===========  ===========
+0     I            Q
+1     Q            neg(I)
+2     neg(I)       neg(Q)
+3     neg(Q)       I
+====  ===========  ===========
+
+3.3 Ring
+--------
+
+Every running chip, pilot or data, is written to the ring: four banks of 256
+words of 64 bits, 4,096 chips. Chip c is held in word w = floor(c / 4) mod
+1024, in bank w mod 4 at row floor(w / 4) mod 256, bits 16 (c mod 4) + 7 to
+16 (c mod 4) hold dI and the next eight bits dQ. The banks are single-port.
+When a read and a write meet on one bank, the read is done and the write
+waits in a write buffer of two words for the next cycle in which that bank
+is free.
+
+3.4 Pilot correlator
+--------------------
+
+The descrambled pilot chips of interval j give the channel estimate
+E_j = (EI_j, EQ_j):
+
+* SI = sum over the 36 pilot chips of (dI + dQ)
+* SQ = sum over the 36 pilot chips of (dQ - dI)
+* EI_j = sat12(floor(SI / 4)), EQ_j = sat12(floor(SQ / 4))
+
+sat12 limits a value to -2,048 to 2,047. The store keeps the four most
+recent estimates. Estimate j is available to the reader once the last pilot
+chip of interval j has been accepted and the sum is complete.
+
+3.5 Read-back and taps
+----------------------
+
+With T = ``INTERP_TAPS`` (2, 3 or 4), let A = floor(T / 2) and B = T - 1 - A.
+The data of interval k are interpolated from the taps E_(k-B) to E_(k+A),
+tap t (0 to T - 1) being E_(k-B+t). For T = 4 these are E_(k-1), E_k,
+E_(k+1) and E_(k+2). Intervals k < B of an acquisition have no earlier tap
+and are not read: they give no symbols. The first interval read is k = B.
+
+The read of interval k starts once estimate E_(k+A) is available and the
+read of interval k - 1 has issued all its chips. At that moment the reader
+latches the T taps and the interval's settings (section 3.7). The interval
+is then read at one data chip per cycle, while the credits allow, from data
+chip 0 to 1,439.
+
+The interval is dropped in whole if, when its read starts, E_(k-B) is no
+longer in the store, which happens once E_(k-B+4) is available. Words of the
+ring can also be overwritten before they are read. A data word (four chips
+from chip c) is lost if, in the cycle in which it is read, the slice has
+accepted more than c + 4,096 - 64 chips. The margin of 64 chips covers the
+write buffer and the bank pipeline. The reader checks every word before it
+reads it. From the first lost word to the end of the interval, every symbol
+is sent with I and Q at 0 and weight 0. A symbol of which any chip is lost
+is sent so too. An interval dropped in whole gives 1,440 / SF such symbols.
+Each interval with any loss adds 1 to ``DROPS`` (saturating at 65,535) and
+sets ``STATUS.OVERRUN``. ``INTERVALS`` counts every read started, dropped or
+not.
+
+3.6 Channel interpolation
+-------------------------
+
+Each tap t has a coefficient generator of four signed accumulators a0 to a3.
+At the start of an interval's read they are loaded with the constants of the
+following table (T = 4, written out by ``tools/gen_tables.py`` for every T
+into ``rtl/slice/dsc_tables_pkg.sv``). Data chip n uses the coefficient
+w_t(n) = floor(a0 / 2^30), which fits in 16 signed bits. After each data chip
+the accumulators advance together: a0 += a1, a1 += a2, a2 += a3, each from
+the old values. The sums never exceed 48 signed bits.
+
+===  ===================  ==================  ============  ========
+t    a0                   a1                  a2            a3
+===  ===================  ==================  ============  ========
+0    -72,123,346,685      -3,820,502,862      7,968,402     -5,471
+1    17,479,190,533,141   -6,263,302,651      -15,830,121   16,413
+2    221,862,795,789      12,069,288,656      7,755,036     -16,413
+3    -36,743,937,829      -1,985,483,142      106,683       5,471
+===  ===================  ==================  ============  ========
+
+The constants are the forward differences at n = 0 of the Lagrange basis
+polynomial of tap t, scaled by 2^44 and rounded half away from zero. The
+taps lie at the centres of their pilot fields, at nodes t - B in units of
+one interval, and data chip n lies at mu = (2 n + 37) / 2,952 from the
+centre of E_k. The coefficients then follow the exact polynomials within one
+unit of 2^-14. The interpolated gain of data chip n is
+
+* gI = sat12(floor((sum over t of w_t(n) EI_t) / 2^14))
+* gQ = sat12(floor((sum over t of w_t(n) EQ_t) / 2^14))
+
+3.7 Interval settings
+---------------------
+
+``FORMAT``, ``LOOP`` and ``FREQ`` are sampled when interval j's first pilot
+chip (pos = 0) is accepted and stay with interval j. A write answered in
+cycle t applies to a first pilot chip accepted in cycle t + 1 or later. The
+spreading factor is SF = 2^(``SF_SEL`` + 1), so 2, 4, 8 or 16, and 1,440 /
+SF symbols make an interval. The code used is C = ``CODE`` mod SF.
+
+3.8 Derotation, weighting and despreading
+-----------------------------------------
+
+Data chip (dI, dQ) read from the ring is first derotated by the NCO phase
+theta of that chip (section 3.9). With i8 = theta[15:8], quadrant q =
+i8[7:6] and k = i8[5:0], and the table S[k] = round(511 sin(2 pi (k + 0.5)
+/ 256)) for k = 0 to 63, sin and cos are given by the following table.
+
+====  ============  ============
+q     sin           cos
+====  ============  ============
+0     S[k]          S[63 - k]
+1     S[63 - k]     -S[k]
+2     -S[k]         -S[63 - k]
+3     -S[63 - k]    S[k]
+====  ============  ============
+
+The chip is then derotated, weighted by the conjugate gain and despread:
+
+* rI = floor((dI cos + dQ sin) / 2^9), rQ = floor((dQ cos - dI sin) / 2^9)
+* zI = rI gI + rQ gQ, zQ = rQ gI - rI gQ
+* symbol m covers data chips m SF to m SF + SF - 1. At position i = n mod
+  SF the code chip is -1 if C & i has an odd number of ones, else +1.
+* accI and accQ are the sums of the code chip times zI and zQ over the
+  symbol, and P is the sum of gI^2 + gQ^2 over the symbol.
+* ``sym_i`` = sat12(floor(accI / 2^OUT_SHIFT)), ``sym_q`` likewise
+* ``sym_weight`` = min(1023, floor(P / 2^W_SHIFT))
+
+All sums are exact. A symbol that has a lost chip is sent as 0, 0, weight 0.
+
+3.9 Residual-phase loop
+-----------------------
+
+The loop keeps the phase theta (16 bits, one turn is 2^16), the integrator
+I (16 bits signed), the applied correction v (16 bits signed) and a list of
+pending corrections. It runs over the read stream: every data chip that the
+reader issues, interval after interval, numbered s from 0 upward. For each
+chip s, in order:
+
+1. A pending correction whose chip number is s becomes v.
+2. If chip s is not lost, theta becomes theta + f + v modulo 2^16, where f
+   is the ``FREQ`` of the chip's interval, and chip s is derotated with the
+   new theta. A lost chip leaves theta as it is.
+3. If chip s is the last chip of a symbol that has no lost chip, and
+   ``LOOP_OPEN`` of the interval is 0, the phase error of the symbol's soft
+   output (sym_i, sym_q) is e = sgn(sym_i) sym_q - sgn(sym_q) sym_i, where
+   sgn(x) is +1 for x >= 0 and -1 otherwise. Then
+   I becomes sat16(I + floor(e / 2^KI_SHIFT)), and the correction
+   u = sat16(I + floor(e / 2^KP_SHIFT)), with the new I, is added to the
+   pending list for chip s + 11.
+
+sat16 limits to -32,768 to 32,767. The correction from a symbol therefore
+applies from the eleventh chip after that symbol's last chip, whatever the
+output stalls. The loop is cleared (theta, I and v to 0, the pending list
+emptied, s back to 0) when the slice is enabled, and when the read of an
+interval starts after an interval that had any loss.
+
+The hardware budget for the loop is given in the following table, in
+cycles at one chip per cycle from the last chip of a symbol entering the
+derotator. The specification bounds it at 14 cycles, and the chip rule above
+needs it to be at most 11.
+
+=========  ===================================================
+Cycle      Stage
+=========  ===================================================
+0 to 1     derotator complex multiply
+2 to 3     conjugate channel weighting
+4          despreading accumulate, symbol complete
+5          phase detector
+6 to 7     loop filter
+8          NCO phase accumulate (three-input 16-bit add, load)
+9 to 10    sin and cos lookup, registered fan-out
+11         correction applied at the derotator
+=========  ===================================================
+
+3.10 Output
+-----------
+
+Symbols leave in order, one per credit (interface document, section 2.2).
+``STATUS.RUNNING`` is 1 from the first symbol sent after an enable until
+the slice is disabled or loses framing.
+
+4 Top function
+==============
+
+4.1 Crossbar and spine
+----------------------
+
+The eight channelizer ports are registered at the west edge. Each slice
+takes the port selected by its ``ROUTE`` register, and the chosen chip
+stream is carried east along the spine through pipeline registers at most
+150 um apart. While the core is in reset, or for two cycles after its
+release, chips are dropped.
+
+4.2 Aggregator
+--------------
+
+Each slice's symbols return along the spine to a FIFO of 16 entries at the
+east end, with credit flow control (interface document, section 2.2). The
+FIFO returns 16 credits after reset and one more for each entry read. Each
+FEC port takes the slices assigned to it in round-robin order.
+
+4.3 Supported rates
+-------------------
+
+A FEC port takes one symbol per cycle. With n slices on one port at
+spreading factor SF and r chips per cycle, a read takes
+max(1,440, n 1,440 / SF) cycles and must fit within an interval of
+1,476 / r cycles. The difference is the stall that a port can take in every
+interval. The ring adds a one-time slack of 1,144 / r cycles (4,096 chips
+less the 2,952 held when a read starts). The largest n is given in the
+following table, with n up to 6.
+
+====================  ======  ======  ======  ======
+Chip rate             SF 2    SF 4    SF 8    SF 16
+====================  ======  ======  ======  ======
+900 Mchip/s (r = 1)   2       4       6       6
+500 Mchip/s (r = 5/9) 3       6       6       6
+====================  ======  ======  ======  ======
+
+The sustained stall budget per interval is 1,476 / r - 1,440 cycles for one
+slice alone on its port at SF 2 or more: 36 cycles at 900 Mchip/s and 1,217
+at 500 Mchip/s.
+
+5 Resets
+========
+
+5.1 Core reset
+--------------
+
+While ``rst_n`` is 0 the slices are disabled, the FEC ports show no symbol,
+chips are dropped and the register master is cleared. An AHB access to a
+slice or top register gets an ERROR response, and one that was waiting for
+the core ends with ERROR. A request issued before a core reset is never
+carried out after it.
+
+5.2 AHB reset
+-------------
+
+While ``hresetn`` is 0 the AHB slave takes no access and shows
+``ahb_readyout`` at 1 with an OKAY response. The register master drops the
+pending request, and core traffic goes on. The slave takes an access in the
+first cycle after the release.
+
+5.3 Minimum reset length
+------------------------
+
+Each reset must last long enough for the other domain to see it and for the
+register handshake to return to idle. The request and acknowledge each pass
+a two-stage synchronizer, so one way of the handshake takes at most three
+cycles of the receiving clock. The bound on each reset is the sum of three
+cycles of each clock and a round trip of the handshake, as the following
+table shows.
+
+================================  ===========  =========
+Term                              Cycles       ns
+================================  ===========  =========
+three ``clk`` cycles              3            3.3
+three ``hclk`` cycles             3            7.5
+request into ``clk``              3 ``clk``    3.3
+slice access                      4 ``clk``    4.4
+acknowledge into ``hclk``         3 ``hclk``   7.5
+release of the acknowledge        6            11.0
+sum                                            37.0
+================================  ===========  =========
+
+The minimum length of either reset is therefore 40 ns, 36 ``clk`` cycles and
+16 ``hclk`` cycles.
+
+6 Final revision
+================
+
+The final revision adds Doppler-rate tracking for a faster airframe, enabled
+by ``CONTROL.RATE_TRACK``, which is 0 after reset. It adds a third
+integrator to the loop filter, inside the filter's two cycles, and a rate
+estimator that differences the phases of successive pilot estimates. The
+outline, the pins, the loop delay of section 3.9 and the M6 reservation do
+not change. With ``RATE_TRACK`` at 0 the final revision's soft symbols equal
+the base revision's.
+
+The estimator's frequency word for interval k is computed from the two
+newest taps that the read of interval k latches, and is stored with those
+taps, so it takes effect at the first chip of that interval's read whatever
+the output stalls. Because the interpolated gain already follows the
+Doppler ramp between pilots, the latched taps are counter-rotated by the
+estimator's phase ramp before interpolation. The Doppler is then removed
+once, by the NCO, and the interpolator sees only the residual.

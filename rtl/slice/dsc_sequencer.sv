@@ -1,0 +1,256 @@
+// ============================================================================
+// dsc_sequencer.sv : read-back scheduling, losses and credits
+// ============================================================================
+
+module dsc_sequencer #(
+  parameter int INTERP_TAPS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        acquire,
+  input  logic        estimate_done,
+  input  logic [15:0] accepted,
+  input  logic        settings_write,
+  input  logic [2:0]  settings_index,
+  input  logic [38:0] settings_in,
+  input  logic        sym_ready,
+  input  logic        sym_sent,
+  output logic        coef_load,
+  output logic        coef_advance,
+  output logic [1:0]  tap_base,
+  output logic        issue_valid,
+  output logic        issue_lost,
+  output logic        issue_read,
+  output logic [9:0]  issue_word,
+  output logic [1:0]  issue_sub,
+  output logic        issue_sym_first,
+  output logic        issue_sym_last,
+  output logic        issue_code_neg,
+  output logic        issue_interval_first,
+  output logic        issue_loop_clear,
+  output logic [38:5] settings,
+  output logic        drop_event,
+  output logic        interval_event
+);
+
+  localparam int AHEAD  = INTERP_TAPS / 2;
+  localparam int BEHIND = INTERP_TAPS - 1 - AHEAD;
+
+  localparam logic signed [7:0] LEAD_RESET = 8'(-BEHIND);
+  localparam logic signed [7:0] LEAD_START = 8'(AHEAD + 1);
+  localparam logic signed [7:0] LEAD_GONE  = 8'(5 - BEHIND);
+  localparam logic [15:0]       BASE_RESET = 16'(1476 * BEHIND + 36);
+  localparam logic [15:0]       INTERVAL   = 16'd1476;
+  localparam logic [10:0]       CHIP_LAST  = 11'd1439;
+  localparam logic signed [15:0] RING_SAFE = 16'sd4032;
+
+  logic flush;
+
+  assign flush = !enable || acquire;
+
+  // --------------------------------------------------------------------------
+  // Interval settings, one entry per interval in flight
+  // --------------------------------------------------------------------------
+
+  logic [38:0] settings_store [8];
+  logic [2:0]  read_index;
+
+  for (genvar e = 0; e < 8; e++) begin : g_settings
+    logic        entry_clk;
+    logic [38:0] entry;
+
+    dsc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (settings_write && settings_index == 3'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= settings_in;
+    end
+
+    assign settings_store[e] = entry;
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue decision
+  // --------------------------------------------------------------------------
+
+  logic               reading;
+  logic [10:0]        chip;
+  logic signed [7:0]  lead;
+  logic [15:0]        next_base;
+  logic [15:0]        word_chip;
+  logic signed [15:0] gap;
+  logic               interval_lost;
+  logic               loss_armed;
+  logic               clear_first;
+  logic [4:0]         credits;
+  logic [4:0]         outstanding;
+
+  logic [38:0] current;
+  logic [1:0]  sf_select;
+  logic [2:0]  code;
+  logic [3:0]  sf_mask;
+  logic [3:0]  sym_position;
+  logic        sym_start;
+  logic        word_start;
+  logic        gap_exceeded;
+  logic        word_lost;
+  logic        issue;
+  logic        start;
+  logic        taps_gone;
+  logic [15:0] word_chip_next;
+
+  assign sf_select = current[1:0];
+  assign code      = current[4:2];
+  assign sf_mask   = {sf_select == 2'd3, sf_select >= 2'd2, sf_select >= 2'd1, 1'b1};
+
+  assign sym_position = chip[3:0] & sf_mask;
+  assign sym_start    = sym_position == 4'd0;
+  assign word_start   = chip[1:0] == 2'd0;
+  assign gap_exceeded = gap > RING_SAFE;
+  assign word_lost    = interval_lost || loss_armed || gap_exceeded;
+
+  // A symbol starts only with a credit reserved for it, so it is never held at the output.
+  assign issue     = reading && (!sym_start || credits > outstanding);
+  assign start     = enable && lead >= LEAD_START && (!reading || (issue && chip == CHIP_LAST));
+  assign taps_gone = lead >= LEAD_GONE;
+
+  assign coef_load    = start;
+  assign coef_advance = issue;
+
+  always_comb begin
+    if (start) begin
+      word_chip_next = next_base;
+    end else if (issue && word_start) begin
+      word_chip_next = word_chip + 16'd4;
+    end else begin
+      word_chip_next = word_chip;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      reading       <= 1'b0;
+      lead          <= LEAD_RESET;
+      read_index    <= 3'(BEHIND);
+      tap_base      <= 2'd0;
+      next_base     <= BASE_RESET;
+      interval_lost <= 1'b0;
+      loss_armed    <= 1'b0;
+      clear_first   <= 1'b0;
+    end else begin
+      lead <= lead + 8'(estimate_done) - 8'(start);
+      if (start) begin
+        reading       <= 1'b1;
+        read_index    <= read_index + 3'd1;
+        tap_base      <= tap_base + 2'd1;
+        next_base     <= next_base + INTERVAL;
+        interval_lost <= taps_gone;
+        loss_armed    <= 1'b0;
+        clear_first   <= interval_lost;
+      end else begin
+        if (issue && chip == CHIP_LAST) begin
+          reading <= 1'b0;
+        end
+        if (issue && word_start && word_lost) begin
+          interval_lost <= 1'b1;
+        end
+        if (reading && gap_exceeded) begin
+          loss_armed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      chip <= 11'd0;
+    end else if (issue) begin
+      chip <= chip + 11'd1;
+    end
+  end
+
+  // The gap is taken against the next word to be read, one cycle ahead.
+  always_ff @(posedge clk) begin
+    word_chip <= word_chip_next;
+    gap       <= $signed(accepted - word_chip_next);
+  end
+
+  logic settings_clk;
+
+  dsc_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    current <= settings_store[read_index];
+  end
+
+  assign settings = current[38:5];
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  logic [4:0] credits_returned;
+
+  assign credits_returned = (sym_ready && credits != 5'd16) ? credits + 5'd1 : credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 5'd0;
+    end else begin
+      credits <= credits_returned - 5'(sym_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      outstanding <= 5'd0;
+    end else begin
+      outstanding <= outstanding + 5'(issue && sym_start) - 5'(sym_sent);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      issue_valid    <= 1'b0;
+      issue_read     <= 1'b0;
+      drop_event     <= 1'b0;
+      interval_event <= 1'b0;
+    end else begin
+      issue_valid    <= issue;
+      issue_read     <= issue && word_start && !word_lost;
+      drop_event     <= (start && taps_gone) || (issue && word_start && word_lost && !interval_lost);
+      interval_event <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_lost           <= word_start ? word_lost : interval_lost;
+    issue_word           <= word_chip[11:2];
+    issue_sub            <= chip[1:0];
+    issue_sym_first      <= sym_start;
+    issue_sym_last       <= sym_position == sf_mask;
+    issue_code_neg       <= ^(code & sym_position[2:0]);
+    issue_interval_first <= chip == 11'd0;
+    issue_loop_clear     <= chip == 11'd0 && clear_first;
+  end
+
+endmodule
