@@ -261,8 +261,12 @@ Address  Name             Access  Contents
 =======  ===============  ======  ===============================================
 
 After reset ``ROUTE[s]`` selects channelizer port s, and FEC port 0 for
-slices 0 to 2 and FEC port 1 for slices 3 to 5. A write to ``ROUTE[s]`` is
-accepted only while slice s is disabled and its FIFO is empty. A refused
+slices 0 to 2 and FEC port 1 for slices 3 to 5. The port field is in byte 0
+and the FEC bit in byte 1, each written by its strobe. Unlisted top
+addresses read 0, and writes to them or to read-only registers are ignored
+with an OKAY response. A write to ``ROUTE[s]`` is
+accepted only while slice s is disabled, its FIFO is empty and none of its
+symbols is still on the spine. A refused
 write changes nothing and is answered with an ERROR response. The top knows
 that a slice is disabled from the writes that pass to its ``CONTROL``
 register: it keeps a copy of each slice's ``ENABLE`` bit, cleared by
@@ -308,9 +312,12 @@ AHB access during a core reset                 ERROR response, no effect
 Core reset during an AHB access to the core    ERROR response; the access
                                                may or may not have been
                                                done in the slice
-AHB reset during an access to the core         The core access completes in
+AHB reset during an access to the core         A request that the register
+                                               master has taken completes in
                                                the slice and its answer is
-                                               dropped
+                                               dropped. One still in the
+                                               synchronizer is dropped.
+                                               Software can rely on neither.
 Two slices with a symbol for one FEC port      Round robin, one per cycle
 Write to ``ROUTE[s]`` while slice s is         Refused with ERROR
 enabled or its FIFO holds a symbol
