@@ -64,7 +64,8 @@ data chips that follow it. ``chip_pilot`` and ``chip_slot`` are ignored when
 ----------------------------------
 
 ``sym_valid`` is 1 for exactly one cycle per soft symbol, and ``sym_i``,
-``sym_q`` and ``sym_weight`` are valid in that cycle. The receiver never
+``sym_q`` and ``sym_weight`` are valid in that cycle. They are 0 in every
+other cycle. The receiver never
 refuses a symbol. Flow control uses credits instead:
 
 * The slice holds a credit counter of 0 to 16. It is cleared by ``rst_n``
@@ -73,7 +74,7 @@ refuses a symbol. Flow control uses credits instead:
   counter saturates at 16, so a receiver that can always accept may hold
   ``sym_ready`` at 1.
 * Each symbol sent uses one credit. A symbol is sent only while the counter
-  is above 0, counting the credit returned in the same cycle.
+  is above 0.
 
 A receiver with a buffer of N entries (N at most 16) returns N credits after
 reset and then one credit per entry that it frees. A credit that reaches the
@@ -107,7 +108,7 @@ Address  Name               Access  Contents
 0x03     ``FREQ``           rw      NCO frequency word
 0x04     ``SEED``           rw      descrambler seed
 0x08     ``STATUS``         ro      state and sticky error flags
-0x09     ``DROPS``          rc      count of dropped intervals
+0x09     ``DROPS``          rw0     count of dropped intervals
 0x0A     ``INTERVALS``      ro      count of intervals read
 0x0F     ``ID``             ro      revision and tap count
 =======  =================  ======  ==========================================
@@ -125,8 +126,8 @@ FORMAT       1:0      ``SF_SEL``      0       spreading factor 2, 4, 8 or 16
 FORMAT       6:4      ``CODE``        0       Walsh code index
 FORMAT       11:8     ``OUT_SHIFT``   0       soft-symbol right shift
 FORMAT       20:16    ``W_SHIFT``     0       weight right shift
-LOOP         3:0      ``KP_SHIFT``    8       proportional gain shift
-LOOP         11:8     ``KI_SHIFT``    12      integral gain shift
+LOOP         3:0      ``KP_SHIFT``    3       proportional gain shift
+LOOP         11:8     ``KI_SHIFT``    8       integral gain shift
 LOOP         16       ``LOOP_OPEN``   0       1 stops loop updates
 FREQ         15:0     ``FREQ``        0       signed phase step per chip
 SEED         17:0     ``SEED``        1       x-sequence seed
@@ -141,7 +142,8 @@ ID           15:8     ``REVISION``    1       1 for the base revision
 ===========  =======  ==============  ======  ================================
 
 ``STATUS`` bits 2 and 3 are cleared by a write of 1 to the bit (byte 0
-strobe). A write to ``DROPS`` with any strobe bit set clears the counter.
+strobe). A write to ``DROPS`` (access rw0) with any strobe bit set clears
+the counter, whatever the data. A read never clears it.
 ``FORMAT``, ``LOOP`` and ``FREQ`` are sampled when an interval's first pilot
 chip is written, and the values travel with that interval to the reader
 (specification section 3.7). ``SEED`` is sampled at each superframe start.

@@ -82,8 +82,12 @@ The slice has three states: disabled, waiting and running.
 
 A framing error is a running chip whose ``chip_pilot`` differs from
 pos < 36, or a running chip with ``chip_slot`` at 1 and pos other than 0.
-It sets ``STATUS.FRAME_ERR`` and returns the slice to waiting, as a new
-enable does. The chip that caused it is dropped. A chip with ``chip_slot``
+It sets ``STATUS.FRAME_ERR`` and returns the slice to waiting, as a
+disable followed by an enable does: an open read stops, symbols not yet sent
+are discarded and the loop is cleared. The chip that caused it is dropped.
+While waiting, a chip with ``chip_slot`` at 1 and ``chip_pilot`` at 0 is
+also a framing error, and the slice stays waiting. Writing ``ENABLE`` to 1
+while it is already 1 changes nothing. A chip with ``chip_slot``
 at 1 and pos = 0 starts a new superframe: the descrambler is seeded again
 and the numbering goes on.
 
@@ -162,9 +166,13 @@ ring can also be overwritten before they are read. A data word (four chips
 from chip c) is lost if, in the cycle in which it is read, the slice has
 accepted more than c + 4,096 - 64 chips. The margin of 64 chips covers the
 write buffer and the bank pipeline. The reader checks every word before it
-reads it. From the first lost word to the end of the interval, every symbol
+reads it. It compares counts that are a few cycles old, so near the
+threshold the first lost word can move by up to two words. From the first lost word to the end of the interval, every symbol
 is sent with I and Q at 0 and weight 0. A symbol of which any chip is lost
-is sent so too. An interval dropped in whole gives 1,440 / SF such symbols.
+is sent so too. An interval dropped in whole gives 1,440 / SF such symbols. These
+symbols need no chips, so the reader issues them at one symbol per cycle
+while the credits allow. The reader therefore catches up on a backlog SF
+times faster than it reads.
 Each interval with any loss adds 1 to ``DROPS`` (saturating at 65,535) and
 sets ``STATUS.OVERRUN``. ``INTERVALS`` counts every read started, dropped or
 not.
@@ -193,8 +201,8 @@ The constants are the forward differences at n = 0 of the Lagrange basis
 polynomial of tap t, scaled by 2^44 and rounded half away from zero. The
 taps lie at the centres of their pilot fields, at nodes t - B in units of
 one interval, and data chip n lies at mu = (2 n + 37) / 2,952 from the
-centre of E_k. The coefficients then follow the exact polynomials within one
-unit of 2^-14. The interpolated gain of data chip n is
+centre of E_k. The coefficients then follow the exact polynomials within 1.1
+units of 2^-14. The interpolated gain of data chip n is
 
 * gI = sat12(floor((sum over t of w_t(n) EI_t) / 2^14))
 * gQ = sat12(floor((sum over t of w_t(n) EQ_t) / 2^14))
@@ -287,6 +295,8 @@ Cycle      Stage
 -----------
 
 Symbols leave in order, one per credit (interface document, section 2.2).
+In a cycle with ``sym_valid`` at 0, ``sym_i``, ``sym_q`` and ``sym_weight``
+are 0.
 ``STATUS.RUNNING`` is 1 from the first symbol sent after an enable until
 the slice is disabled or loses framing.
 

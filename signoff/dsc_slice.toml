@@ -1,0 +1,55 @@
+# ============================================================================
+# dsc_slice.toml : sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/dsc_slice.limits.toml"
+design = "designs/dsc_slice.json"
+
+[files]
+synth = "build/dsc_slice/1_synth.v"
+odb   = "build/dsc_slice/6_final.odb"
+gds   = "build/dsc_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/dsc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/dsc_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Both sides register next to the pins. The top's flop and its wire to the
+# pin take at most 300 ps of the period (specification, section 8).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan and test
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops and are stitched by the flow after synthesis"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice reset is synchronous and needs no test bypass; the port keeps the slice pins equal to the top's test interface"
