@@ -171,7 +171,8 @@ threshold the first lost word can move by up to two words. From the first lost w
 is sent with I and Q at 0 and weight 0. A symbol of which any chip is lost
 is sent so too. An interval dropped in whole gives 1,440 / SF such symbols. These
 symbols need no chips, so the reader issues them at one symbol per cycle
-while the credits allow. The reader therefore catches up on a backlog SF
+while the credits allow. The symbol that holds the first lost word keeps the
+chips issued before that word, and the rest of it is issued in one cycle. The reader therefore catches up on a backlog SF
 times faster than it reads.
 Each interval with any loss adds 1 to ``DROPS`` (saturating at 65,535) and
 sets ``STATUS.OVERRUN``. ``INTERVALS`` counts every read started, dropped or
@@ -267,7 +268,8 @@ chip s, in order:
    u = sat16(I + floor(e / 2^KP_SHIFT)), with the new I, is added to the
    pending list for chip s + 11.
 
-sat16 limits to -32,768 to 32,767. The correction from a symbol therefore
+sat16 limits to -32,768 to 32,767. How the chip numbers advance over lost
+chips is free, because the loop is cleared before the next read. The correction from a symbol therefore
 applies from the eleventh chip after that symbol's last chip, whatever the
 output stalls. The loop is cleared (theta, I and v to 0, the pending list
 emptied, s back to 0) when the slice is enabled, and when the read of an

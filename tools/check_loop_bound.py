@@ -6,6 +6,7 @@
 delay from the last chip of a symbol at the derotator to its correction."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -14,21 +15,7 @@ import sys
 LIMIT_CYCLES = 14
 CHIP_RULE_CYCLES = 11
 
-RTL_FILES = [
-    "rtl/slice/dsc_tables_pkg.sv",
-    "rtl/common/dsc_clock_gate.sv",
-    "rtl/slice/dsc_bank.sv",
-    "rtl/slice/dsc_ring.sv",
-    "rtl/slice/dsc_chip_writer.sv",
-    "rtl/slice/dsc_correlator.sv",
-    "rtl/slice/dsc_sequencer.sv",
-    "rtl/slice/dsc_coef_gen.sv",
-    "rtl/slice/dsc_interp.sv",
-    "rtl/slice/dsc_phase_loop.sv",
-    "rtl/slice/dsc_combiner.sv",
-    "rtl/slice/dsc_regs.sv",
-    "rtl/slice/dsc_slice.sv",
-]
+DESIGN_FILE = os.path.join("designs", "dsc_slice.json")
 
 
 def fail(message):
@@ -54,7 +41,13 @@ def main():
         os.path.join(platform, "verilog", "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v"),
         os.path.join(platform, "verilog", "fakeram_256x64.v"),
     ]
-    sources = [os.path.join(root, f) for f in RTL_FILES]
+    # The RTL list is the design's own, so the probe builds what the bench builds.
+    try:
+        with open(os.path.join(root, DESIGN_FILE)) as handle:
+            rtl_files = json.load(handle)["files"]
+    except (OSError, ValueError, KeyError) as error:
+        fail("cannot read the RTL list from %s: %s" % (DESIGN_FILE, error))
+    sources = [os.path.join(root, f) for f in rtl_files]
     sources.append(os.path.join(root, "tests", "loop_bound", "loop_bound_tb.sv"))
     for path in sources + models:
         if not os.path.isfile(path):

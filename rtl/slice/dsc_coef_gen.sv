@@ -30,20 +30,43 @@ module dsc_coef_gen #(
   // Tap estimate, latched at the start of a read
   // --------------------------------------------------------------------------
 
+  // The estimate is taken from the store in the start cycle, while the last
+  // chip of the previous read may still be at the multiplier. It moves to the
+  // multiplier one cycle later, with the first coefficient of the new read.
+  logic               load_q;
+  logic               advance_q;
+  logic               staged_clk;
   logic               tap_clk;
+  logic [23:0]        staged;
   logic signed [11:0] tap_i;
   logic signed [11:0] tap_q;
 
-  dsc_clock_gate u_tap_gate (
+  always_ff @(posedge clk) begin
+    load_q    <= load;
+    advance_q <= advance;
+  end
+
+  dsc_clock_gate u_staged_gate (
     .clk       (clk),
     .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged <= estimate;
+  end
+
+  dsc_clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (load_q),
     .scan_en   (scan_en),
     .gated_clk (tap_clk)
   );
 
   always_ff @(posedge tap_clk) begin
-    tap_i <= estimate[11:0];
-    tap_q <= estimate[23:12];
+    tap_i <= staged[11:0];
+    tap_q <= staged[23:12];
   end
 
   // --------------------------------------------------------------------------
@@ -64,8 +87,6 @@ module dsc_coef_gen #(
   localparam logic [A2_BITS-1:0] A2_INIT = A2_BITS'(A2_START);
   localparam logic [A2_BITS-1:0] A3_INIT = A2_BITS'(A3_STEP);
 
-  logic               load_q;
-  logic               advance_q;
   logic               low_clk;
   logic               high_clk;
   logic [SPLIT-1:0]   a0_low;
@@ -77,11 +98,6 @@ module dsc_coef_gen #(
   logic               a0_carry;
   logic               a1_carry;
   logic               a2_carry;
-
-  always_ff @(posedge clk) begin
-    load_q    <= load;
-    advance_q <= advance;
-  end
 
   dsc_clock_gate u_low_gate (
     .clk       (clk),

@@ -59,7 +59,7 @@ module dsc_regs #(
   localparam logic [31:0] FREQ_BITS    = 32'h0000_ffff;
   localparam logic [31:0] SEED_BITS    = 32'h0003_ffff;
 
-  localparam logic [31:0] LOOP_RESET = 32'h0000_0c08;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_0803;
   localparam logic [31:0] SEED_RESET = 32'h0000_0001;
 
   logic [4:0] config_write;

@@ -84,9 +84,8 @@ module dsc_sequencer #(
   logic signed [7:0]  lead;
   logic [15:0]        next_base;
   logic [15:0]        word_chip;
-  logic signed [15:0] gap;
+  logic               gap_exceeded;
   logic               interval_lost;
-  logic               loss_armed;
   logic               clear_first;
   logic [4:0]         credits;
   logic [4:0]         outstanding;
@@ -98,12 +97,13 @@ module dsc_sequencer #(
   logic [3:0]  sym_position;
   logic        sym_start;
   logic        word_start;
-  logic        gap_exceeded;
   logic        word_lost;
+  logic        chip_lost;
+  logic [10:0] chip_end;
   logic        issue;
+  logic        read_done;
   logic        start;
   logic        taps_gone;
-  logic [15:0] word_chip_next;
 
   assign sf_select = current[1:0];
   assign code      = current[4:2];
@@ -112,26 +112,21 @@ module dsc_sequencer #(
   assign sym_position = chip[3:0] & sf_mask;
   assign sym_start    = sym_position == 4'd0;
   assign word_start   = chip[1:0] == 2'd0;
-  assign gap_exceeded = gap > RING_SAFE;
-  assign word_lost    = interval_lost || loss_armed || gap_exceeded;
+  assign word_lost    = interval_lost || gap_exceeded;
+  assign chip_lost    = word_start ? word_lost : interval_lost;
+
+  // Lost chips need no ring reads, so one issue covers the rest of a symbol
+  // from its first lost chip, and lost symbols leave at one per cycle.
+  assign chip_end = chip_lost ? (chip | 11'(sf_mask)) : chip;
 
   // A symbol starts only with a credit reserved for it, so it is never held at the output.
   assign issue     = reading && (!sym_start || credits > outstanding);
-  assign start     = enable && lead >= LEAD_START && (!reading || (issue && chip == CHIP_LAST));
+  assign read_done = issue && chip_end == CHIP_LAST;
+  assign start     = enable && lead >= LEAD_START && (!reading || read_done);
   assign taps_gone = lead >= LEAD_GONE;
 
   assign coef_load    = start;
   assign coef_advance = issue;
-
-  always_comb begin
-    if (start) begin
-      word_chip_next = next_base;
-    end else if (issue && word_start) begin
-      word_chip_next = word_chip + 16'd4;
-    end else begin
-      word_chip_next = word_chip;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Read state
@@ -145,27 +140,24 @@ module dsc_sequencer #(
       tap_base      <= 2'd0;
       next_base     <= BASE_RESET;
       interval_lost <= 1'b0;
-      loss_armed    <= 1'b0;
       clear_first   <= 1'b0;
     end else begin
       lead <= lead + 8'(estimate_done) - 8'(start);
+      // The issue that ends a read can be its first lost one, and it still
+      // counts for the loop clear of the read that starts with it.
       if (start) begin
         reading       <= 1'b1;
         read_index    <= read_index + 3'd1;
         tap_base      <= tap_base + 2'd1;
         next_base     <= next_base + INTERVAL;
         interval_lost <= taps_gone;
-        loss_armed    <= 1'b0;
-        clear_first   <= interval_lost;
+        clear_first   <= interval_lost || (issue && chip_lost);
       end else begin
-        if (issue && chip == CHIP_LAST) begin
+        if (read_done) begin
           reading <= 1'b0;
         end
-        if (issue && word_start && word_lost) begin
+        if (issue && chip_lost) begin
           interval_lost <= 1'b1;
-        end
-        if (reading && gap_exceeded) begin
-          loss_armed <= 1'b1;
         end
       end
     end
@@ -175,14 +167,35 @@ module dsc_sequencer #(
     if (start) begin
       chip <= 11'd0;
     end else if (issue) begin
-      chip <= chip + 11'd1;
+      chip <= chip_end + 11'd1;
     end
   end
 
-  // The gap is taken against the next word to be read, one cycle ahead.
+  // --------------------------------------------------------------------------
+  // Ring overwrite check
+  // --------------------------------------------------------------------------
+
+  // The check is made against the word that is read next, with the count of
+  // accepted chips one cycle old. All three candidate words are compared
+  // before the choice, to keep the start decision off the subtractors.
+  logic signed [15:0] gap_start;
+  logic signed [15:0] gap_step;
+  logic signed [15:0] gap_hold;
+
+  assign gap_start = $signed(accepted - next_base);
+  assign gap_step  = $signed(accepted - word_chip - 16'd4);
+  assign gap_hold  = $signed(accepted - word_chip);
+
   always_ff @(posedge clk) begin
-    word_chip <= word_chip_next;
-    gap       <= $signed(accepted - word_chip_next);
+    if (start) begin
+      word_chip    <= next_base;
+      gap_exceeded <= gap_start > RING_SAFE;
+    end else if (issue && word_start) begin
+      word_chip    <= word_chip + 16'd4;
+      gap_exceeded <= gap_step > RING_SAFE;
+    end else begin
+      gap_exceeded <= gap_hold > RING_SAFE;
+    end
   end
 
   logic settings_clk;
@@ -237,17 +250,17 @@ module dsc_sequencer #(
     end else begin
       issue_valid    <= issue;
       issue_read     <= issue && word_start && !word_lost;
-      drop_event     <= (start && taps_gone) || (issue && word_start && word_lost && !interval_lost);
+      drop_event     <= (start && taps_gone) || (issue && chip_lost && !interval_lost);
       interval_event <= start;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_lost           <= word_start ? word_lost : interval_lost;
+    issue_lost           <= chip_lost;
     issue_word           <= word_chip[11:2];
     issue_sub            <= chip[1:0];
     issue_sym_first      <= sym_start;
-    issue_sym_last       <= sym_position == sf_mask;
+    issue_sym_last       <= chip_lost || sym_position == sf_mask;
     issue_code_neg       <= ^(code & sym_position[2:0]);
     issue_interval_first <= chip == 11'd0;
     issue_loop_clear     <= chip == 11'd0 && clear_first;
