@@ -47,7 +47,9 @@
       "+test=credits",
       "+test=credits +credit=3",
       "+test=backpressure",
+      "+test=recovery",
       "+test=partial",
+      "+test=losses",
       "+test=enable",
       "+test=registers",
       "+test=framing"

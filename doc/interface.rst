@@ -12,7 +12,10 @@ Lousada-DSC ports and registers
 All ports are active high unless the name ends in ``_n``. Signed values are
 two's complement. Times are given in cycles of the clock that owns the port.
 A bit that is not listed in a register reads 0 and ignores writes. Unless a
-register row says otherwise, the reset value of every field is 0.
+register row says otherwise, the reset value of every field is 0. Register
+access is rw (read and write), ro (read only) or rw0 (read, and cleared by
+any write). A chip is accepted in the cycle in which it is on the ports with
+``chip_valid`` at 1.
 
 2 Slice ports (``dsc_slice``)
 =============================

@@ -41,7 +41,8 @@ FIVE_NINTHS = (1, 0, 1, 0, 1, 0, 1, 0, 1)
 CREDIT_NONE = 0
 CREDIT_ALWAYS = 1
 CREDIT_RANDOM = 2
-CREDIT_THIRD = 3
+CREDIT_PERIODIC = 3
+CREDIT_PERIOD = 3
 
 RESET_CYCLES = 40
 ACK_DELAY = 2
@@ -94,8 +95,8 @@ class Script:
     def chiprate(self, mode):
         return self.add(OP_CHIPRATE, mode)
 
-    def credit(self, mode):
-        return self.add(OP_CREDIT, mode)
+    def credit(self, mode, period=CREDIT_PERIOD):
+        return self.add(OP_CREDIT, mode, period)
 
     def reset(self, cycles=RESET_CYCLES, request_in_reset=False):
         return self.add(OP_RESET, 0, cycles, int(request_in_reset))
@@ -160,8 +161,9 @@ class Timeline:
         credit_mode = CREDIT_NONE
         next_chip_mode = None
         next_credit_mode = None
+        credit_period = CREDIT_PERIOD
         phase9 = 0
-        phase3 = 0
+        credit_phase = 0
         lfsr = 0xACE1
         chip_index = 0
         pc = 0
@@ -180,8 +182,8 @@ class Timeline:
                 chip_mode, next_chip_mode = next_chip_mode, None
                 phase9 = 0
             if next_credit_mode is not None:
-                credit_mode, next_credit_mode = next_credit_mode, None
-                phase3 = 0
+                (credit_mode, credit_period), next_credit_mode = next_credit_mode, None
+                credit_phase = 0
 
             # command process
             while pc < len(commands):
@@ -210,7 +212,7 @@ class Timeline:
                 elif op == OP_CHIPRATE:
                     next_chip_mode = command.x
                 elif op == OP_CREDIT:
-                    next_credit_mode = command.x
+                    next_credit_mode = (command.x, command.y)
                 elif op == OP_RESET:
                     if wait_until is None:
                         wait_until = cycle + command.y
@@ -237,8 +239,10 @@ class Timeline:
             elif chip_mode == RATE_FIVE_NINTHS:
                 valid = bool(FIVE_NINTHS[phase9])
             phase9 = (phase9 + 1) % 9
+            # A chip takes the settings of writes answered before the cycle
+            # in which it is on the ports.
             if valid and chip_index < len(self.chips):
-                pending_chips.append((cycle + self.chip_delay, chip_index))
+                pending_chips.append((cycle + self.chip_delay, chip_index, registers.settings()))
                 chip_index += 1
 
             # credit return
@@ -246,12 +250,12 @@ class Timeline:
                 ready = True
             elif credit_mode == CREDIT_RANDOM:
                 ready = (lfsr & 3) != 0
-            elif credit_mode == CREDIT_THIRD:
-                ready = phase3 == 0
+            elif credit_mode == CREDIT_PERIODIC:
+                ready = credit_phase == 0
             else:
                 ready = False
             lfsr = lfsr_step(lfsr)
-            phase3 = (phase3 + 1) % 3
+            credit_phase = (credit_phase + 1) % credit_period
 
             # slice: reset
             in_reset = cycle <= reset_until
@@ -306,10 +310,10 @@ class Timeline:
 
             # slice: chips accepted in this cycle
             while pending_chips and pending_chips[0][0] <= cycle:
-                _, index = pending_chips.pop(0)
+                _, index, settings = pending_chips.pop(0)
                 chip_i, chip_q, pilot, slot = self.chips[index]
                 before = len(framer.acquisitions)
-                result = framer.chip(chip_i, chip_q, pilot, slot, cycle, registers)
+                result = framer.chip(chip_i, chip_q, pilot, slot, cycle, settings)
                 if result == "frame_error":
                     frame_err = 1
                     running = 0

@@ -11,7 +11,7 @@ SliceRegisters holds the register file of interface section 2.4.
 
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
 from gen_tables import interp_differences, sine_table  # noqa: E402
@@ -106,8 +106,8 @@ class IntervalSettings:
     code: int = 0
     out_shift: int = 0
     w_shift: int = 0
-    kp_shift: int = 8
-    ki_shift: int = 12
+    kp_shift: int = 3
+    ki_shift: int = 8
     loop_open: int = 0
     freq: int = 0
     seed: int = 1
@@ -164,7 +164,7 @@ class SliceRegisters:
         self.reset()
 
     def reset(self):
-        self.words = {REG_CONTROL: 0, REG_FORMAT: 0, REG_LOOP: 0x0000_0C08,
+        self.words = {REG_CONTROL: 0, REG_FORMAT: 0, REG_LOOP: 0x0000_0803,
                       REG_FREQ: 0, REG_SEED: 1}
 
     def write(self, address, strobe, data):
@@ -215,6 +215,9 @@ class SliceModel:
     IntervalSettings sampled at the first pilot chip of interval j (its seed
     is used when interval j starts a superframe). losses maps an interval to
     the data chip of its first lost word, 0 for an interval dropped in whole.
+    An interval listed there counts as lossy for the loop clear even where
+    its first lost chip is given as 1,440, which a window of possible first
+    lost words can reach.
     """
 
     def __init__(self, taps=4):
@@ -303,7 +306,7 @@ class SliceModel:
                 loop = LoopState()
             first_lost = losses.get(k, DATA_CHIPS)
             symbols.extend(self._read_interval(k, dchips, store, settings[k], first_lost, loop))
-            previous_lossy = first_lost < DATA_CHIPS
+            previous_lossy = k in losses
         return symbols
 
     def _read_interval(self, k, dchips, store, cfg, first_lost, loop):
@@ -368,9 +371,10 @@ class Acquisition:
 class Framer:
     """Chip-level state machine of specification section 3.1.
 
-    Feed it every valid chip in order with chip(); enable() and disable()
-    apply register writes. Each acquisition collects its chips and the
-    settings sampled at each interval start.
+    Feed it every valid chip in order with chip(), together with the
+    register settings in force in the cycle in which the chip is on the
+    ports; enable() and disable() apply register writes. Each acquisition
+    collects its chips and the settings sampled at each interval start.
     """
 
     def __init__(self):
@@ -394,12 +398,15 @@ class Framer:
         if self.state == "running":
             self.acquisitions[-1].end = reason
 
-    def chip(self, chip_i, chip_q, pilot, slot, cycle, registers):
+    def chip(self, chip_i, chip_q, pilot, slot, cycle, settings):
         if self.state == "disabled":
             return None
         if self.state == "waiting":
             if not slot:
                 return None
+            if not pilot:
+                self.frame_errors += 1
+                return "frame_error"
             self.acquisitions.append(Acquisition())
             self.count = 0
             self.state = "running"
@@ -411,7 +418,7 @@ class Framer:
             return "frame_error"
         acquisition = self.acquisitions[-1]
         if position == 0:
-            cfg = registers.settings()
+            cfg = replace(settings)
             if not slot and acquisition.settings:
                 cfg.seed = acquisition.settings[-1].seed
             acquisition.settings.append(cfg)
@@ -441,8 +448,9 @@ class ReadScheduler:
     Call step(cycle, credit_returned) once per cycle after add_chip() has
     been called for every chip accepted in that cycle. Losses hold, per
     interval, the data chip of the first lost word (0 for a drop in whole).
-    Every read, lost or not, issues its 1,440 chips at one per cycle while
-    the credits allow.
+    A read issues its chips at one per cycle while the credits allow. From
+    its first lost word on, it issues one whole symbol per cycle, because
+    lost symbols need no ring reads.
     """
 
     def __init__(self, settings, taps=4, latencies=None, credits=0):
@@ -529,9 +537,11 @@ class ReadScheduler:
                 self.losses[k] = n
         if n % sf == 0:
             self.outstanding += 1
+        if self.lost_from is not None:
+            n += sf - 1 - n % sf
         if n % sf == sf - 1:
             self.in_flight.append(cycle + self.lat.output)
-        self.position += 1
+        self.position = n + 1
         if self.position == DATA_CHIPS:
             self.reading = None
             self.next_interval = k + 1

@@ -12,10 +12,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dsc_bench_timeline import (CREDIT_ALWAYS, CREDIT_NONE, CREDIT_RANDOM,  # noqa: E402
-                                CREDIT_THIRD, FIVE_NINTHS, OP_READ, OP_READ_DROPS, OP_WAIT_SYMBOLS,
-                                OP_READ_STATUS, RATE_FIVE_NINTHS, RATE_FULL, Script,
-                                Timeline)
+from dsc_bench_timeline import (CREDIT_ALWAYS, CREDIT_NONE, CREDIT_PERIODIC,  # noqa: E402
+                                CREDIT_RANDOM, FIVE_NINTHS, OP_READ, OP_READ_DROPS,
+                                OP_READ_STATUS, OP_WAIT_SYMBOLS, RATE_FIVE_NINTHS, RATE_FULL,
+                                Script, Timeline)
 from dsc_slice_model import (DATA_CHIPS, INTERVAL_CHIPS, REG_CONTROL, REG_DROPS,  # noqa: E402
                              REG_FORMAT, REG_FREQ, REG_ID, REG_INTERVALS, REG_LOOP,
                              REG_SEED, REG_STATUS, WORD_CHIPS, Latencies, SliceModel)
@@ -172,6 +172,13 @@ def case_stalls():
     s.wait(2100)
     s.credits_used()
     s.credit(CREDIT_ALWAYS)
+    # one credit in 6 to 12 cycles in the read of interval 6, which keeps up
+    # to five loop corrections waiting for their chips
+    for period in range(6, 13):
+        s.symbols(case.symbols_before(sfs, 1, 6, 12 * (period - 4)))
+        s.credit(CREDIT_PERIODIC, period)
+    s.symbols(case.symbols_before(sfs, 1, 6, 12 * 9))
+    s.credit(CREDIT_ALWAYS)
     s.symbols(case.symbols_before(sfs, 1, 7))
     s.wait(50)
     s.read_drops()
@@ -219,15 +226,22 @@ def case_credits():
     sfs = sf_list(formats)
     case.preamble([(REG_FORMAT, format_word(2, 1)), (REG_LOOP, loop_word(2, 7)),
                    (REG_FREQ, 1), (REG_SEED, seeds[0])])
-    # a new NCO word and loop gain in every interval, credits random from
-    # the read of interval 3 and one in three from the read of interval 5
+    # a new NCO word, format and loop gain in every interval, credits random
+    # from the read of interval 3 and one in three from the read of interval 5
     for interval, freq in enumerate((0xFFFE, 3, 0, 0xFFFF, 2, 1, 0, 0xFFFD), start=1):
         if interval in (5, 7):
             case.at_chip(interval, 0)
-            s.credit(CREDIT_RANDOM if interval == 5 else CREDIT_THIRD)
+            s.credit(CREDIT_RANDOM if interval == 5 else CREDIT_PERIODIC)
         case.at_chip(interval, 800)
         s.write(REG_FREQ, freq)
         s.write(REG_LOOP, loop_word(2 + interval % 2, 7 + interval % 3))
+        # Answered in the cycle before the next first pilot chip (applies to
+        # it) or in the same cycle (applies one interval later).
+        first = case.chip_cycle((interval + 1) * INTERVAL_CHIPS)
+        s.at(first - 6)
+        s.write(REG_FREQ, freq ^ 0x0004)
+        s.at(first - 3 + interval % 2)
+        s.write(REG_FORMAT, format_word(2, 1, 6 + interval % 2, 11 - interval % 3))
     s.symbols(case.symbols_before(sfs, 1, 7))
     s.credit(CREDIT_ALWAYS)
     s.wait(50)
@@ -257,6 +271,30 @@ def case_backpressure():
     return case
 
 
+def case_recovery():
+    seeds = [0x0C1A5]
+    formats = [(16, 3)] * 6 + [(8, 6)] * 7
+    case = Case("recovery", RATE_FULL, 13, 13, seeds, formats, 21)
+    s = case.script
+    sfs = sf_list(formats)
+    case.preamble([(REG_FORMAT, format_word(16, 3)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 0xFFFF), (REG_SEED, seeds[0])])
+    # backpressure far past the ring's slack at the full chip rate, from the
+    # read of interval 3
+    case.at_chip(5, 700)
+    s.write(REG_FORMAT, format_word(8, 6))
+    s.credit(CREDIT_NONE)
+    s.wait(5000)
+    s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, 11))
+    s.wait(50)
+    s.read_drops()
+    s.read_status()
+    s.read(REG_INTERVALS)
+    return case
+
+
 def case_losses():
     seeds = [0x27A5C]
     formats = [(2, 1)] * 10
@@ -271,11 +309,18 @@ def case_losses():
     s.wait(3120)
     s.credits_used()
     s.credit(CREDIT_ALWAYS)
-    # loss from the first words of interval 5
+    # loss from the first words of interval 5, then one credit in 20 cycles
+    # while the read of interval 6 starts
     s.symbols(case.symbols_before(sfs, 1, 5))
     s.credit(CREDIT_NONE)
     s.wait(2600)
     s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, 6, -24))
+    s.credit(CREDIT_NONE)
+    s.wait(40)
+    s.credit(CREDIT_PERIODIC, 20)
+    s.symbols(case.symbols_before(sfs, 1, 6, 4))
     s.credit(CREDIT_ALWAYS)
     s.symbols(case.symbols_before(sfs, 1, 8))
     s.wait(50)
@@ -335,6 +380,9 @@ def case_enable():
     s.read(REG_STATUS)
     case.at_chip(10, 700)
     s.write(REG_SEED, seeds[4])
+    case.at_chip(11, 900)
+    s.write(REG_CONTROL, 1)
+    s.read(REG_STATUS)
     case.at_chip(13, 700)
     s.write(REG_SEED, seeds[5])
     s.symbols(4 * 360)
@@ -420,8 +468,8 @@ def case_registers():
 
 def case_framing():
     seeds = [0x1ABCD]
-    formats = [(4, 1)] * 16
-    case = Case("framing", RATE_FULL, 16, 1, seeds * 16, formats, 19)
+    formats = [(4, 1)] * 17
+    case = Case("framing", RATE_FULL, 17, 1, seeds * 17, formats, 19)
     chips = case.chips
     s = case.script
 
@@ -434,6 +482,7 @@ def case_framing():
     mark(7, 500, pilot=1)
     mark(8, 10, pilot=0)
     mark(9, 20, slot=1)
+    mark(10, 0, pilot=0)
     settings = [(REG_FORMAT, format_word(4, 1)), (REG_LOOP, loop_word()),
                 (REG_SEED, seeds[0])]
     case.preamble(settings)
@@ -466,6 +515,11 @@ def case_framing():
     s.read(REG_STATUS)
     s.write(REG_STATUS, 0xFFFFFFFF, 0x1)
     s.read(REG_STATUS)
+    # a slot marker without the pilot marker while waiting
+    case.at_chip(10, 100)
+    s.read(REG_STATUS)
+    s.write(REG_STATUS, 0x4, 0x1)
+    s.read(REG_STATUS)
     s.symbols(3 * 360)
     s.wait(50)
     s.read(REG_STATUS)
@@ -480,6 +534,7 @@ CASES = {
     "credits": case_credits,
     "backpressure": case_backpressure,
     "losses": case_losses,
+    "recovery": case_recovery,
     "partial": case_partial,
     "enable": case_enable,
     "registers": case_registers,

@@ -204,16 +204,18 @@ module dsc_slice_tb;
   // Credit return
   // --------------------------------------------------------------------------
   int          credit_mode = 0;
-  int          credit_mode_seen = 0;
+  int          credit_period = 3;
+  int          credit_changes = 0;
+  int          credit_changes_seen = 0;
   int          credit_phase = 0;
   logic [15:0] credit_lfsr = 16'hACE1;
 
   always @(posedge clk) begin
     bit ready;
     int mode;
-    if (credit_mode != credit_mode_seen) begin
+    if (credit_changes != credit_changes_seen) begin
       credit_phase = 0;
-      credit_mode_seen = credit_mode;
+      credit_changes_seen = credit_changes;
     end
     mode = (credit_mode == 1 && credit_override != 0) ? credit_override : credit_mode;
     case (mode)
@@ -224,7 +226,7 @@ module dsc_slice_tb;
     endcase
     credit_lfsr = {credit_lfsr[0] ^ credit_lfsr[2] ^ credit_lfsr[3] ^ credit_lfsr[5],
                    credit_lfsr[15:1]};
-    credit_phase = (credit_phase == 2) ? 0 : credit_phase + 1;
+    credit_phase = (credit_phase >= credit_period - 1) ? 0 : credit_phase + 1;
     sym_ready <= ready;
   end
 
@@ -246,6 +248,8 @@ module dsc_slice_tb;
         fail($sformatf("reg_rdata is %h outside reg_ack", reg_rdata));
       if (!rst_n && reset_age >= RESET_SETTLE && sym_valid !== 1'b0)
         fail("sym_valid during reset");
+      if (sym_valid === 1'b0 && {sym_i, sym_q, sym_weight} !== 34'h0)
+        fail($sformatf("idle symbol outputs %h %h %h", sym_i, sym_q, sym_weight));
     end
     reset_age = rst_n ? 0 : reset_age + 1;
     request_2 = request_1;
@@ -507,8 +511,11 @@ module dsc_slice_tb;
         end
         OP_CHIPRATE:
           chip_mode = int'(x);
-        OP_CREDIT:
+        OP_CREDIT: begin
           credit_mode = int'(x);
+          credit_period = int'(y);
+          credit_changes = credit_changes + 1;
+        end
         OP_RESET: begin
           rst_n = 1'b0;
           for (int i = 0; i < int'(y); i++) begin
