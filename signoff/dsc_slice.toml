@@ -30,12 +30,20 @@ sdc  = ["flow/sdc/dsc_slice.sdc"]
 # ----------------------------------------------------------------------------
 
 # Both sides register next to the pins. The top's flop and its wire to the
-# pin take at most 300 ps of the period (specification, section 8).
+# pin take at most 300 ps of the period (specification, section 8.2).
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
 input_ns  = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Scan hops between the levels run on the 10 ns shift clock.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -135,7 +135,6 @@ module dsc_top (
     .WIDTH (1)
   ) u_core_up_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
     .d     (core_up_q),
     .q     (core_up_hclk)
   );
@@ -144,7 +143,6 @@ module dsc_top (
     .WIDTH (1)
   ) u_ahb_up_sync (
     .clk   (clk),
-    .rst_n (1'b1),
     .d     (hresetn),
     .q     (ahb_up_clk)
   );
@@ -214,7 +212,6 @@ module dsc_top (
     .WIDTH (1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (1'b1),
     .d     (req_hclk),
     .q     (req_clk)
   );
@@ -223,7 +220,6 @@ module dsc_top (
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
     .d     (ack_clk),
     .q     (ack_hclk)
   );

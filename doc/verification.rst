@@ -1,0 +1,81 @@
+.. ===========================================================================
+.. verification.rst : testbenches, runs and what they leave open
+.. ===========================================================================
+
+==============================
+Lousada-DSC verification
+==============================
+
+1 Method
+========
+
+The reference model (``model/``) is written from the specification in
+Python and is bit-exact at chip and symbol level. Its generators write the
+stimulus and the expected soft symbols of every run into ``tests/cases/``.
+Each level has one self-checking testbench, written from the specification
+apart from the RTL, which reads these files and compares every symbol bit
+for bit. The sign-off command builds each bench with Verilator and runs it
+on the RTL, on the synthesized and final netlists, with coverage and with
+mutants.
+
+The model cannot know the slice's internal delays, so where they decide the
+first lost word of an overrun, the generator replays the run under several
+delays and lists the outcomes. The bench then accepts the outcome that the
+output matches, and checks every symbol bit for bit against it.
+
+2 Slice testbench
+=================
+
+``tb/dsc_slice_tb.sv`` runs the cases of ``tests/cases/slice/``. Besides
+the symbols, it checks ``reg_ack`` two cycles after each request,
+``reg_rdata`` at 0 outside ``reg_ack``, the symbol outputs at 0 whenever
+``sym_valid`` is 0, and that no symbol leaves without a credit. The runs are
+listed in the following table.
+
+==================  ==========================================================
+Run                 Content
+==================  ==========================================================
+``workload``        900 Mchip/s, credits always, nine intervals. Measures
+                    ``chips_per_cycle`` and gives the activity for power.
+``stalls``          500 Mchip/s, stalls of 600, 1,300 and 2,100 cycles in a
+                    read, credit sweep at SF 2
+``budget``          sustained stalls just inside and outside the budget
+``credits``         credits always, random and one in three, and register
+                    writes on the interval-start boundary
+``credits +credit=3``  the same stream shared three ways
+``backpressure``    credits stopped past overrun, count per interval
+``partial``         900 Mchip/s, SF 4, credits stopped 1,200 cycles after
+                    700 chips of a read
+``losses``          losses at the end of an interval, trickle of credits
+                    across the next read start
+``recovery``        5,000-cycle stall at 900 Mchip/s, whole intervals
+                    dropped at SF 16 and SF 8, then bit-exact
+``enable``          enable in mid-superframe, re-enable, SF change
+``registers``       reset in mid-traffic, access in the first cycle after
+                    reset, byte and halfword strobes
+``framing``         wrong pilot marker, slot marker off position, slot
+                    marker without pilot while waiting
+==================  ==========================================================
+
+3 Mutants that no test reaches
+==============================
+
+Some mutants of the slice survive because no input can make them visible.
+They are listed in the following table, with the reason found for each.
+
+=====================================  =======================================
+Mutant                                 Reason
+=====================================  =======================================
+carry of tap 3's a2 accumulator        a2 of tap 3 starts at 106,683 and grows
+                                       by 5,471 per chip, so it never reaches
+                                       the carry
+chip writer mode compare               matters only for chips while waiting,
+                                       which the ring overwrites before any
+                                       read
+reset of the loop queue count and of   enabling the slice clears the loop
+the applied correction                 before it is used
+bank reads of lost words               no output uses the data
+second slot of the write buffer        one read in four cycles never fills it
+bank write during reset                the word is written again before any
+                                       read
+=====================================  =======================================

@@ -1,0 +1,45 @@
+# ============================================================================
+# abstract.tcl : slice abstract and timing model of one corner
+# ============================================================================
+
+source flow/scripts/load.tcl
+set views_dir $::env(VIEWS_DIR)
+read_db $build_dir/$::env(ABSTRACT_SOURCE).odb
+source flow/scripts/read_sdc.tcl
+source $set_rc
+estimate_parasitics -placement
+
+set corner     [lindex $corners 0]
+set corner_tag [string toupper $corner]
+write_timing_model -library_name ${level}_$corner_tag -cell_name $level $views_dir/${level}_$corner_tag.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# The top may route over a slice on M6 inside the reserved bands and on M7.
+# The slice's own blockages over the bands are dropped, and obstructions on
+# M1 to M5, and on M6 outside the bands, keep the top out of the rest.
+if {$corner eq "ss"} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set die   [$block getDieArea]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $band_layer_name} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  foreach name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  set low [$die yMin]
+  foreach band [reserved_bands $die_height] {
+    set band_low [expr {round([lindex $band 0] * $dbu)}]
+    odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $low [$die xMax] $band_low
+    set low [expr {round([lindex $band 1] * $dbu)}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $low [$die xMax] [$die yMax]
+  write_abstract_lef $views_dir/$level.lef
+}

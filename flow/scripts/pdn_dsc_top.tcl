@@ -1,0 +1,56 @@
+# ============================================================================
+# pdn_dsc_top.tcl : top mesh on M8 and M9, M7 straps over the slices
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Standard-cell grid and mesh
+# ----------------------------------------------------------------------------
+
+# The M9 straps are the supply pins, under the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
+  -pitch $pdn_m5_pitch -offset [expr {$pdn_m5_pitch / 2}]
+# M6 belongs to the slices' reserved bands over the rows, so the top's M6
+# straps lie only in the spine and the margins south and north of the rows.
+set core_box [[ord::get_db_block] getCoreArea]
+set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+set core_low [expr {double([$core_box yMin]) / $dbu}]
+set row_top  [expr {$slice_south + 2 * $slice_height + $spine_height}]
+set m6_gaps [list \
+  [list $core_low $slice_south] \
+  [list [expr {$slice_south + $slice_height}] [expr {$slice_south + $slice_height + $spine_height}]] \
+  [list $row_top [expr {$die_height - $core_margin}]]]
+set strap_pair [expr {2 * $pdn_m6_width + $pdn_m6_spacing}]
+foreach gap $m6_gaps {
+  lassign $gap low high
+  set low   [expr {$low + [lindex $macro_halo 1]}]
+  set high  [expr {$high - [lindex $macro_halo 1]}]
+  set count [expr {int(floor(($high - $low - $strap_pair) / $pdn_m6_pitch)) + 1}]
+  add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
+    -pitch $pdn_m6_pitch -offset [expr {$low - $core_low}] -number_of_straps $count
+}
+
+add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -spacing $pdn_m7_spacing \
+  -pitch $pdn_m7_pitch -offset [expr {$pdn_m7_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing $pdn_m8_spacing \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing $pdn_m9_spacing \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 2}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_v8_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Slice grid
+# ----------------------------------------------------------------------------
+
+# Each slice's supply pins are its M6 straps, met by the M7 straps above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
+  -halo [concat $macro_halo $macro_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_v6_cut_pitch

@@ -1,0 +1,99 @@
+# ============================================================================
+# dsc_top.tcl : top outline, slice placement, pins and layers
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The slices are hardened with their default tap count and enter as black
+# boxes.
+set synth_black_boxes  {dsc_slice}
+set synth_black_box_parameters {INTERP_TAPS}
+set synth_keep_modules {dsc_sync dsc_reset_sync}
+set synth_delay_ps     900
+
+set views_dir  build/views
+set macro_lefs [list $views_dir/dsc_slice.lef]
+set macro_libs [dict create \
+  ss [list $views_dir/dsc_slice_SS.lib] \
+  tt [list $views_dir/dsc_slice_TT.lib] \
+  ff [list $views_dir/dsc_slice_FF.lib]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Slices stand in two rows of three about the spine. Origins step by 0.432 um
+# across (sites and M5 tracks) and 8.64 um upward (rows, M4 and M6 tracks),
+# so every copy keeps its rows and pins on the top's grid:
+#
+#   west column   8.640    row of slices  3 x 129.600 + 2 x 11.664
+#   east column  18.144    total width    438.912 (254 x 1.728)
+#   south margin  8.640    spine          17.280
+#   north margin  8.640    total height   207.360 (24 x 8.64)
+set die_width       438.912
+set die_height      207.360
+set core_margin       1.080
+set slice_master    dsc_slice
+set slice_width     129.600
+set slice_height     86.400
+set slice_channel    11.664
+set slice_west        8.640
+set slice_south       8.640
+set spine_height     17.280
+set macro_halo      {1.080 1.080}
+
+# Upper row west to east, then the lower row, mirrored about X so that every
+# slice's pins face the spine.
+set slice_rows [list \
+  {u_slice_0 u_slice_1 u_slice_2} R0 \
+  {u_slice_3 u_slice_4 u_slice_5} MX]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Channelizer and test pins on the west edge, FEC pins on the east edge, both
+# on M4 about the spine. AHB pins on the north edge on M5, above the channel
+# between the second and third upper slices.
+set pin_edges [list \
+  west  M4 {clk rst_n ch_i ch_q ch_valid ch_pilot ch_slot scan_en test_mode scan_in scan_out} \
+  east  M4 {fec_i fec_q fec_weight fec_slice fec_valid fec_ready} \
+  north M5 {hclk hresetn ahb_sel ahb_addr ahb_trans ahb_write ahb_size ahb_burst ahb_prot ahb_wdata ahb_ready ahb_readyout ahb_rdata ahb_resp}]
+set pin_side_pitch  0.192
+set pin_north_pitch 0.096
+set pin_depth       0.240
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M8 and M9 form the mesh under the bump array, one bump of each rail every
+# 50 um in both directions. M7 straps cross the slices and meet their M6
+# supply pins. Cut pitches keep the V6 and V8 arrays at the deck's spacing.
+set bump_pitch       50.0
+set pdn_m5_width      0.120
+set pdn_m5_spacing    0.072
+set pdn_m5_pitch      5.400
+set pdn_m6_width      0.288
+set pdn_m6_spacing    0.096
+set pdn_m6_pitch      5.400
+set pdn_m7_width      0.544
+set pdn_m7_spacing    0.192
+set pdn_m7_pitch     10.800
+set pdn_m8_width      1.600
+set pdn_m8_spacing    1.600
+set pdn_m9_width      1.600
+set pdn_m9_spacing    1.600
+set pdn_v6_cut_pitch  0.078
+set pdn_v8_cut_pitch  0.114
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers  {M2 M7}
+set clock_layers   {M4 M7}
+set place_density  0.60
+set scan_keep      {u_*_sync/*}

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run at every landing
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+jobs=${CI_JOBS:-8}
+out=build/ci
+
+# Function at both levels
+step slice-function signoff run signoff/dsc_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/slice_function
+step top-function signoff run signoff/dsc_top.toml --only lock,design,bench,mutants -j "$jobs" --out $out/top_function
+step loop-bound python3 tools/check_loop_bound.py
+
+# Slice through placement, floorplan and scan targets. The global placement
+# stage fails on unconstrained endpoints, unmatched constraints, illegal
+# macros and open supplies.
+step slice-place make place LEVEL=dsc_slice
+step slice-floorplan python3 tools/check_floorplan.py --level dsc_slice
+step slice-vt-share python3 tools/vt_share.py build/dsc_slice/1_synth.v
+step slice-early signoff run signoff/dsc_slice.toml --early build/dsc_slice/4_place.odb --out $out/slice_early
+
+# Top constraints on its synthesized netlist
+step top-synth make synth LEVEL=dsc_top
+step top-vt-share python3 tools/vt_share.py build/dsc_top/1_synth.v
+step top-early signoff run signoff/dsc_top.toml --early build/dsc_top/1_synth.v --out $out/top_early
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
