@@ -407,3 +407,108 @@ the output stalls. Because the interpolated gain already follows the
 Doppler ramp between pilots, the latched taps are counter-rotated by the
 estimator's phase ramp before interpolation. The Doppler is then removed
 once, by the NCO, and the interpolator sees only the residual.
+
+7 Floorplan
+===========
+
+7.1 Slice
+---------
+
+The slice is a 3:2 rectangle routed on M1 to M6. Its height is a multiple
+of 8.64 um and its width a multiple of 1.728 um, so that rows and tracks
+stay aligned in the mirrored copies. Together these make the height step by
+17.28 um. Utilization is the standard-cell area after synthesis and scan
+replacement over the core area beside the four banks. The core lies 1.08 um
+inside the die. The outlines on this grid near the first synthesis
+(4,022 um2 of standard cells, run ``place-1`` in ``runs/``) are compared in
+the following table.
+
+==================  ========================  ============
+Outline (um)        Core beside banks (um2)   Utilization
+==================  ========================  ============
+103.68 x 69.12      3,989                     100.8 %
+129.60 x 86.40      7,927                     50.7 %
+155.52 x 103.68     12,760                    31.5 %
+==================  ========================  ============
+
+The outline is 129.60 x 86.40 um. The final revision's 8% more logic gives
+about 54.8% in the same outline.
+
+The four banks stand in one row along the north edge as two facing pairs.
+In each pair the left bank is mirrored (MY) and the right one is R0, so the
+pins of both (M4, on one edge) face a channel of 12.008 um, in which the
+bank input and capture registers and the hold buffers are placed. The read
+data comes south to the bank mux and the interpolator. Every slice pin is on
+the south edge on M5, in groups in data-flow order: chips, symbols,
+registers, test, then clock and reset.
+
+The top keeps a third of the M6 tracks over each slice as three horizontal
+bands, each a ninth of the slice height (9.6 um), with equal gaps between
+them and to both edges. The slice has no wiring and no power in the bands.
+Its grid is M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch, and its
+supply pins are the M6 straps.
+
+7.2 Top
+-------
+
+The top is 438.912 x 207.36 um, routed on M1 to M7 with M8 and M9 for
+power. The slices stand in two rows of three about a horizontal spine of
+17.28 um. The upper row (``u_slice_0`` to ``u_slice_2``, west to east) is
+placed R0 and the lower row (``u_slice_3`` to ``u_slice_5``) MX, so every
+slice's pins face the spine. The channels between slices in a row are
+11.664 um. The spine holds the crossbar at its west end, the AHB slave and
+register master in the middle, and the FIFOs and FEC merge at the east end.
+Channelizer, clock, reset and test pins are on the west edge, FEC pins on
+the east edge, and AHB pins on the north edge above the channel between
+``u_slice_1`` and ``u_slice_2``. The top routes on M6 only inside the
+slices' reserved bands and in its own area.
+
+The power mesh is M8 and M9 at a 50 um pitch under a bump array with one
+bump of each rail every 50 um in both directions. M7 straps cross the slices
+and meet their M6 supply pins.
+
+8 Budgets
+=========
+
+8.1 Clock
+---------
+
+The clock tree is built to the 60 ps clock-pin slew limit at the slow
+corner. Setup uses 30 ps of uncertainty and hold 10 ps, with 5% on-chip
+variation on cells and nets and 10% on the banks, whose view is typical
+only.
+
+8.2 Slice ports
+---------------
+
+Both sides of every slice port are registers next to the pins. The top's
+flop and its wire to the slice pin take at most 300 ps of the 1,111 ps
+period, and the slice keeps the rest. The slice's timing views are written
+per corner from its routed layout with an SDC without ``set_driving_cell``.
+The slice keeps 6 ps of hold margin of its own, because hold across the
+partition edge at FF has only about 14 ps.
+
+8.3 Power
+---------
+
+Static IR drop is limited to 3% per rail in total. The slice is allowed 1%
+from its M6 pins and the top 2% from its bumps to the slice pins and its own
+cells. Each bank is taken at 3 mW.
+
+8.4 Cell mix
+------------
+
+SLVT cells are at most 28% of each level's cells. Synthesis maps to LVT and
+RVT, and repair may use SLVT.
+
+9 Test
+======
+
+Scan flops replace every flop but those of the reset and clock-domain
+synchronizers. Each slice has eight chains. The top concatenates chain i of
+each slice with its own ``clk`` segments into top chain i (``scan_in[i]`` to
+``scan_out[i]``, i = 0 to 7), and the ``hclk`` flops form chain 8. A lockup
+latch follows the last flop of every chain segment, in the slices and in
+the top. Clock gates are ICG cells behind a wrapper, with the test enable on
+``scan_en``. ASAP7's scan flop has an inverted output only, so each flop
+inverts the shifted data.

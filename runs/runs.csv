@@ -1,0 +1,4 @@
+run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
+synth-1,adcb903,dsc_slice,synthesis,,,,,,,stock synth and abc -D 1000: 48-bit adds and products near 1 ns before placement
+place-1,ec3189c,dsc_slice,placement,15.4,0.0,-14.7,,,4056.7,ideal clocks; hold at FF before the clock tree
+place-1,ec3189c,dsc_top,placement,1.5,0.0,-11.8,,,2765.8,ideal clocks; slice views from its placed database
