@@ -222,7 +222,9 @@ Port                 Dir    Bits   Edge   Function
 
 Each FEC port is a valid/ready link. A symbol is transferred in a cycle in
 which ``fec_valid[f]`` and ``fec_ready[f]`` are both 1. While
-``fec_valid[f]`` is 1 and ``fec_ready[f]`` is 0 the outputs hold. Each port
+``fec_valid[f]`` is 1 and ``fec_ready[f]`` is 0 the outputs hold. While
+``fec_valid[f]`` is 0, the port's ``fec_i``, ``fec_q``, ``fec_weight`` and
+``fec_slice`` bits are 0. Each port
 takes the slices assigned to it in round-robin order, starting after the
 slice last served, and skips slices with nothing to send. The order between
 slices is therefore free, and the receiver separates the streams by
@@ -249,7 +251,10 @@ response. Byte and halfword writes reach the slice registers as
 ``reg_strobe`` bits, so the inactive byte lanes of ``ahb_wdata`` are never
 written. Every transfer to a slice or to a top register crosses into ``clk``
 and waits, with ``ahb_readyout`` at 0, until the core answers.
-``AHB_STATUS`` answers without wait states.
+``AHB_STATUS`` answers without wait states, and a write to it is ignored
+with an OKAY response. ``ahb_rdata`` is 0 except in the last cycle of a
+read's data phase. When no transfer is in its data phase, ``ahb_readyout``
+is 1 and ``ahb_resp`` is OKAY.
 
 3.3 Top registers
 -----------------
@@ -300,7 +305,12 @@ Register master            Cleared                            A pending request 
 Slices                     Held in reset, disabled            No effect
 =========================  =================================  ===============================
 
-A request issued before a core reset is never carried out after it. After
+A request issued before a core reset is never carried out after it. An
+access whose answer has already crossed into ``hclk`` when the core's reset
+reaches ``hclk`` may still complete with OKAY. Every other access to the
+core that is pending or starts while the core is in reset ends with ERROR.
+``fec_valid`` falls within three ``clk`` cycles of ``rst_n`` falling and
+stays 0 until after the release. After
 ``hresetn`` is released, the slave takes an access in the first cycle. After
 ``rst_n`` is released, the slave answers ERROR until the core's release has
 reached ``hclk`` through its synchronizer (at most 4 ``hclk`` cycles), and

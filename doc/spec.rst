@@ -87,7 +87,9 @@ disable followed by an enable does: an open read stops, symbols not yet sent
 are discarded and the loop is cleared. The chip that caused it is dropped.
 While waiting, a chip with ``chip_slot`` at 1 and ``chip_pilot`` at 0 is
 also a framing error, and the slice stays waiting. Writing ``ENABLE`` to 1
-while it is already 1 changes nothing. A chip with ``chip_slot``
+while it is already 1 changes nothing. Enabling a slice does not clear
+``INTERVALS``, ``DROPS`` or the sticky ``STATUS`` bits. Only ``rst_n``
+clears them, besides the writes that the interface document gives. A chip with ``chip_slot``
 at 1 and pos = 0 starts a new superframe: the descrambler is seeded again
 and the numbering goes on.
 
@@ -340,7 +342,9 @@ Chip rate             SF 2    SF 4    SF 8    SF 16
 500 Mchip/s (r = 5/9) 3       6       6       6
 ====================  ======  ======  ======  ======
 
-The sustained stall budget per interval is 1,476 / r - 1,440 cycles for one
+A port that mixes spreading factors is supported when the symbols of all
+its slices in one interval, the sum of 1,440 / SF over them, fit within
+1,476 / r cycles. The sustained stall budget per interval is 1,476 / r - 1,440 cycles for one
 slice alone on its port at SF 2 or more: 36 cycles at 900 Mchip/s and 1,217
 at 500 Mchip/s.
 
