@@ -289,8 +289,8 @@ the synchronizer into ``hclk``.
 ----------
 
 Both resets may be asserted at any time, alone or together. Each must stay
-asserted for at least 40 ns, which is 36 ``clk`` cycles and 16 ``hclk``
-cycles (specification section 5.3). The behaviour of each port during and
+asserted for at least 36 ``clk`` cycles and 16 ``hclk`` cycles, about
+40 ns (specification section 5.3). The behaviour of each port during and
 after a reset is listed in the following table.
 
 =========================  =================================  ===============================

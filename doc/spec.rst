@@ -390,8 +390,8 @@ release of the acknowledge        6            11.0
 sum                                            37.0
 ================================  ===========  =========
 
-The minimum length of either reset is therefore 40 ns, 36 ``clk`` cycles and
-16 ``hclk`` cycles.
+The minimum length of either reset is therefore 36 ``clk`` cycles and 16
+``hclk`` cycles, about 40 ns, counted in cycles of each clock.
 
 6 Final revision
 ================

@@ -57,7 +57,60 @@ Run                 Content
                     marker without pilot while waiting
 ==================  ==========================================================
 
-3 Mutants that no test reaches
+3 Top testbench
+===============
+
+``tb/dsc_top_tb.sv`` runs the cases of ``tests/cases/top/`` with an AHB
+master of its own. It separates the FEC streams by ``fec_slice`` and
+compares each slice's symbols bit for bit. In every run it checks that the
+FEC outputs hold while stalled and that the AHB outputs are idle when no
+transfer is in its data phase. The runs are listed in the following table.
+
+==================  ==========================================================
+Run                 Content
+==================  ==========================================================
+``workload``        six slices at 900 Mchip/s on distinct ports, settings
+                    changed in mid-traffic, ``chips_per_cycle``
+``overrun``         three slices on a port at SF 2 and 500 Mchip/s without
+                    loss, and at 900 Mchip/s with the overrun flag
+``ready``           one stream through four slices, FEC always ready, random
+                    and shared three ways
+``backpressure``    both FEC ports held for 5,000 cycles, count per interval
+                    and bit-exact output after recovery
+``reassign``        refused route writes, slice 3 moved in mid-traffic while
+                    slices 0 to 2 stay bit-exact
+``resets``          each reset alone in mid-traffic, accesses in the first
+                    cycles after each release
+``reset_sweep``     each reset and both together at the minimum length,
+                    started in every ``hclk`` cycle of a write and a read
+``registers``       byte and halfword lanes, ERROR responses, AHB protocol
+==================  ==========================================================
+
+4 Planned runs
+==============
+
+The following checks are planned for the first full pass of both levels and
+have not been run.
+
+===============================  =============================================
+Check                            Content
+===============================  =============================================
+flat timing                      both levels' netlists and parasitics, both
+                                 modes, SS and FF, with the partition edge
+                                 (design review R10)
+shift hold                       hold at FF in ``shift`` at each level and
+                                 flat (design review R11)
+scan shift simulation            a pattern through every chain of the routed
+                                 netlists
+four-state simulation            no control output unknown after reset
+combined IR drop                 slice and top drops added against 3%, with
+                                 each slice's power from its own sign-off run
+                                 (design review C2)
+final revision                   rate tracking on with a Doppler ramp, and the
+                                 bit-off comparison (design review C3)
+===============================  =============================================
+
+5 Mutants that no test reaches
 ==============================
 
 Some mutants of the slice survive because no input can make them visible.

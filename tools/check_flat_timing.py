@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_flat_timing.py : flat timing of the top and its six slices
+# ============================================================================
+"""Times the top's final netlist with every slice linked from the slice's own
+final netlist, with each level's extracted parasitics, in sta: func and shift
+at SS (setup and hold) and FF (hold), one corner a session. Fails on any
+negative slack and reports the worst paths across the slice edge."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+SESSIONS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP|FILLERxp5)\w*_ASAP7_75t_")
+ESTIMATE_NOTE = "ESTIMATE: placed netlists, no parasitics, ideal clocks; not a sign-off figure"
+
+
+class CheckError(Exception):
+    pass
+
+
+def session(root, work, mode, corner, inputs, paths, timeout):
+    """One sta run; returns {key: value} from its results file."""
+    folder = os.path.join(work, "%s_%s" % (mode, corner))
+    os.makedirs(folder, exist_ok=True)
+    results = os.path.join(folder, "results.txt")
+    if os.path.exists(results):
+        os.remove(results)
+    env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_WORK=folder, FLAT_RESULTS=results,
+               FLAT_PATHS=str(paths), FLAT_TOP_NETLIST=inputs["top_netlist"],
+               FLAT_SLICE_NETLIST=inputs["slice_netlist"], FLAT_SDC=inputs["sdc"],
+               FLAT_TOP_SPEF=inputs["top_spef"].get(corner, ""),
+               FLAT_SLICE_SPEF=inputs["slice_spef"].get(corner, ""))
+    log = os.path.join(folder, "sta.log")
+    command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1",
+               os.path.join(root, "flow", "scripts", "flat_timing.tcl")]
+    try:
+        done = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=root, env=env)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError("%s %s: sta did not finish: %s" % (mode, corner, error))
+    text = done.stdout + done.stderr
+    with open(log, "w") as handle:
+        handle.write(text)
+    if done.returncode != 0 or "FLAT_TIMING_DONE" not in text:
+        tail = [line for line in text.splitlines() if line.startswith("Error")] or text.splitlines()[-5:]
+        raise CheckError("%s %s: sta failed (see %s): %s" % (mode, corner, log, " | ".join(tail[:3])))
+
+    # A black box other than a physical cell, or a parasitic that names
+    # nothing, means the levels do not fit together.
+    for found in re.finditer(r"module (\S+) not found\. Creating black box", text):
+        if not PHYSICAL.match(found.group(1)):
+            raise CheckError("%s %s: no definition of %s (see %s)" % (mode, corner, found.group(1), log))
+    lost = re.search(r"^Warning.*\.spef line \d+, .* not found.*$", text, re.M)
+    if lost:
+        raise CheckError("%s %s: %s" % (mode, corner, lost.group(0)))
+
+    figures = {}
+    try:
+        with open(results) as handle:
+            for line in handle:
+                key, _, value = line.strip().partition(" ")
+                figures[key] = value
+    except OSError as error:
+        raise CheckError("%s %s: no results: %s" % (mode, corner, error))
+    return figures
+
+
+def slack(figures, key, mode, corner):
+    value = figures.get(key)
+    if value is None:
+        raise CheckError("%s %s: the results have no %s" % (mode, corner, key))
+    if value == "none":
+        return None
+    try:
+        return float(value)
+    except ValueError:
+        raise CheckError("%s %s: unparsed %s value %r" % (mode, corner, key, value))
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    root = os.path.dirname(here)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-out", default=os.path.join(root, "build", "signoff", "dsc_top"),
+                        help="the top's sign-off run folder")
+    parser.add_argument("--slice-out", default=os.path.join(root, "build", "signoff", "dsc_slice"),
+                        help="the slice's sign-off run folder")
+    parser.add_argument("--top-netlist", help="default TOP_OUT/layout/final.v")
+    parser.add_argument("--slice-netlist", help="default SLICE_OUT/layout/final.v")
+    parser.add_argument("--top-spef-dir", help="default TOP_OUT/parasitics, holding CORNER.spef")
+    parser.add_argument("--slice-spef-dir", help="default SLICE_OUT/parasitics, holding CORNER.spef")
+    parser.add_argument("--estimate", action="store_true",
+                        help="time without parasitics and with ideal clocks (never a sign-off figure)")
+    parser.add_argument("--sdc", default=os.path.join(root, "flow", "sdc", "dsc_top.sdc"))
+    parser.add_argument("--patch", help="fault to apply to a copy of the SDC (patch -p1 from the root)")
+    parser.add_argument("--build", default=os.path.join(root, "build", "checks", "flat_timing"))
+    parser.add_argument("--paths", type=int, default=10, help="edge paths listed in each log")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at once, one thread each")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
+    args = parser.parse_args()
+
+    start = time.time()
+    work = os.path.abspath(args.build)
+    os.makedirs(work, exist_ok=True)
+    inputs = {
+        "top_netlist": os.path.abspath(args.top_netlist or os.path.join(args.top_out, "layout", "final.v")),
+        "slice_netlist": os.path.abspath(args.slice_netlist or os.path.join(args.slice_out, "layout", "final.v")),
+        "sdc": os.path.abspath(args.sdc), "top_spef": {}, "slice_spef": {},
+    }
+    try:
+        if shutil.which("sta") is None:
+            raise CheckError("sta is not on PATH")
+        for key in ("top_netlist", "slice_netlist", "sdc"):
+            if not os.path.isfile(inputs[key]):
+                raise CheckError("missing %s %s" % (key.replace("_", " "), inputs[key]))
+        if not args.estimate:
+            for level, folder in (("top", args.top_spef_dir or os.path.join(args.top_out, "parasitics")),
+                                  ("slice", args.slice_spef_dir or os.path.join(args.slice_out, "parasitics"))):
+                for corner in ("SS", "FF"):
+                    path = os.path.abspath(os.path.join(folder, corner + ".spef"))
+                    if not os.path.isfile(path):
+                        raise CheckError("missing %s parasitics %s (use --estimate before sign-off)" % (level, path))
+                    inputs[level + "_spef"][corner] = path
+        if args.patch:
+            copy = os.path.join(work, "patched")
+            shutil.rmtree(copy, ignore_errors=True)
+            relative = os.path.relpath(inputs["sdc"], root)
+            os.makedirs(os.path.dirname(os.path.join(copy, relative)), exist_ok=True)
+            shutil.copy(inputs["sdc"], os.path.join(copy, relative))
+            patched = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(args.patch)],
+                                     capture_output=True, text=True)
+            if patched.returncode != 0:
+                raise CheckError("the fault does not apply: " + (patched.stdout + patched.stderr).strip())
+            inputs["sdc"] = os.path.join(copy, relative)
+            print("NOTE fault applied to a copy of the SDC: %s" % args.patch)
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            futures = {pool.submit(session, root, work, mode, corner, inputs, args.paths, args.timeout):
+                       (mode, corner) for mode, corner in SESSIONS}
+            found = {}
+            errors = []
+            for future in concurrent.futures.as_completed(futures):
+                try:
+                    found[futures[future]] = future.result()
+                except CheckError as error:
+                    errors.append(str(error))
+        if errors:
+            raise CheckError("; ".join(errors))
+
+        rows = []
+        for mode, corner in SESSIONS:
+            figures = found[(mode, corner)]
+            if figures.get("estimate") != ("1" if args.estimate else "0"):
+                raise CheckError("%s %s: the session did not run as asked" % (mode, corner))
+            checks = ["setup", "hold"] if corner == "SS" else ["hold"]
+            for check in checks:
+                rows.append((mode, corner, check, slack(figures, "worst_" + check, mode, corner),
+                             slack(figures, "edge_%s_into" % check, mode, corner),
+                             slack(figures, "edge_%s_out_of" % check, mode, corner)))
+    except CheckError as error:
+        print("FAIL %s" % error)
+        return 1
+
+    if args.estimate:
+        print(ESTIMATE_NOTE)
+    print("instances %s, slice edge pins %s" % (found[SESSIONS[0]]["instances"], found[SESSIONS[0]]["edge_pins"]))
+    print("%-6s %-6s %-6s %12s %14s %14s" % ("mode", "corner", "check", "worst (ps)", "into slice", "out of slice"))
+
+    def shown(value):
+        return "none" if value is None else "%.1f" % value
+
+    misses = []
+    suffix = "_estimate" if args.estimate else ""
+    for mode, corner, check, worst, into, out_of in rows:
+        print("%-6s %-6s %-6s %12s %14s %14s" % (mode, corner, check, shown(worst), shown(into), shown(out_of)))
+        print("FIGURE flat_%s_%s_%s_ps%s %s" % (check, mode, corner, suffix, shown(worst)))
+        edge = [value for value in (into, out_of) if value is not None]
+        if edge:
+            print("FIGURE flat_edge_%s_%s_%s_ps%s %.1f" % (check, mode, corner, suffix, min(edge)))
+        if worst is not None and worst < 0:
+            misses.append("%s %s %s %.1f ps" % (mode, corner, check, worst))
+    print("logs and edge paths in %s/MODE_CORNER/sta.log" % work)
+    print("runtime %.0f s" % (time.time() - start))
+    label = " (%s)" % ESTIMATE_NOTE if args.estimate else ""
+    if misses:
+        print("FAIL negative slack: %s%s" % (", ".join(misses), label))
+        return 1
+    print("PASS flat timing: no negative slack in %d sessions%s" % (len(SESSIONS), label))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
