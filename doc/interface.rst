@@ -254,7 +254,8 @@ and waits, with ``ahb_readyout`` at 0, until the core answers.
 ``AHB_STATUS`` answers without wait states, and a write to it is ignored
 with an OKAY response. ``ahb_rdata`` is 0 except in the last cycle of a
 read's data phase. When no transfer is in its data phase, ``ahb_readyout``
-is 1 and ``ahb_resp`` is OKAY.
+is 1 and ``ahb_resp`` is OKAY. ``ahb_rdata`` is 0 in both cycles of an ERROR
+response.
 
 3.3 Top registers
 -----------------
@@ -300,7 +301,7 @@ Channelizer inputs         Chips are dropped                  No effect
 FEC outputs                ``fec_valid`` is 0                 No effect
 AHB slave                  Access to a slice or top register  ``ahb_readyout`` is 1,
                            ends with ERROR; a pending one     ``ahb_resp`` OKAY,
-                           ends with ERROR                    no access is taken
+                           ends with ERROR (section 3.4)      no access is taken
 Register master            Cleared                            A pending request is dropped
 Slices                     Held in reset, disabled            No effect
 =========================  =================================  ===============================
@@ -324,9 +325,11 @@ taken from the third ``clk`` cycle after the release.
 Case                                           Outcome
 =============================================  ==============================
 AHB access during a core reset                 ERROR response, no effect
-Core reset during an AHB access to the core    ERROR response; the access
-                                               may or may not have been
-                                               done in the slice
+Core reset during an AHB access to the core    ERROR response, or OKAY if
+                                               the answer had already
+                                               crossed into ``hclk``; the
+                                               access may or may not have
+                                               been done in the slice
 AHB reset during an access to the core         A request that the register
                                                master has taken completes in
                                                the slice and its answer is

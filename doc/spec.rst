@@ -357,7 +357,8 @@ at 500 Mchip/s.
 While ``rst_n`` is 0 the slices are disabled, the FEC ports show no symbol,
 chips are dropped and the register master is cleared. An AHB access to a
 slice or top register gets an ERROR response, and one that was waiting for
-the core ends with ERROR. A request issued before a core reset is never
+the core ends with ERROR, unless its answer had already crossed into
+``hclk``. A request issued before a core reset is never
 carried out after it.
 
 5.2 AHB reset

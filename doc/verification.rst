@@ -132,3 +132,22 @@ second slot of the write buffer        one read in four cycles never fills it
 bank write during reset                the word is written again before any
                                        read
 =====================================  =======================================
+
+Some mutants of the top survive for the same kind of reason. They are
+listed in the following table.
+
+=====================================  =======================================
+Mutant                                 Reason
+=====================================  =======================================
+spine busy counter without reset       the slice stops sending one cycle into
+                                       its reset, so the counter drains long
+                                       before the 36-cycle minimum reset ends
+busy flag one cycle short              a route write comes a whole AHB round
+                                       trip after the disable, far more than
+                                       the 7-cycle window
+aggregator reset released two cycles   the slice registers ``rst_n`` and
+early                                  ``sym_ready`` at its pins, so no credit
+                                       is lost
+bit 15 of the slice's chip count       needs more than 32,768 chips on one
+                                       port, twice the longest top case
+=====================================  =======================================

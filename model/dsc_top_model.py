@@ -107,8 +107,8 @@ class RegisterMap:
         strobe = lane_strobe(offset, size)
         if strobe is None:
             return Response(True)
-        if offset & ~3 == AHB_STATUS_ADDRESS and not write:
-            return Response(False, 1 if self.core_up else 0)
+        if offset & ~3 == AHB_STATUS_ADDRESS:
+            return Response(False, 1 if self.core_up and not write else 0)
         if offset >= AHB_STATUS_ADDRESS:
             return Response(True)
         if not self.core_up:

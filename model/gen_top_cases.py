@@ -534,6 +534,15 @@ def register_vectors(taps):
     v.transfer(AHB_STATUS_ADDRESS, size=1)
     v.transfer(AHB_STATUS_ADDRESS + 2, size=1)
 
+    # writes to AHB_STATUS are ignored with OKAY
+    v.transfer(AHB_STATUS_ADDRESS, True, 2, 0x0000_0000)
+    v.transfer(AHB_STATUS_ADDRESS)
+    v.transfer(AHB_STATUS_ADDRESS, True, 2, 0xFFFF_FFFE)
+    v.transfer(AHB_STATUS_ADDRESS + 3, True, 0, 0xFFFF_FFFF)
+    v.transfer(AHB_STATUS_ADDRESS + 2, True, 1, 0xFFFF_FFFF)
+    v.transfer(AHB_STATUS_ADDRESS)
+    v.transfer(AHB_STATUS_ADDRESS + 1, True, 1, 0xFFFF_FFFF)
+
     # IDLE, BUSY and deselected transfers are not taken
     v.transfer(target, True, 2, 0x0000_0ABC)
     v.ignored(target, True, 0x0000_1111, trans=0)

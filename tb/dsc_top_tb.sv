@@ -467,8 +467,8 @@ module dsc_top_tb;
     return -1;
   endfunction
 
-  // The core reset reaches the FEC registers through the synchronous reset
-  // tree, so fec_valid is judged from the fourth edge after assertion.
+  // fec_valid may stay 1 for three clk edges after rst_n falls, so it is
+  // judged from the fourth edge on.
   localparam int RESET_GRACE_EDGES = 3;
   int rst_low_edges = 0;
 
@@ -479,6 +479,8 @@ module dsc_top_tb;
       if (clk_checks) begin
         if (rst_low_edges >= RESET_GRACE_EDGES && !rst_n && fec_valid[f])
           fail($sformatf("fec_valid[%0d] is 1 during the core reset", f));
+        if (!fec_valid[f] && fields !== 37'd0)
+          fail($sformatf("FEC port %0d shows %h without fec_valid", f, fields));
         if (rst_n && rst_low_edges == 0 && fec_valid_prev[f] && !fec_ready_prev[f] &&
             (!fec_valid[f] || fields !== fec_fields_prev[f]))
           fail($sformatf("FEC port %0d changed a symbol that was not taken", f));
@@ -539,6 +541,7 @@ module dsc_top_tb;
   // data-phase owner and the other slave's wait states
   bit dp_ours = 0;
   bit dp_active = 0;
+  bit dp_write = 0;
   int other_wait = 0;
   int other_wait_request = 0;
   logic other_ready;
@@ -548,19 +551,27 @@ module dsc_top_tb;
   assign other_ready = (other_wait == 0);
   assign ahb_ready = dp_ours ? ahb_readyout : other_ready;
 
+  // Outside a transfer the slave shows OKAY without wait states, and
+  // ahb_rdata is 0 except in the last cycle of a read's data phase.
   always @(posedge hclk) begin
     if (!hresetn) begin
       if (hclk_checks && hreset_prev && (!ahb_readyout || ahb_resp))
         fail("AHB slave not idle with OKAY during hresetn");
+      if (hclk_checks && hreset_prev && ahb_rdata !== 32'd0)
+        fail($sformatf("ahb_rdata is %h during hresetn", ahb_rdata));
       dp_ours <= 1'b0;
       dp_active <= 1'b0;
+      dp_write <= 1'b0;
       other_wait <= 0;
     end else begin
       if (hclk_checks && !dp_active && (!ahb_readyout || ahb_resp))
         fail("AHB slave shows a wait state or ERROR without a transfer");
+      if (hclk_checks && !(dp_active && !dp_write && ahb_readyout) && ahb_rdata !== 32'd0)
+        fail($sformatf("ahb_rdata is %h outside the last cycle of a read", ahb_rdata));
       if (ahb_ready) begin
         dp_ours <= ahb_sel;
         dp_active <= ahb_sel && ahb_trans[1];
+        dp_write <= ahb_write;
         if (!ahb_sel && ahb_trans[1])
           other_wait <= other_wait_request;
         else
@@ -1329,6 +1340,9 @@ module dsc_top_tb;
   localparam int KIND_AHB  = 1;
   localparam int KIND_BOTH = 2;
 
+  int sweep_okay = 0;
+  int sweep_error = 0;
+
   task automatic run_reset_sweep();
     int span;
     check_reset_values();
@@ -1361,6 +1375,8 @@ module dsc_top_tb;
       for (int write = 0; write < 2; write++)
         for (int offset = 0; offset <= span; offset++)
           sweep_step(kind, write, offset);
+    $display("reset sweep: %0d transfers ended OKAY and %0d ERROR across a core reset",
+             sweep_okay, sweep_error);
   endtask
 
   task automatic sweep_step(int kind, int write, int offset);
@@ -1427,6 +1443,10 @@ module dsc_top_tb;
     end else begin
       // A transfer still open once the reset has had time to reach hclk
       // must end with ERROR.
+      if (!aborted && result.done && result.error)
+        sweep_error++;
+      else if (!aborted && result.done)
+        sweep_okay++;
       if (!aborted && result.done && !result.error &&
           result.end_time > core_reset_time + 4.0 * hclk_period)
         fail($sformatf("sweep %0d %s %0d: %h answered OKAY %0.1f ns after the core reset",

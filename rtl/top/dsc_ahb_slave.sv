@@ -92,6 +92,7 @@ module dsc_ahb_slave (
       wdata_pending_q <= 1'b0;
     end else begin
       wdata_pending_q <= core_take && ahb_write;
+      rdata_q         <= '0;
 
       case (phase_q)
         PHASE_IDLE: begin
@@ -102,7 +103,7 @@ module dsc_ahb_slave (
           end else if (transfer && !core_hit) begin
             readyout_q <= 1'b1;
             resp_q     <= 1'b0;
-            rdata_q    <= {31'd0, core_up};
+            rdata_q    <= {31'd0, core_up && !ahb_write};
           end else if (transfer) begin
             phase_q    <= PHASE_CORE;
             readyout_q <= 1'b0;
@@ -126,14 +127,14 @@ module dsc_ahb_slave (
             resp_q  <= 1'b1;
             req_q   <= 1'b0;
           end else if (req_q && ack) begin
-            req_q   <= 1'b0;
-            rdata_q <= resp_rdata;
+            req_q <= 1'b0;
             if (resp_error) begin
               phase_q <= PHASE_ERROR;
               resp_q  <= 1'b1;
             end else begin
               phase_q    <= PHASE_IDLE;
               readyout_q <= 1'b1;
+              rdata_q    <= write_q ? 32'd0 : resp_rdata;
             end
           end else if (!req_q && !ack) begin
             req_q <= 1'b1;

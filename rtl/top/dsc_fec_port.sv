@@ -79,10 +79,16 @@ module dsc_fec_port #(
     end
   end
 
+  // The output fields are 0 whenever fec_valid is 0, in reset as well.
   always_ff @(posedge clk) begin
-    if (out_load) begin
+    if (!reset_n) begin
+      out_data_q <= '0;
+    end else if (out_load) begin
       out_data_q <= skid_valid_q ? skid_data_q : incoming;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!skid_valid_q) begin
       skid_data_q <= incoming;
     end

@@ -121,13 +121,11 @@ module dsc_reg_master (
   // access sequence
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      step_q       <= STEP_IDLE;
-      armed_q      <= 1'b0;
-      ack_q        <= 1'b0;
-      resp_rdata_q <= '0;
-      resp_error_q <= 1'b0;
-      slice_req_q  <= '0;
-      target_q     <= '0;
+      step_q      <= STEP_IDLE;
+      armed_q     <= 1'b0;
+      ack_q       <= 1'b0;
+      slice_req_q <= '0;
+      target_q    <= '0;
     end else begin
       slice_req_q <= '0;
 
@@ -152,10 +150,8 @@ module dsc_reg_master (
 
         STEP_SLICE: begin
           if (slice_answer) begin
-            resp_rdata_q <= slice_answer_data;
-            resp_error_q <= 1'b0;
-            ack_q        <= ahb_up;
-            step_q       <= STEP_IDLE;
+            ack_q  <= ahb_up;
+            step_q <= STEP_IDLE;
             if (ahb_up) begin
               step_q <= STEP_DONE;
             end
@@ -163,10 +159,8 @@ module dsc_reg_master (
         end
 
         STEP_TOP: begin
-          resp_rdata_q <= top_rdata;
-          resp_error_q <= route_refused;
-          ack_q        <= ahb_up;
-          step_q       <= STEP_IDLE;
+          ack_q  <= ahb_up;
+          step_q <= STEP_IDLE;
           if (ahb_up) begin
             step_q <= STEP_DONE;
           end
@@ -179,6 +173,18 @@ module dsc_reg_master (
           end
         end
       endcase
+    end
+  end
+
+  // The answer is kept through a core reset. An acknowledge that is already
+  // on its way into hclk must still find the data it was sent with.
+  always_ff @(posedge clk) begin
+    if (step_q == STEP_SLICE && slice_answer) begin
+      resp_rdata_q <= slice_answer_data;
+      resp_error_q <= 1'b0;
+    end else if (step_q == STEP_TOP) begin
+      resp_rdata_q <= top_rdata;
+      resp_error_q <= route_refused;
     end
   end
 

@@ -51,6 +51,8 @@ module dsc_top (
   logic         ahb_up_clk;
   logic         master_reset_n;
   logic         crossbar_reset_n;
+  logic         aggregator_release_n;
+  logic         aggregator_reset_q;
   logic         aggregator_reset_n;
 
   logic         req_hclk;
@@ -167,16 +169,23 @@ module dsc_top (
     .data_out (crossbar_reset_n)
   );
 
-  // The aggregator follows one cycle later, so that its first credits
-  // cannot reach a slice that is still in reset.
+  // The aggregator enters reset one cycle after the root, so that fec_valid
+  // falls by the third edge. It leaves reset one cycle after the slices, so
+  // that its first credits cannot reach a slice that is still in reset.
   dsc_pipe #(
     .WIDTH  (1),
-    .STAGES (3)
+    .STAGES (2)
   ) u_aggregator_reset_pipe (
     .clk      (clk),
     .data_in  (core_up_q),
-    .data_out (aggregator_reset_n)
+    .data_out (aggregator_release_n)
   );
+
+  always_ff @(posedge clk) begin
+    aggregator_reset_q <= core_up_q && aggregator_release_n;
+  end
+
+  assign aggregator_reset_n = aggregator_reset_q;
 
   // ==========================================================================
   // Register access
