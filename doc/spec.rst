@@ -439,6 +439,15 @@ Outline (um)        Core beside banks (um2)   Utilization
 The outline is 129.60 x 86.40 um. The final revision's 8% more logic gives
 about 54.8% in the same outline.
 
+The tap count ``INTERP_TAPS`` sets the slice's size. The first synthesis
+gave 27,753 cells with four taps and 23,758 with three (run ``synth-2``), so
+one tap costs about 4,000 cells, not the 2,200 planned, mostly in the exact
+48-bit coefficient generators. Three taps come nearer the estimate of 24,000
+cells, but their 3,450 um2 of standard cells give 43.5% in this outline and
+about 47% after the final drop, against the targets of 50% and 54%, and no
+other 3:2 outline on the grid comes nearer. Four taps meet both targets, so
+``INTERP_TAPS`` is 4 and the slice is 16% above its cell estimate.
+
 The four banks stand in one row along the north edge as two facing pairs.
 In each pair the left bank is mirrored (MY) and the right one is R0, so the
 pins of both (M4, on one edge) face a channel of 12.008 um, in which the
