@@ -35,13 +35,13 @@ step loop-bound python3 tools/check_loop_bound.py
 # Slice through placement, floorplan and scan targets. The global placement
 # stage fails on unconstrained endpoints, unmatched constraints, illegal
 # macros and open supplies.
-step slice-place make place LEVEL=dsc_slice
+step slice-place make place LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
 step slice-floorplan python3 tools/check_floorplan.py --level dsc_slice
 step slice-vt-share python3 tools/vt_share.py build/dsc_slice/1_synth.v
 step slice-early signoff run signoff/dsc_slice.toml --early build/dsc_slice/4_place.odb --out $out/slice_early
 
 # Top constraints on its synthesized netlist
-step top-synth make synth LEVEL=dsc_top
+step top-synth make synth LEVEL=dsc_top BUILD_DIR=build/dsc_top
 step top-vt-share python3 tools/vt_share.py build/dsc_top/1_synth.v
 step top-early signoff run signoff/dsc_top.toml --early build/dsc_top/1_synth.v --out $out/top_early
 
