@@ -29,7 +29,7 @@ out=build/ci
 
 # Function at both levels
 step slice-function signoff run signoff/dsc_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/slice_function
-step top-function signoff run signoff/dsc_top.toml --only lock,design,bench,mutants -j "$jobs" --out $out/top_function
+step top-function signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/top_function
 step loop-bound python3 tools/check_loop_bound.py
 
 # Slice through placement, floorplan and scan targets. The global placement
