@@ -31,22 +31,51 @@ ifeq ($(LEVEL),dsc_top)
 MACRO_VIEWS := $(addprefix $(VIEWS_DIR)/dsc_slice,.lef _SS.lib _TT.lib _FF.lib)
 endif
 
+# The top stitches its scan segments on the global placement, hangs the
+# slices' clock pins on its tree by a stage script of its own, and traces
+# its chains through the slices on the final database.
+CTS_TCL := flow/scripts/cts.tcl
+ifeq ($(LEVEL),dsc_top)
+CTS_TCL       := flow/scripts/cts_dsc_top.tcl
+TOP_SCAN_TCL  := $(subst :, ,:flow/scripts/scan_stitch_dsc_top.tcl flow/scripts/scan_trace_dsc_top.tcl)
+TOP_SCAN_RUN   = $(OPENROAD_RUN) flow/scripts/scan_stitch_dsc_top.tcl > $(LOGS)/4_scan.log 2>&1 \
+                 || (tail -20 $(LOGS)/4_scan.log; exit 1)
+TOP_TRACE_RUN  = SCAN_TRACE_SOURCE=6_final $(OPENROAD_RUN) flow/scripts/scan_trace_dsc_top.tcl \
+                 > $(LOGS)/6_scan_trace.log 2>&1 || (tail -20 $(LOGS)/6_scan_trace.log; exit 1)
+endif
+
 SETTINGS  := flow/settings/asap7.tcl flow/settings/$(LEVEL).tcl
 SDC       := flow/sdc/$(LEVEL).sdc
 STAGE_TCL := flow/scripts/load.tcl flow/scripts/read_sdc.tcl $(SETTINGS) $(SDC) $(MACRO_VIEWS)
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
 
+# Layout views for streaming. The kit's fakeram has no GDS and stays an
+# empty cell, a black box to the decks.
+KLAYOUT   ?= klayout
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM)/lef/fakeram_256x64.lef $(if $(filter dsc_top,$(LEVEL)),$(VIEWS_DIR)/dsc_slice.lef)
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+             $(if $(filter dsc_top,$(LEVEL)),build/dsc_slice/6_final.gds)
+GDS_EMPTY_CELLS := fakeram_256x64
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gpl place abstract check-floorplan vt-share image clean-level ci FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route final gds abstract check-floorplan vt-share image clean-level ci FORCE
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 gpl:       $(BUILD_DIR)/4_gpl.odb
 place:     $(BUILD_DIR)/4_place.odb
+cts:       $(BUILD_DIR)/5_cts.odb
+grt:       $(BUILD_DIR)/6_grt.odb
+route:     $(BUILD_DIR)/6_route.odb
+final:     $(BUILD_DIR)/6_final.odb
+gds:       $(BUILD_DIR)/6_final.gds
 
 $(STAMPS)/synth.hash: FORCE
 	@$(HASH) $@ flow/scripts/synth.tcl $(SETTINGS) $(RTL_FILES)
@@ -75,19 +104,77 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
 	  || (tail -20 $(LOGS)/3_pdn.log; exit 1)
 
 $(STAMPS)/gpl.hash: $(BUILD_DIR)/3_pdn.odb FORCE
-	@$(HASH) $@ $< flow/scripts/gpl.tcl flow/scripts/checks.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< flow/scripts/gpl.tcl flow/scripts/checks.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)
 
 $(BUILD_DIR)/4_gpl.odb: $(STAMPS)/gpl.hash
 	$(OPENROAD_RUN) flow/scripts/gpl.tcl > $(LOGS)/4_gpl.log 2>&1 \
 	  || (grep -E "^(check|\[ERROR)" $(LOGS)/4_gpl.log; tail -5 $(LOGS)/4_gpl.log; exit 1)
+	$(TOP_SCAN_RUN)
 
 $(STAMPS)/place.hash: $(BUILD_DIR)/4_gpl.odb FORCE
-	@$(HASH) $@ $< flow/scripts/place.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD_RUN) flow/scripts/place.tcl > $(LOGS)/4_place.log 2>&1 \
 	  || (tail -20 $(LOGS)/4_place.log; exit 1)
 	@cat $(BUILD_DIR)/reports/4_place_summary.txt
+
+$(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb
+	@test -f $@
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb FORCE
+	@$(HASH) $@ $< $(CTS_TCL) flow/scripts/reports.tcl flow/scripts/checks.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD_RUN) $(CTS_TCL) > $(LOGS)/5_cts.log 2>&1 \
+	  || (tail -20 $(LOGS)/5_cts.log; exit 1)
+	@cat $(BUILD_DIR)/reports/5_cts_summary.txt
+
+$(STAMPS)/grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
+	@$(HASH) $@ $< flow/scripts/grt.tcl flow/scripts/reports.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.hash
+	$(OPENROAD_RUN) flow/scripts/grt.tcl > $(LOGS)/6_grt.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_grt.log; exit 1)
+	@grep -A12 "GRT-0096" $(LOGS)/6_grt.log | tail -4
+	@cat $(BUILD_DIR)/reports/6_grt_repair_summary.txt
+
+$(STAMPS)/route.hash: $(BUILD_DIR)/6_grt.odb FORCE
+	@$(HASH) $@ $< flow/scripts/route.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD_RUN) flow/scripts/route.tcl > $(LOGS)/6_route.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_route.log; exit 1)
+	@grep "DRT-0199" $(LOGS)/6_route.log | tail -1
+
+$(STAMPS)/extract.hash: $(BUILD_DIR)/6_route.odb FORCE
+	@$(HASH) $@ $< flow/scripts/extract.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)
+
+$(BUILD_DIR)/6_route.spef: $(STAMPS)/extract.hash
+	$(OPENROAD_RUN) flow/scripts/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_extract.log; exit 1)
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef FORCE
+	@$(HASH) $@ $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef flow/scripts/final.tcl \
+	  flow/scripts/reports.tcl flow/scripts/scan_trace.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD_RUN) flow/scripts/final.tcl > $(LOGS)/6_final.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_final.log; exit 1)
+	$(TOP_TRACE_RUN)
+	@cat $(BUILD_DIR)/reports/6_final_summary.txt
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+	@test -f $@
+
+# The GDS is streamed with the kit's cells as instances. KLayout reads the
+# LEFs by absolute path, so the vias do not depend on the DEF's folder.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/scripts/stream_gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd design=$(LEVEL) \
+	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd empty_cells="$(GDS_EMPTY_CELLS)" \
+	  -r flow/scripts/stream_gds.py > $(LOGS)/6_gds.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@tail -1 $(LOGS)/6_gds.log
 
 FORCE:
 
@@ -96,14 +183,16 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # The slice's abstract and one timing model per corner, each written in a
-# session of its own. The abstract comes with the SS model.
-ABSTRACT_SOURCE ?= 4_place
+# session of its own. The abstract comes with the SS model. Views of the
+# routed slice carry its real insertion delay, which the top's tree is
+# balanced against.
+ABSTRACT_SOURCE ?= 6_final
 export ABSTRACT_SOURCE
 
 abstract: $(addprefix $(VIEWS_DIR)/$(LEVEL),.lef _SS.lib _TT.lib _FF.lib)
 
 $(STAMPS)/abstract.hash: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb FORCE
-	@$(HASH) $@ $< flow/scripts/abstract.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< flow/scripts/abstract.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)
 
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMPS)/abstract.hash
 	@mkdir -p $(VIEWS_DIR)
@@ -128,10 +217,12 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 vt-share: $(BUILD_DIR)/4_place.odb
 	$(PYTHON) tools/vt_share.py $<
 
-image: $(BUILD_DIR)/4_place.odb
-	$(PYTHON) tools/layout_image.py --def $(BUILD_DIR)/4_place.def \
+IMAGE_SOURCE ?= 4_place
+
+image: $(BUILD_DIR)/$(IMAGE_SOURCE).def
+	$(PYTHON) tools/layout_image.py --def $< \
 	  $(if $(filter dsc_top,$(LEVEL)),--lef build/dsc_slice/dsc_slice.lef) \
-	  --png $(BUILD_DIR)/reports/4_place.png
+	  --png $(BUILD_DIR)/reports/$(IMAGE_SOURCE).png
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -61,3 +61,18 @@ reason = "scan flops replace plain flops and are stitched by the flow after synt
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice reset is synchronous and needs no test bypass; the port keeps the slice pins equal to the top's test interface"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each of the eight chains ends on a lockup latch that is open while clk is low, so that shift hold into the next segment does not depend on the skew between the levels"
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no slice register has a field above bit 20, and the register port keeps a whole 32-bit word so that a later field needs no new pin"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no slice register has a field above bit 20, and the register port keeps a whole 32-bit word so that a later field needs no new pin"

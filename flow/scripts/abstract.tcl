@@ -4,10 +4,22 @@
 
 source flow/scripts/load.tcl
 set views_dir $::env(VIEWS_DIR)
-read_db $build_dir/$::env(ABSTRACT_SOURCE).odb
+set source $::env(ABSTRACT_SOURCE)
+read_db $build_dir/$source.odb
+
+# A view of the built tree carries its insertion delay, and one of the
+# routed slice its extracted wires.
+if {![string match {[1-4]_*} $source]} {
+  set ::clock_tree_built 1
+}
 source flow/scripts/read_sdc.tcl
 source $set_rc
-estimate_parasitics -placement
+if {[string match 6_* $source]} {
+  source flow/scripts/parasitics.tcl
+  extract_routed
+} else {
+  estimate_parasitics -placement
+}
 
 set corner     [lindex $corners 0]
 set corner_tag [string toupper $corner]

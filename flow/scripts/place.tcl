@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : repair, legal placement and placed timing
+# place.tcl : scan chains, repair, legal placement and timing
 # ============================================================================
 
 source flow/scripts/load.tcl
@@ -10,6 +10,15 @@ source flow/scripts/read_sdc.tcl
 source $set_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_flow
+
+# ----------------------------------------------------------------------------
+# Scan chains and port buffers
+# ----------------------------------------------------------------------------
+
+if {[info exists scan_chain_count]} {
+  source flow/scripts/scan_stitch.tcl
+}
+buffer_ports
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

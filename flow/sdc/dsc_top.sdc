@@ -55,6 +55,9 @@ if {$top_mode eq "flow"} {
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   # Hold stays on the launch edge.
   set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # The bound on the clk to hclk crossings outranks the multicycle, so the
+  # paths from scan_en into the hclk flops get the shift period here.
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # ----------------------------------------------------------------------------
@@ -108,6 +111,14 @@ set_input_delay  {*}$core_clock -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_clock -min 0            [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0            [get_ports {scan_out[*]}]
+
+# Every chain ends on a lockup latch that opens on the falling edge, so
+# scan_out can't meet the functional budget at the functional period. The
+# tester reads it only while shifting, so its setup is timed in shift mode
+# alone.
+if {$top_mode ne "shift"} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # ----------------------------------------------------------------------------
 # Slice outputs

@@ -111,3 +111,53 @@ set signal_layers   {M2 M6}
 set clock_layers    {M4 M6}
 set place_density   0.80
 set scan_keep       {u_*_sync/*}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Each chain ends on a latch that is open while clk is low, so the next
+# segment, in this slice or the top, captures half a period after the last
+# flop of the chain launches.
+set scan_chain_count 8
+set scan_lockup_cell DLLx1_ASAP7_75t_$vt_primary
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Leaves of at most 16 sinks within 20 um keep the clock-pin slew under
+# 60 ps at SS. The banks' clock pins join the register tree beside the
+# register that drives their chip enable.
+set cts_root_buffer      BUFx12f_ASAP7_75t_$vt_primary
+set cts_buffers          [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12f_ASAP7_75t_$vt_primary]
+set cts_cluster_size     16
+set cts_cluster_diameter 20
+set cts_late_masters     [list $bank_master]
+set cts_late_clock_pin   clk
+set cts_late_anchor_pin  ce_in
+set clock_wire_layer     M5
+set clock_slew_limit     60
+set setup_margin         5
+set hold_margin          10
+
+# Hold repair may use the kit's delay cells, which the flow otherwise bars
+# as weak, in every flavour. They halve the hold buffers on the scan hops
+# and bank inputs (3,279 BUFx2 without them, 1,609 cells with them).
+set hold_cells {}
+foreach vt $vt_list {
+  foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow and
+# with setup no worse than the floor.
+set route_adjustment   0.25
+set route_slack_floor  -20
+set route_iterations   64
+set fill_cells         [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]

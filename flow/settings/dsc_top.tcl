@@ -97,3 +97,52 @@ set signal_layers  {M2 M7}
 set clock_layers   {M4 M7}
 set place_density  0.60
 set scan_keep      {u_*_sync/*}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The top's clk flops form eight segments, each run east to west along the
+# spine and entered where the slice chains already cross it, between
+# u_slice_2 and u_slice_3. The hclk flops form chain 8 on their own.
+set top_scan_chains      8
+set top_scan_hclk_chain  8
+set top_scan_entry_slice u_slice_3
+set scan_lockup_cell     DLLx1_ASAP7_75t_$vt_primary
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The slices' clock pins are taken off the tree builder and each is hung on
+# the tree net that brings it to the top registers' mean arrival less the
+# slice's own insertion delay from its timing model. A tap further than the
+# relay distance from its source gets a second buffer halfway.
+set cts_root_buffer           BUFx12f_ASAP7_75t_$vt_primary
+set cts_buffers               [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12f_ASAP7_75t_$vt_primary]
+set cts_cluster_size          16
+set cts_cluster_diameter      20
+set cts_slice_buffer          BUFx12f_ASAP7_75t_$vt_primary
+set cts_slice_clock_pin       clk
+set cts_slice_tap_reach       200
+set cts_slice_relay_distance  60
+set clock_wire_layer          M5
+set clock_slew_limit          60
+set setup_margin              5
+set hold_margin               10
+
+set hold_cells {}
+foreach vt $vt_list {
+  foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set route_slack_floor  -20
+set route_iterations   64
+set fill_cells         [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]

@@ -1,0 +1,180 @@
+# ============================================================================
+# scan_stitch_dsc_top.tcl : top scan segments stitched by location
+# ============================================================================
+
+source flow/scripts/load.tcl
+source flow/scripts/scan_trace_dsc_top.tcl
+read_db $build_dir/4_gpl.odb
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set lockup_master [$db findMaster $scan_lockup_cell]
+if {$lockup_master eq "NULL"} {
+  error "scan: no master $scan_lockup_cell"
+}
+
+# Port behind a clock pin, through clock buffers, inverters and gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach name {CLK A} {
+        set input [[$iterm getInst] findITerm $name]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock
+# ----------------------------------------------------------------------------
+
+set clk_flops  {}
+set hclk_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set item [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  switch $port {
+    clk     { lappend clk_flops $item }
+    hclk    { lappend hclk_flops $item }
+    default { error "scan: [$inst getName] is clocked from '$port'" }
+  }
+}
+puts "scan: [llength $clk_flops] clk and [llength $hclk_flops] hclk scan flops"
+if {[llength $clk_flops] < $top_scan_chains || [llength $hclk_flops] < 2} {
+  error "scan: too few scan flops for the chains"
+}
+
+# ----------------------------------------------------------------------------
+# Chain 8 ports
+# ----------------------------------------------------------------------------
+
+# The RTL ties scan_out[8] low and leaves scan_in[8] unread. The port gets a
+# net of its own, and the tie cell goes once nothing else reads it.
+set hclk_in  [$block findBTerm "scan_in\[$top_scan_hclk_chain\]"]
+set hclk_out [$block findBTerm "scan_out\[$top_scan_hclk_chain\]"]
+set tie_net  [$hclk_out getNet]
+$hclk_out disconnect
+set hclk_out_net [odb::dbNet_create $block "scan_out_$top_scan_hclk_chain"]
+$hclk_out connect $hclk_out_net
+if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+  set readers 0
+  set ties {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr readers
+    } else {
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {!$readers} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+if {[$hclk_in getNet] eq "NULL"} {
+  $hclk_in connect [odb::dbNet_create $block "scan_in_$top_scan_hclk_chain"]
+}
+
+# ----------------------------------------------------------------------------
+# Segments
+# ----------------------------------------------------------------------------
+
+# Stitch a list of flops from a net and end on a lockup latch that drives
+# the given net.
+proc stitch {name flops from_net clock_net out} {
+  global block lockup_master
+  set net $from_net
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set last_box [[lindex $flops end] getBBox]
+  set lockup [odb::dbInst_create $block $lockup_master $name]
+  $lockup setLocation [$last_box xMin] [$last_box yMin]
+  $lockup setPlacementStatus PLACED
+  [$lockup findITerm D]   connect $net
+  [$lockup findITerm CLK] connect $clock_net
+  [$lockup findITerm Q]   connect $out
+}
+
+# The clk flops are taken west to east in groups of eight, and the flops of
+# each group go to the eight chains by height. Each chain is then a lane
+# along the spine, stitched east to west.
+set clk_net [[$block findBTerm clk] getNet]
+set lanes [dict create]
+set ordered [lsort -integer -index 1 $clk_flops]
+for {set first 0} {$first < [llength $ordered]} {incr first $top_scan_chains} {
+  set group [lsort -integer -index 2 [lrange $ordered $first [expr {$first + $top_scan_chains - 1}]]]
+  set chain 0
+  foreach item $group {
+    dict lappend lanes $chain [lindex $item 0]
+    incr chain
+  }
+}
+
+set entry [$block findInst $top_scan_entry_slice]
+if {$entry eq "NULL"} {
+  error "scan: no instance $top_scan_entry_slice"
+}
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+  set slice_input [$entry findITerm "scan_in\[$chain\]"]
+  set upstream [$slice_input getNet]
+  if {$upstream eq "NULL"} {
+    error "scan: $top_scan_entry_slice/scan_in\[$chain\] is not connected"
+  }
+  $slice_input disconnect
+  set flops [lreverse [dict get $lanes $chain]]
+  set out [odb::dbNet_create $block scan_lockup_${chain}_q]
+  $slice_input connect $out
+  stitch scan_lockup_$chain $flops $upstream $clk_net $out
+  puts "scan: chain $chain has [llength $flops] top flops ahead of $top_scan_entry_slice"
+}
+
+# The hclk chain runs east along the southern half of the AHB slave and
+# back west along the northern half.
+set hclk_net [[$block findBTerm hclk] getNet]
+set by_height [lsort -integer -index 2 $hclk_flops]
+set half [expr {[llength $by_height] / 2}]
+set order {}
+foreach item [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]] {
+  lappend order [lindex $item 0]
+}
+foreach item [lsort -integer -decreasing -index 1 [lrange $by_height $half end]] {
+  lappend order [lindex $item 0]
+}
+stitch scan_lockup_$top_scan_hclk_chain $order [$hclk_in getNet] $hclk_net $hclk_out_net
+puts "scan: chain $top_scan_hclk_chain has [llength $order] hclk flops"
+
+# ----------------------------------------------------------------------------
+# Trace
+# ----------------------------------------------------------------------------
+
+global_connect
+trace_top_chains $top_scan_chains scan_lockup_ $slice_master \
+  build/dsc_slice/scan_chains.txt $build_dir/scan_chains.txt
+write_db $build_dir/4_gpl.odb
