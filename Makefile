@@ -65,7 +65,7 @@ GDS_EMPTY_CELLS := fakeram_256x64
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds abstract check-floorplan vt-share image clean-level ci FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route final gds abstract check-floorplan vt-share image clean-level ci signoff FORCE
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
@@ -235,3 +235,12 @@ clean-level:
 # the constraints of both levels held to their limits.
 ci:
 	tools/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Builds both levels to GDS, runs the sign-off command on each and then the
+# project's own checks. It takes hours, so it runs outside CI.
+signoff:
+	tools/signoff_all.sh
