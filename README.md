@@ -10,39 +10,47 @@ chips into a 4,096-chip ring, measures each pilot field, interpolates the
 channel across four pilot fields, derotates, weights and despreads the data,
 and tracks the residual phase in a decision-directed loop.
 
-![Placed slice](runs/dsc_slice_place.png)
+![Routed slice](runs/dsc_slice_route.png)
 
 ## Targets and results
 
-The figures below come from the runs named in `runs/runs.csv`, at the
-commit given there. Figures from placement use ideal clocks and estimated
-wires, so they are not sign-off figures.
+The slice is signed off: `signoff run signoff/dsc_slice.toml` gave SIGNOFF
+PASS on the routed slice (run `route-1`, commit `c1f99be`, figures in
+`runs/signoff.csv`). The top is placed but not yet routed, so its figures
+come from placement with ideal clocks and estimated wires (run `place-1`,
+commit `ec3189c`) and are not sign-off figures. Figures that involve the
+banks rest on their typical-only view and are estimates.
 
-| Target | Limit | Slice | Top | Run |
-|---|---|---|---|---|
-| Clock `clk`, setup WNS at SS | 1.111 ns, WNS >= 0 | +15.4 ps placed | +1.5 ps placed | place-1 |
-| Clock `hclk` | 2.5 ns | | met placed | place-1 |
-| Cells | estimate 24,000 and 14,000; ceiling 48,000 and 28,000 | 27,753 (`INTERP_TAPS` 4) | 14,217 | synth-2, place-1 |
-| Starting utilization | 50 % | 50.7 % | | place-1 |
-| Channels between slices | at most 12 um | | 11.664 um | place-1 |
-| SLVT share | at most 28 % | 3.9 % | 1.0 % | place-1 |
-| Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 | bench `workload` |
-| Residual-phase loop | at most 14 cycles | 11 cycles | | `tools/check_loop_bound.py` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27, 15 | 27, 17 | CI |
-| Coverage | 90 % lines and branches | passed | passed | CI |
-| Hold at FF, IR drop, DRC, LVS | | not yet measured | not yet measured | |
-
+| Target | Limit | Slice (signed off) | Top (placed) |
+|---|---|---|---|
+| Setup at SS, `clk` 1.111 ns | slack >= 0 | +11.7 ps (func) | +1.5 ps |
+| Hold at FF | slack >= 0 | +9.4 ps (func and shift) | -11.8 ps before the clock tree |
+| Clock-pin slew | at most 60 ps | 30.1 ps | not built |
+| Clock skew | | 35.7 ps | not built |
+| Cells | estimate 24,000 and 14,000 | 27,749 synthesized (`INTERP_TAPS` 4) | 14,217 |
+| Starting utilization | 50 % | 50.7 % | |
+| Channels between slices | at most 12 um | | 11.664 um |
+| SLVT share | at most 28 % | 4.4 % | 1.0 % |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.65 % | not run |
+| Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) |
+| Residual-phase loop | at most 14 cycles | 11 cycles | |
+| Power on the workload | | 31.4 mW at TT (22.2 mW banks) | not run |
+| DRC, LVS | clean | clean | not run |
+| Scan chains | shift clean | 8 chains of 476 to 477 flops | not stitched |
+| Mutants caught | 26 of 30, 14 of 20 control | 27, 15 | 27, 17 |
+| Coverage | 90 % lines and branches | 97.0 %, 93.5 % | passed |
 
 ## Status
 
-The design is not signed off. Closed: the specification and interface,
-the reference model, the RTL of both levels at full size, both testbenches
-(all runs pass, with mutants and coverage in CI), constraints for both modes,
-and both levels placed on their floorplans with setup met at SS.
+The design is not signed off as a whole. Closed: the specification and
+interface, the reference model, the RTL of both levels at full size, both
+testbenches (all runs pass, with mutants and coverage in CI), constraints for
+both modes, both levels placed on their floorplans, and the slice routed to
+GDS and signed off.
 
-Open: scan chains at the top, clock trees, routing and GDS of both levels,
-the full sign-off runs, flat timing, the combined IR drop and the final
-revision. The project's own checks for these (`tools/check_scan_shift.py`,
+Open: the top's scan chains, clock tree, routing, GDS and sign-off run,
+flat timing across the hierarchy, the combined IR drop, the hand-off views
+of the top, and the final revision. The project's own checks for these (`tools/check_scan_shift.py`,
 `tools/check_four_state.py`, `tools/check_flat_timing.py`,
 `tools/check_ir_total.py`) are written and fail until their inputs exist.
 Each open item stands in `signoff/pending`.
