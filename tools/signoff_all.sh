@@ -5,6 +5,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Make exports its level settings; each step names its own.
+unset LEVEL BUILD_DIR RTL_FILES ABSTRACT_SOURCE
+
 passed=0
 failed=0
 failures=()
