@@ -92,3 +92,86 @@ reason = "the top's own scan flops are replaced and stitched by the flow after s
 what   = "unread_input"
 names  = ["ahb_burst", "ahb_prot"]
 reason = "the slave serves every beat of a burst as a single transfer and has no protected registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_addr[13]", "ahb_addr[14]", "ahb_addr[15]", "ahb_addr[16]", "ahb_addr[17]", "ahb_addr[18]", "ahb_addr[19]", "ahb_addr[20]", "ahb_addr[21]", "ahb_addr[22]", "ahb_addr[23]", "ahb_addr[24]", "ahb_addr[25]", "ahb_addr[26]", "ahb_addr[27]", "ahb_addr[28]", "ahb_addr[29]", "ahb_addr[30]", "ahb_addr[31]", "ahb_trans[0]"]
+reason = "the fabric's select decodes the upper address bits, so the slave decodes ahb_addr[12:0]; sequential and non-sequential transfers are served alike, so HTRANS[0] is not needed"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each top chain segment ends on a lockup latch that is open while its clock is low, so that shift hold into the next segment or slice does not depend on the skew between the levels"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The IR-drop run is fed at the bump array of the floorplan (specification,
+# section 7.2): one bump of each rail every 50 um in both directions, each
+# taken as one point where the rail's M9 strap crosses its M8 strap.
+[power]
+sources.VDD = [
+  ["M9", 29.28, 29.28], ["M9", 79.28, 29.28], ["M9", 129.28, 29.28],
+  ["M9", 179.28, 29.28], ["M9", 229.28, 29.28], ["M9", 279.28, 29.28],
+  ["M9", 329.28, 29.28], ["M9", 379.28, 29.28], ["M9", 429.28, 29.28],
+  ["M9", 29.28, 79.28], ["M9", 79.28, 79.28], ["M9", 129.28, 79.28],
+  ["M9", 179.28, 79.28], ["M9", 229.28, 79.28], ["M9", 279.28, 79.28],
+  ["M9", 329.28, 79.28], ["M9", 379.28, 79.28], ["M9", 429.28, 79.28],
+  ["M9", 29.28, 129.28], ["M9", 79.28, 129.28], ["M9", 129.28, 129.28],
+  ["M9", 179.28, 129.28], ["M9", 229.28, 129.28], ["M9", 279.28, 129.28],
+  ["M9", 329.28, 129.28], ["M9", 379.28, 129.28], ["M9", 429.28, 129.28],
+  ["M9", 29.28, 179.28], ["M9", 79.28, 179.28], ["M9", 129.28, 179.28],
+  ["M9", 179.28, 179.28], ["M9", 229.28, 179.28], ["M9", 279.28, 179.28],
+  ["M9", 329.28, 179.28], ["M9", 379.28, 179.28], ["M9", 429.28, 179.28],
+]
+sources.VSS = [
+  ["M9", 26.08, 26.08], ["M9", 76.08, 26.08], ["M9", 126.08, 26.08],
+  ["M9", 176.08, 26.08], ["M9", 226.08, 26.08], ["M9", 276.08, 26.08],
+  ["M9", 326.08, 26.08], ["M9", 376.08, 26.08], ["M9", 426.08, 26.08],
+  ["M9", 26.08, 76.08], ["M9", 76.08, 76.08], ["M9", 126.08, 76.08],
+  ["M9", 176.08, 76.08], ["M9", 226.08, 76.08], ["M9", 276.08, 76.08],
+  ["M9", 326.08, 76.08], ["M9", 376.08, 76.08], ["M9", 426.08, 76.08],
+  ["M9", 26.08, 126.08], ["M9", 76.08, 126.08], ["M9", 126.08, 126.08],
+  ["M9", 176.08, 126.08], ["M9", 226.08, 126.08], ["M9", 276.08, 126.08],
+  ["M9", 326.08, 126.08], ["M9", 376.08, 126.08], ["M9", 426.08, 126.08],
+  ["M9", 26.08, 176.08], ["M9", 76.08, 176.08], ["M9", 126.08, 176.08],
+  ["M9", 176.08, 176.08], ["M9", 226.08, 176.08], ["M9", 276.08, 176.08],
+  ["M9", 326.08, 176.08], ["M9", 376.08, 176.08], ["M9", 426.08, 176.08],
+]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, released through the two-stage reset synchronizer"
+
+# In test mode the core reset bypasses its synchronizer, so that the tester
+# drives the reset directly.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["req_hclk", "ack_clk", "core_up_q"]
+reason = "request and acknowledge levels of the four-phase register handshake and the core's reset state into hclk, each through a two-stage synchronizer"
+
+# hresetn is synchronous to hclk and timed as an AHB input; only its way
+# into clk is a crossing.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_ahb_up_sync*"]
+reason = "the AHB reset enters clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["req_window", "req_addr", "req_write", "req_strobe", "req_wdata", "resp_rdata", "resp_error"]
+reason = "the request payload is held while the request level is high and the response payload while the acknowledge is high; each is captured only after its level has passed the synchronizer"
