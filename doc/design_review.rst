@@ -112,16 +112,19 @@ The findings are listed in the following table.
      - Views written per corner from an SDC without
        ``set_driving_cell``, the top's tree balanced against them, 6 ps of
        hold margin kept in the slice.
-     - Flat timing at FF with both levels' parasitics in both modes, in the
-       first full pass.
+     - Flat timing at FF with both levels' parasitics in both modes
+       (``tools/check_flat_timing.py``), once the top is routed. The slice
+       alone keeps +9.4 ps of hold at FF in both modes (run ``route-1``).
    * - R11
      - In ``shift`` the flow's timer passes no clock through gates held
        open, so gated flops get no hold repair.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. A lockup
        latch ends every chain segment.
-     - Hold at FF in ``shift`` at each level and flat, and the scan shift
-       simulation, in the first full pass.
+     - Hold at FF in ``shift``: +9.4 ps in the signed-off slice (run
+       ``route-1``). The slice's eight chains shift clean
+       (``tools/check_scan_shift.py``). The top and flat runs wait for the
+       top's routing.
    * - R12
      - Counting the SRAMs in utilization gives 52.5% after the final drop
        instead of 54%.

@@ -89,8 +89,9 @@ Run                 Content
 4 Planned runs
 ==============
 
-The following checks are planned for the first full pass of both levels and
-have not been run.
+The following checks wait for the top's routing and have not been run. The
+four-state simulation of both levels has run and passes
+(``tools/check_four_state.py``).
 
 ===============================  =============================================
 Check                            Content
@@ -101,8 +102,8 @@ flat timing                      both levels' netlists and parasitics, both
 shift hold                       hold at FF in ``shift`` at each level and
                                  flat (design review R11)
 scan shift simulation            a pattern through every chain of the routed
-                                 netlists
-four-state simulation            no control output unknown after reset
+                                 top (the slice's chains passed on its final
+                                 database)
 combined IR drop                 slice and top drops added against 3%, with
                                  each slice's power from its own sign-off run
                                  (design review C2)
