@@ -56,6 +56,11 @@ of the top, and the final revision. The project's own checks for these (`tools/c
 Each open item stands in `signoff/pending`.
 
 
+RTL freeze is at commit `f42ab02`, the last change to `rtl/`. The slice
+outline is fixed at 129.6 x 86.4 um (core 127.44 x 84.24 um) and the top's
+at 438.912 x 207.36 um. A later RTL change needs a reason from a report, a
+review or a failing test.
+
 ## Use
 
 The tools are those of the machine image: Yosys with `read_slang`, OpenROAD
