@@ -37,6 +37,7 @@ endif
 CTS_TCL := flow/scripts/cts.tcl
 ifeq ($(LEVEL),dsc_top)
 CTS_TCL       := flow/scripts/cts_dsc_top.tcl
+# The leading space appends these to STAGE_TCL, which ends in the views.
 TOP_SCAN_TCL  := $(subst :, ,:flow/scripts/scan_stitch_dsc_top.tcl flow/scripts/scan_trace_dsc_top.tcl)
 TOP_SCAN_RUN   = $(OPENROAD_RUN) flow/scripts/scan_stitch_dsc_top.tcl > $(LOGS)/4_scan.log 2>&1 \
                  || (tail -20 $(LOGS)/4_scan.log; exit 1)
@@ -221,7 +222,7 @@ IMAGE_SOURCE ?= 4_place
 
 image: $(BUILD_DIR)/$(IMAGE_SOURCE).def
 	$(PYTHON) tools/layout_image.py --def $< \
-	  $(if $(filter dsc_top,$(LEVEL)),--lef build/dsc_slice/dsc_slice.lef) \
+	  $(if $(filter dsc_top,$(LEVEL)),--lef $(VIEWS_DIR)/dsc_slice.lef) \
 	  --png $(BUILD_DIR)/reports/$(IMAGE_SOURCE).png
 
 clean-level:

@@ -101,6 +101,19 @@ while {[llength $pending]} {
   }
 }
 
+# Tap fed from a source net, directly or through the relay at x, y
+proc hang_tap {tap relay relay_net net distance x y} {
+  [$tap findITerm A] disconnect
+  [$relay findITerm A] disconnect
+  if {$distance > $::cts_slice_relay_distance} {
+    $relay setLocation $x $y
+    [$relay findITerm A] connect $net
+    [$tap findITerm A] connect $relay_net
+  } else {
+    [$tap findITerm A] connect $net
+  }
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $cts_slice_buffer]
 foreach inst $slices {
@@ -142,7 +155,7 @@ foreach inst $slices {
   set tap       [odb::dbInst_create $block $tap_master ${name}_clock_tap]
   set tap_net   [odb::dbNet_create $block ${name}_clock]
   set relay     [odb::dbInst_create $block $tap_master ${name}_clock_relay]
-  set relay_net [odb::dbNet_create $block ${name}_clock_relay]
+  set relay_net [odb::dbNet_create $block ${name}_clock_feed]
   $tap_net setSigType CLOCK
   $relay_net setSigType CLOCK
   $tap setLocation [expr {$pin_x - [$tap_master getWidth] / 2}] [$box yMin]
@@ -151,18 +164,6 @@ foreach inst $slices {
   [$tap findITerm Y] connect $tap_net
   [$relay findITerm Y] connect $relay_net
   $pin connect $tap_net
-
-  proc hang_tap {tap relay relay_net net distance x y} {
-    [$tap findITerm A] disconnect
-    [$relay findITerm A] disconnect
-    if {$distance > $::cts_slice_relay_distance} {
-      $relay setLocation $x $y
-      [$relay findITerm A] connect $net
-      [$tap findITerm A] connect $relay_net
-    } else {
-      [$tap findITerm A] connect $net
-    }
-  }
 
   # The eight nearest guesses are tried and the best one kept.
   set best {}

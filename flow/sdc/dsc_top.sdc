@@ -107,10 +107,22 @@ set_input_delay  {*}$core_clock -max 444 $test_inputs
 set_input_delay  {*}$core_clock -min 0   $test_inputs
 
 set scan_budget [expr {$top_mode eq "shift" ? 3000 : 444}]
-set_input_delay  {*}$core_clock -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0            [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0            [get_ports {scan_out[*]}]
+
+# Chains 0 to 7 shift on clk, and chain 8 on hclk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_clock -max $scan_budget [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock -min 0            [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0            [get_ports $core_scan_out]
+set_input_delay  {*}$ahb_clock  -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay  {*}$ahb_clock  -min 0            [get_ports {scan_in[8]}]
+set_output_delay {*}$ahb_clock  -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$ahb_clock  -min 0            [get_ports {scan_out[8]}]
 
 # Every chain ends on a lockup latch that opens on the falling edge, so
 # scan_out can't meet the functional budget at the functional period. The
