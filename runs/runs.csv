@@ -4,4 +4,4 @@ place-1,ec3189c,dsc_slice,placement,15.4,0.0,-14.7,,,4056.7,ideal clocks; hold a
 place-1,ec3189c,dsc_top,placement,1.5,0.0,-11.8,,,2765.8,ideal clocks; slice views from its placed database
 synth-2,f42ab02,dsc_slice,synthesis,,,,,,,INTERP_TAPS 4: 27753 cells; INTERP_TAPS 3: 23758 cells (5971 um2 with banks)
 route-1,c1f99be,dsc_slice,GDS and sign-off,11.7,0.0,9.4,0,0,4357.4,sign-off figures in both modes; fails only structure (reg_rdata and reg_wdata bits 31 to 21) and record
-top_route,ab617a1,dsc_top,global route (detailed route stopped),-50.4,-50.4,3.6,0,8,3367.0,slices on routed views; clk skew 232 ps at SS; detailed route stopped at 8 violations after 6 iterations; scan shift passes on the global-route netlist
+route-1,7871b54,dsc_top,global route (detailed route stopped),-50.4,-50.4,3.6,0,8,3367.0,slices on routed views; clk skew 232 ps at SS; detailed route stopped at 8 violations after 6 iterations; scan shift passes on the global-route netlist
