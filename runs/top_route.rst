@@ -2,9 +2,9 @@
 .. top_route.rst : top placed, clocked and routed on the routed slice
 .. ===========================================================================
 
-=========================================
-Run top_route: top on the routed slice
-=========================================
+==========================================
+Run route-1 (top): top on the routed slice
+==========================================
 
 1 Result
 ========

@@ -48,7 +48,9 @@ testbenches (all runs pass, with mutants and coverage in CI), constraints for
 both modes, both levels placed on their floorplans, and the slice routed to
 GDS and signed off.
 
-Open: the top's scan chains, clock tree, routing, GDS and sign-off run,
+Open: the top's detailed routing (stopped at 8 violations, run `route-1`),
+its clock skew (232 ps at SS, from unbalanced gated FIFO branches), GDS and
+sign-off run,
 flat timing across the hierarchy, the combined IR drop, the hand-off views
 of the top, and the final revision. The project's own checks for these (`tools/check_scan_shift.py`,
 `tools/check_four_state.py`, `tools/check_flat_timing.py`,
