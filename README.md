@@ -27,10 +27,10 @@ banks rest on their typical-only view and are estimates.
 | Hold at FF | slack >= 0 | +9.4 ps (func and shift) | +3.6 ps |
 | Clock-pin slew | at most 60 ps | 30.1 ps | 65 ps worst |
 | Clock skew | | 35.7 ps | 232 ps (`clk` at SS), 11.9 ps (`hclk`) |
-| Cells | estimate 24,000 and 14,000 | 27,749 synthesized (`INTERP_TAPS` 4) | 14,217 |
+| Cells | estimate 24,000 and 14,000 | 27,749 synthesized (`INTERP_TAPS` 4) | 14,217 synthesized, 19,418 after the clock tree and hold repair |
 | Starting utilization | 50 % | 50.7 % | |
 | Channels between slices | at most 12 um | | 11.664 um |
-| SLVT share | at most 28 % | 4.4 % | 1.0 % |
+| SLVT share | at most 28 % | 4.4 % | 5.8 % at synthesis |
 | Static IR drop | 1 % slice, 2 % top, 3 % total | 0.65 % | not run |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) |
 | Residual-phase loop | at most 14 cycles | 11 cycles | |
