@@ -47,6 +47,201 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The tree builder takes each clock gate for a sink and balances its input
+# against the free registers, without the subtree that the gate drives: the
+# aggregator's FIFO entries came out up to 75 ps after the free registers
+# (run route-1). Each gate is moved here to the tree net whose arrival brings
+# the mean of its registers to that of the free ones.
+
+# Arrival of a pin's rising clock at SS in ps, empty where clk has none
+proc clock_arrival_ss {name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk ss]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk ss]]
+}
+
+# Nets of the clk tree from the port through buffers and inverters only,
+# and the register clock pins that hang on them
+proc free_clock_tree {block} {
+  set nets {}
+  set sinks {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Register clock pins below a gate's output, through the buffers of its
+# subtree
+proc gated_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival_ss {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [clock_arrival_ss $pin]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Output pin of a net's driver and its location, empty for the port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      return [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+lassign [free_clock_tree $block] free_nets free_sinks
+set free_mean [mean_arrival_ss $free_sinks]
+if {$free_mean eq ""} {
+  error "cts: no free register of clk carries an arrival"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# Driver arrival and place of every free net, read once: moving a gate
+# changes them by a few picoseconds only.
+set sources {}
+foreach net $free_nets {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign $driver name x y
+  set arrival [clock_arrival_ss $name]
+  if {$arrival ne ""} {
+    lappend sources [list $net $arrival $x $y]
+  }
+}
+
+set gate_log [open $build_dir/reports/5_cts_gates.txt w]
+puts $gate_log [format "free registers: %d, mean arrival at SS %.1f ps" [llength $free_sinks] $free_mean]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  if {$old_net eq "NULL" || [lsearch -exact $free_nets $old_net] < 0} {
+    continue
+  }
+  set name [$inst getName]
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  set before [mean_arrival_ss $sinks]
+  set gate_in [clock_arrival_ss $name/CLK]
+  if {$before eq "" || $gate_in eq ""} {
+    continue
+  }
+  if {abs($before - $free_mean) <= $cts_gate_tolerance} {
+    puts $gate_log [format "%-56s %3d registers at %6.1f ps, kept" $name [llength $sinks] $before]
+    flush $gate_log
+    continue
+  }
+  # Wanted arrival at the gate's input, and the sources ranked by the
+  # arrival their wire would give it at 0.1 ps/um
+  set wanted [expr {$gate_in + $free_mean - $before}]
+  set box [$clock_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach source $sources {
+    lassign $source net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $cts_gate_reach || $net eq $old_net} {
+      continue
+    }
+    set guess [expr {$arrival + 0.1 * $distance}]
+    lappend ranked [list [expr {abs($guess - $wanted)}] $net]
+  }
+  set best [list $before $old_net]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$cts_gate_tries - 1}]] {
+    set net [lindex $candidate 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set after [mean_arrival_ss $sinks]
+    if {$after ne "" && abs($after - $free_mean) < abs([lindex $best 0] - $free_mean)} {
+      set best [list $after $net]
+    }
+    # The first source that lands within the tolerance ends the search.
+    if {abs([lindex $best 0] - $free_mean) <= $cts_gate_tolerance} {
+      break
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  if {[lindex $best 1] ne $old_net} {
+    incr moved
+  }
+  puts $gate_log [format "%-56s %3d registers at %6.1f ps, now %6.1f ps from %s" \
+                    $name [llength $sinks] $before [lindex $best 0] [[lindex $best 1] getName]]
+  flush $gate_log
+}
+estimate_parasitics -placement
+puts $gate_log [format "gates moved: %d" $moved]
+close $gate_log
+puts "cts: $moved clock gates moved to balance their registers with the free ones"
+
+# ----------------------------------------------------------------------------
 # Slice clock taps
 # ----------------------------------------------------------------------------
 
@@ -68,17 +263,6 @@ set register_mean [mean_clock_arrival clk ss]
 set target [expr {$register_mean - $slice_insertion}]
 puts [format "cts: top registers at %.1f ps, slice insertion %.1f ps, slice pins wanted at %.1f ps" \
         $register_mean $slice_insertion $target]
-
-# Arrival of a pin's rising clock at SS in ps, empty where clk has none
-proc clock_arrival_ss {name} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin $name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk ss]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times clk ss]]
-}
 
 # Every net of the clk tree is a candidate source, ranked by the arrival that
 # a tap buffer at the slice pin would see from it: the driver's arrival, the
@@ -114,7 +298,6 @@ proc hang_tap {tap relay relay_net net distance x y} {
   }
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $cts_slice_buffer]
 foreach inst $slices {
   set name  [$inst getName]

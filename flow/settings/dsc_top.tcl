@@ -117,7 +117,10 @@ set scan_lockup_cell     DLLx1_ASAP7_75t_$vt_primary
 # The slices' clock pins are taken off the tree builder and each is hung on
 # the tree net that brings it to the top registers' mean arrival less the
 # slice's own insertion delay from its timing model. A tap further than the
-# relay distance from its source gets a second buffer halfway.
+# relay distance from its source gets a second buffer halfway. Each clock
+# gate whose registers' mean arrival lies more than the gate tolerance from
+# the free registers' is moved to the tree net, within reach, that brings it
+# closest.
 set cts_root_buffer           BUFx12f_ASAP7_75t_$vt_primary
 set cts_buffers               [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12f_ASAP7_75t_$vt_primary]
 set cts_cluster_size          16
@@ -126,6 +129,9 @@ set cts_slice_buffer          BUFx12f_ASAP7_75t_$vt_primary
 set cts_slice_clock_pin       clk
 set cts_slice_tap_reach       200
 set cts_slice_relay_distance  60
+set cts_gate_tolerance        8
+set cts_gate_reach           120
+set cts_gate_tries             6
 set clock_wire_layer          M5
 set clock_slew_limit          60
 set setup_margin              5
