@@ -122,20 +122,78 @@ proc stitch {name flops from_net clock_net out} {
   [$lockup findITerm Q]   connect $out
 }
 
-# The clk flops are taken west to east in groups of eight, and the flops of
-# each group go to the eight chains by height. Each chain is then a lane
-# along the spine, stitched east to west.
+# Clock gate that drives a flop's clock pin, empty for a free flop. Before
+# the tree the gate's output net reaches the flops directly.
+proc clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# A shift hop between flops on different clock branches needs hold buffers
+# for the skew between them: in run route-1 they took 3,100 of the 3,650
+# hold buffers, on the FIFO entries' scan inputs. The flops behind each
+# clock gate therefore stay together, as one unit at their mean place, and
+# go whole to the shortest lane. The free clk flops are taken west to east
+# in groups of eight, and the flops of each group go to the eight chains by
+# height. Units are taken west to east, and each chain is then a lane along
+# the spine, stitched east to west.
 set clk_net [[$block findBTerm clk] getNet]
-set lanes [dict create]
-set ordered [lsort -integer -index 1 $clk_flops]
-for {set first 0} {$first < [llength $ordered]} {incr first $top_scan_chains} {
-  set group [lsort -integer -index 2 [lrange $ordered $first [expr {$first + $top_scan_chains - 1}]]]
-  set chain 0
-  foreach item $group {
-    dict lappend lanes $chain [lindex $item 0]
-    incr chain
+set gated [dict create]
+set free {}
+foreach item $clk_flops {
+  set gate [clock_gate [lindex $item 0]]
+  if {$gate eq ""} {
+    lappend free $item
+  } else {
+    dict lappend gated $gate $item
   }
 }
+set units {}
+set ordered [lsort -integer -index 1 $free]
+for {set first 0} {$first < [llength $ordered]} {incr first $top_scan_chains} {
+  set group [lsort -integer -index 2 [lrange $ordered $first [expr {$first + $top_scan_chains - 1}]]]
+  set sum 0
+  foreach item $group {
+    incr sum [lindex $item 1]
+  }
+  lappend units [list free [expr {$sum / [llength $group]}] $group]
+}
+dict for {gate items} $gated {
+  set sum 0
+  foreach item $items {
+    incr sum [lindex $item 1]
+  }
+  lappend units [list gated [expr {$sum / [llength $items]}] [lsort -integer -index 1 $items]]
+}
+set lanes [dict create]
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+  dict set lanes $chain {}
+}
+foreach unit [lsort -integer -index 1 $units] {
+  lassign $unit kind - items
+  if {$kind eq "free"} {
+    set chain 0
+    foreach item $items {
+      dict lappend lanes $chain [lindex $item 0]
+      incr chain
+    }
+  } else {
+    set shortest 0
+    for {set chain 1} {$chain < $top_scan_chains} {incr chain} {
+      if {[llength [dict get $lanes $chain]] < [llength [dict get $lanes $shortest]]} {
+        set shortest $chain
+      }
+    }
+    foreach item $items {
+      dict lappend lanes $shortest [lindex $item 0]
+    }
+  }
+}
+puts "scan: [llength $free] free clk flops, [dict size $gated] clock gates with [expr {[llength $clk_flops] - [llength $free]}] flops"
 
 set entry [$block findInst $top_scan_entry_slice]
 if {$entry eq "NULL"} {
