@@ -71,6 +71,34 @@ def session(root, work, mode, corner, inputs, paths, timeout):
     return figures
 
 
+def escaped_spef(path, out):
+    """A copy of a SPEF whose divider is not '/', rewritten to the divider '/'
+    that the netlists use. The final netlists are flat, so a '/' in a name
+    (from a module that synthesis kept, such as u_req_sync/net3379) is part
+    of the name: sta matches it to the netlist's escaped name only as '\\/'
+    under the divider '/'. The old divider, unescaped, becomes '/'."""
+    divider = None
+    body = False
+    with open(path) as source, open(out, "w") as target:
+        for line in source:
+            if not body:
+                found = re.match(r"\*DIVIDER\s+(\S)", line)
+                if found:
+                    divider = found.group(1)
+                    line = "*DIVIDER /\n"
+                if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                    if divider is None:
+                        raise CheckError("%s has no *DIVIDER line ahead of its names" % path)
+                    body = True
+            elif divider != "/":
+                line = re.sub(r"(?<!\\)/", r"\\/", line)
+                line = re.sub(r"(?<!\\)" + re.escape(divider), "/", line)
+            target.write(line)
+    if not body:
+        raise CheckError("%s has no names (no *NAME_MAP, *PORTS or *D_NET)" % path)
+    return out
+
+
 def slack(figures, key, mode, corner):
     value = figures.get(key)
     if value is None:
@@ -126,7 +154,9 @@ def main():
                     path = os.path.abspath(os.path.join(folder, corner + ".spef"))
                     if not os.path.isfile(path):
                         raise CheckError("missing %s parasitics %s (use --estimate before sign-off)" % (level, path))
-                    inputs[level + "_spef"][corner] = path
+                    os.makedirs(os.path.join(work, "spef"), exist_ok=True)
+                    inputs[level + "_spef"][corner] = escaped_spef(
+                        path, os.path.join(work, "spef", "%s_%s.spef" % (level, corner)))
         if args.patch:
             copy = os.path.join(work, "patched")
             shutil.rmtree(copy, ignore_errors=True)
