@@ -112,9 +112,13 @@ The findings are listed in the following table.
      - Views written per corner from an SDC without
        ``set_driving_cell``, the top's tree balanced against them, 6 ps of
        hold margin kept in the slice.
-     - Flat timing at FF with both levels' parasitics in both modes
-       (``tools/check_flat_timing.py``), once the top is routed. The slice
-       alone keeps +9.4 ps of hold at FF in both modes (run ``route-1``).
+     - Open. Flat timing at FF with both levels' extracted parasitics
+       (``tools/check_flat_timing.py``, run ``route-2`` of the top) reads
+       -9.0 ps of hold in func and in shift across the partition edge, on
+       ``u_slice_5/chip_i_q[1]``, whose registers are clocked 92.6 ps after
+       the top's link register. The top's own sign-off, through the views,
+       reads hold from the models at FF. The slice alone keeps +9.4 ps of
+       hold at FF in both modes (run ``route-1``).
    * - R11
      - In ``shift`` the flow's timer passes no clock through gates held
        open, so gated flops get no hold repair.
@@ -122,9 +126,12 @@ The findings are listed in the following table.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. A lockup
        latch ends every chain segment.
      - Hold at FF in ``shift``: +9.4 ps in the signed-off slice (run
-       ``route-1``). The slice's eight chains shift clean
-       (``tools/check_scan_shift.py``). The top and flat runs wait for the
-       top's routing.
+       ``route-1``), +5.3 ps at the top (sign-off run of ``route-2``)
+       and -9.0 ps flat, where the worst shift hold path is the same
+       functional edge path as in R10 (ten of ``u_slice_5``'s channel
+       inputs miss, by 0.1 to 9.0 ps). The slice's eight
+       chains and the top's nine shift clean on the final netlists
+       (``tools/check_scan_shift.py``).
    * - R12
      - Counting the SRAMs in utilization gives 52.5% after the final drop
        instead of 54%.

@@ -86,30 +86,34 @@ Run                 Content
 ``registers``       byte and halfword lanes, ERROR responses, AHB protocol
 ==================  ==========================================================
 
-4 Planned runs
-==============
+4 Runs on the routed top
+========================
 
-The following checks wait for the top's routing and have not been run. The
-four-state simulation of both levels has run and passes
+The following checks ran on run ``route-2`` of the top (``runs/top_route2.rst``).
+The four-state simulation of both levels also runs and passes
 (``tools/check_four_state.py``).
 
 ===============================  =============================================
-Check                            Content
+Check                            Result
 ===============================  =============================================
-flat timing                      both levels' netlists and parasitics, both
-                                 modes, SS and FF, with the partition edge
-                                 (design review R10)
-shift hold                       hold at FF in ``shift`` at each level and
-                                 flat (design review R11)
-scan shift simulation            a pattern through every chain of the routed
-                                 top (the slice's chains passed on its final
-                                 database)
-combined IR drop                 slice and top drops added against 3%, with
-                                 each slice's power from its own sign-off run
-                                 (design review C2)
-final revision                   rate tracking on with a Doppler ramp, and the
-                                 bit-off comparison (design review C3)
+flat timing                      fails: -399.9 ps of setup at SS into the
+(``check_flat_timing.py``)       slices' register-bus inputs, and -9.0 ps of
+                                 hold at FF in both modes into ``u_slice_5``
+                                 (design review R10 and R11)
+scan shift simulation            passes: nine chains of the final top, the
+(``check_scan_shift.py``)        longest 3,498 flops, 0 wrong bits
+combined IR drop                 fails: 9.421% against 3% (the top's 8.768%
+(``check_ir_total.py``)          on VSS and the slice's 0.653%)
 ===============================  =============================================
+
+Before it could read the top's parasitics, the flat-timing check failed on
+921 references that named nothing (section 3 of the run record). It now
+reads a copy of each SPEF under the divider ``/``, and it fails on a SPEF
+whose names come before any ``*DIVIDER`` line (tried on a hand-made file of
+four lines: ``FAIL ... has no *DIVIDER line ahead of its names``).
+
+The final revision's rate-tracking case and its bit-off comparison (design
+review C3) have not been run: that revision is not built.
 
 5 Mutants that no test reaches
 ==============================
@@ -151,4 +155,27 @@ early                                  ``sym_ready`` at its pins, so no credit
                                        is lost
 bit 15 of the slice's chip count       needs more than 32,768 chips on one
                                        port, twice the longest top case
+=====================================  =======================================
+
+The top's sign-off run of ``route-2`` draws its mutants from both levels'
+RTL, since the slices are simulated as RTL there. It caught 90% of all and
+85% of the control mutants, above the bars, and left six survivors that no
+test answers yet and whose reasons have not been worked out:
+
+=====================================  =======================================
+Mutant (number in the run)             Place
+=====================================  =======================================
+8: ``!word_lost`` stuck at 1           ``dsc_sequencer.sv:252``, issue of a
+                                       read in ``u_slice_3``
+20: reset pipe output stuck at 0       ``dsc_slice_link.sv:124``, busy count
+                                       of ``g_link[1]``
+31: bit 15 of ``accepted`` stuck at 0  ``dsc_sequencer.sv:185``, gap start in
+                                       ``u_slice_5``
+92: ``d4_valid`` stuck at 0            ``dsc_combiner.sv:222``, first interval
+                                       of ``u_slice_2``'s accumulator
+101: reset value of ``write_valid``    ``dsc_chip_writer.sv:218``, in
+inverted                               ``u_slice_0``
+109: ``settings_write`` stuck at 1     ``dsc_sequencer.sv:66``, enable of a
+                                       settings entry's clock gate in
+                                       ``u_slice_4``
 =====================================  =======================================

@@ -5,3 +5,4 @@ place-1,ec3189c,dsc_top,placement,1.5,0.0,-11.8,,,2765.8,ideal clocks; slice vie
 synth-2,f42ab02,dsc_slice,synthesis,,,,,,,INTERP_TAPS 4: 27753 cells; INTERP_TAPS 3: 23758 cells (5971 um2 with banks)
 route-1,c1f99be,dsc_slice,GDS and sign-off,11.7,0.0,9.4,0,0,4357.4,sign-off figures in both modes; fails only structure (reg_rdata and reg_wdata bits 31 to 21) and record
 route-1,7871b54,dsc_top,global route (detailed route stopped),-50.4,-50.4,3.6,0,8,3367.0,slices on routed views; clk skew 232 ps at SS; detailed route stopped at 8 violations after 6 iterations; scan shift passes on the global-route netlist
+route-2,d4e141e,dsc_top,GDS and sign-off,-5.5,-6.1,5.3,0,0,3104.8,"gates balanced, scan lanes by clock gate; sign-off open on slack, electrical, clocks, ir, equiv, rtl; flat timing -399.9 setup and -9.0 hold; scan shift passes"

@@ -29,8 +29,8 @@ cell area (um2)        2,779.8     3,288.4     3,367.0
 Global routing ended without overflow (10.2% of the derated tracks used,
 M7 at 0.3%). The stages took about 0.3 minutes for synthesis, 2 for the
 floorplan, grid and global placement, 0.2 for scan, 1.2 for placement, 6.5
-for the clock tree and 7.6 for global routing. The layout picture
-(``dsc_top_route.png``) shows the globally routed top.
+for the clock tree and 7.6 for global routing. Its picture of the
+globally routed top was replaced by that of run ``route-2``.
 
 Detailed routing did not finish in this run. Its violations fell as
 follows, at about 7 minutes an iteration::

@@ -12,49 +12,66 @@ and tracks the residual phase in a decision-directed loop.
 
 ![Routed slice](runs/dsc_slice_route.png)
 
+![Routed top with its six slices](runs/dsc_top_route.png)
+
 ## Targets and results
 
 The slice is signed off: `signoff run signoff/dsc_slice.toml` gave SIGNOFF
 PASS on the routed slice (run `route-1`, commit `c1f99be`, figures in
-`runs/signoff.csv`). The top has been taken through global routing (run
-`route-1` of the top, commit `7871b54`), so its figures come from the
-flow's own timing on global-route wires and are not sign-off figures. Figures that involve the
-banks rest on their typical-only view and are estimates.
+`runs/signoff.csv`). The top has been routed to GDS with the six slices and
+taken through `signoff run signoff/dsc_top.toml` (run `route-2` of the top,
+commit `d4e141e`); that run is not a pass, and its misses stand in
+`signoff/pending`. Flat timing of both levels together
+(`tools/check_flat_timing.py`) ran on the same run's outputs and fails.
+Figures that involve the banks rest on their typical-only view and are
+estimates.
 
-| Target | Limit | Slice (signed off) | Top (global route) |
-|---|---|---|---|
-| Setup at SS, `clk` 1.111 ns | slack >= 0 | +11.7 ps (func) | -50.4 ps on `scan_in[8]`, a constraint since corrected |
-| Hold at FF | slack >= 0 | +9.4 ps (func and shift) | +3.6 ps |
-| Clock-pin slew | at most 60 ps | 30.1 ps | 65 ps worst |
-| Clock skew | | 35.7 ps | 232 ps (`clk` at SS), 11.9 ps (`hclk`) |
-| Cells | estimate 24,000 and 14,000 | 27,749 synthesized (`INTERP_TAPS` 4) | 14,217 synthesized, 19,418 after the clock tree and hold repair |
-| Starting utilization | 50 % | 50.7 % | |
-| Channels between slices | at most 12 um | | 11.664 um |
-| SLVT share | at most 28 % | 4.4 % | 5.8 % at synthesis |
-| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.65 % | not run |
-| Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) |
-| Residual-phase loop | at most 14 cycles | 11 cycles | |
-| Power on the workload | | 31.4 mW at TT (22.2 mW banks) | not run |
-| DRC, LVS | clean | clean | not run |
-| Scan chains | shift clean | 8 chains of 476 to 477 flops | 9 chains, longest 3,479 flops |
-| Mutants caught | 26 of 30, 14 of 20 control | 27, 15 | 27, 17 |
-| Coverage | 90 % lines and branches | 97.0 %, 93.5 % | passed |
+| Target | Limit | Slice (signed off, `route-1`) | Top (sign-off run, `route-2`) | Flat (`route-2`) |
+|---|---|---|---|---|
+| Setup at SS, `clk` 1.111 ns | slack >= 0 | +11.7 ps (func) | -5.5 ps (func; scan input from `u_slice_2`), +455.7 ps (shift) | -399.9 ps (into the slices) |
+| Hold at FF | slack >= 0 | +9.4 ps (func and shift) | +5.3 ps (func and shift) | -9.0 ps (func and shift) |
+| Clock-pin slew at TT | at most 60 ps | 30.1 ps | 62.1 ps on 7 pins | |
+| Port-register skew | 5 % of the period | 14.6 ps | 27.9 ps | |
+| Cells | estimate 24,000 and 14,000 | 27,749 synthesized (`INTERP_TAPS` 4) | 14,140 synthesized, 16,759 routed | |
+| Starting utilization | 50 % | 50.7 % | | |
+| Channels between slices | at most 12 um | | 11.664 um | |
+| SLVT share | at most 28 % | 4.4 % | 1.2 % routed | |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.65 % | 6.87 % VDD, 8.77 % VSS | 9.42 % (`check_ir_total.py`) |
+| Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) | |
+| Residual-phase loop | at most 14 cycles | 11 cycles | | |
+| Power on the workload | | 31.4 mW at TT (22.2 mW banks) | 194.4 mW at TT (188.2 mW the six slices) | |
+| DRC, LVS | clean | clean | DRC 0 on 185 of 924 windows, LVS clean | |
+| Scan chains | shift clean | 8 chains of 476 to 477 flops | 9 chains, longest 3,498 flops, shift clean | |
+| Mutants caught | 26 of 30, 14 of 20 control | 27, 15 | 90 %, 85 % (both levels' RTL) | |
+| Coverage | 90 % lines and branches | 97.0 %, 93.5 % | 97.8 %, 95.3 % | |
 
 ## Status
 
 The design is not signed off as a whole. Closed: the specification and
 interface, the reference model, the RTL of both levels at full size, both
 testbenches (all runs pass, with mutants and coverage in CI), constraints for
-both modes, both levels placed on their floorplans, and the slice routed to
-GDS and signed off.
+both modes, the slice routed to GDS and signed off, and the top routed to
+GDS (0 router violations) with a whole sign-off run.
 
-Open: the top's detailed routing (stopped at 8 violations), its clock
-skew (232 ps at SS, from gated FIFO branches that the tree builder leaves
-unbalanced), its GDS and sign-off run, flat timing across the hierarchy,
-the combined IR drop, the hand-off views of the top, and the final
-revision. The project's own checks for these (`tools/check_scan_shift.py`,
-`tools/check_flat_timing.py`, `tools/check_ir_total.py`) are written and
-fail until their inputs exist. Each open item stands in `signoff/pending`.
+Open, each with its figure in `signoff/pending`:
+
+* Top timing: setup -5.5 ps at SS on two scan inputs fed from
+  `u_slice_2`, slew over 320 ps on 24 pins of that scan path, and 7 clock
+  pins at 62 ps against 60 ps at TT. These are for an ECO on the routed
+  database.
+* Top IR drop: 6.87 % (VDD) and 8.77 % (VSS) against 2 %, with each bump
+  taken as one point on the M9 mesh. The grid and the bump model are to be
+  reworked.
+* Equivalence and RTL comparison at the top: the top's scan lanes are
+  inserted in front of `u_slice_3`'s scan inputs after synthesis, which the
+  comparison of macro inputs does not accept.
+* Flat timing: setup into the slices' register-bus inputs (to be explained
+  first, section 3 of `runs/top_route2.rst`), scan inputs read half a cycle
+  after a slice's lockup latch in func, and -9.0 ps of hold at FF into
+  `u_slice_5`.
+* The hand-off views of the top, and the final revision.
+* Clean-up: `flow/scripts/cts_dsc_top.tcl` walks the free clock tree twice,
+  and the top's scan trace repeats a routine of the slice's.
 
 RTL freeze is at commit `f42ab02`, the last change to `rtl/`. The slice
 outline is fixed at 129.6 x 86.4 um (core 127.44 x 84.24 um) and the top's
