@@ -157,8 +157,12 @@ The findings are listed in the following table.
      - The top's power run takes each slice's power from the slice's own
        sign-off run, SRAMs included. The top configuration must show that
        figure in the top's power report.
-     - Top IR drop in the first full pass. The project's combined IR-drop
-       check adds both levels against 3%.
+     - The top's sign-off run of ``route-2`` counts each slice with the
+       31.36 mW of its own run (188.2 of the top's 194.4 mW), and its IR
+       run draws that current: the top reads 6.87% on VDD and 8.77% on
+       VSS against its 2%, and the combined check
+       (``tools/check_ir_total.py``) 9.42% against 3%. Open: the grid and
+       the bump model.
    * - C3
      - With rate tracking on, the NCO frequency from pilot phase differences
        removes Doppler that the interpolated gain has already removed.
