@@ -112,6 +112,12 @@ reads a copy of each SPEF under the divider ``/``, and it fails on a SPEF
 whose names come before any ``*DIVIDER`` line (tried on a hand-made file of
 four lines: ``FAIL ... has no *DIVIDER line ahead of its names``).
 
+Two weaknesses of the flat run were found by a probe and are not yet
+checked: 1,373 drivers carry no parasitics (dummy clock loads, unread
+inputs, and 12 of the top's clock buffers), and the nets that the top
+broadcasts to all six slices, where its worst setup paths end, may not be
+read as one net across the slice pins (section 3 of the run record).
+
 The final revision's rate-tracking case and its bit-off comparison (design
 review C3) have not been run: that revision is not built.
 

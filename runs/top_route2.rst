@@ -115,6 +115,17 @@ minutes and failed::
   92.6 ps after the top's link register, more than the slice's FF model
   allows for. The top's own sign-off reads the edge at FF from the model.
 
+A probe in the same sta session (``report_parasitic_annotation``) found
+1,373 drivers without parasitics: 177 in each slice copy (its clock-tree
+dummy loads, whose outputs drive nothing), the top's unread AHB inputs,
+and 12 clock buffers of the top (11 leaf buffers and ``delaybuf_0_clk``),
+which may be left without loads where the gate balancing moved every
+clock gate off their nets; this is to be checked. The worst setup paths
+all end on nets that the top broadcasts to all six slices, where the
+top's net and six copies of the slice's port net meet; the check does not
+yet test that such nets are read as one. Both are weaknesses of the flat
+run as it stands, and the check does not yet fail on them.
+
 The run first failed on 921 parasitic references that named nothing: the
 top's SPEF uses the divider ``|`` and keeps names such as
 ``u_req_sync/net3379`` from modules that synthesis kept, which sta matched
