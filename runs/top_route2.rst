@@ -161,8 +161,11 @@ open are those in the following list.
   synthesis. ``[[inserted]]`` names ports only: a trial configuration
   with the slice pins added stopped with "u_slice_3/scan_in* matches no port of the final
   netlist".
-* ``record``: no row for the top in ``runs/signoff.csv`` until a run with
-  ``--record``.
+
+With the pending list rewritten, a second whole run with ``--record`` on
+the same database gave **SIGNOFF OPEN**: 22 checks passed, and equiv, rtl,
+ir, slack, clocks and electrical stayed open on their pending rows. It
+wrote the top's 15 main figures to ``runs/signoff.csv``.
 
 The main figures of the run are given in the following table.
 

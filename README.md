@@ -20,8 +20,8 @@ The slice is signed off: `signoff run signoff/dsc_slice.toml` gave SIGNOFF
 PASS on the routed slice (run `route-1`, commit `c1f99be`, figures in
 `runs/signoff.csv`). The top has been routed to GDS with the six slices and
 taken through `signoff run signoff/dsc_top.toml` (run `route-2` of the top,
-commit `d4e141e`); that run is not a pass, and its misses stand in
-`signoff/pending`. Flat timing of both levels together
+commit `d4e141e`): SIGNOFF OPEN, with 22 checks passed and six open,
+each with its figure in `signoff/pending`. Flat timing of both levels together
 (`tools/check_flat_timing.py`) ran on the same run's outputs and fails.
 Figures that involve the banks rest on their typical-only view and are
 estimates.
