@@ -44,6 +44,7 @@ CTS_TCL       := flow/scripts/cts_dsc_top.tcl
 TOP_SCAN_TCL  := $(subst :, ,:flow/scripts/scan_stitch_dsc_top.tcl flow/scripts/scan_trace_dsc_top.tcl)
 TOP_SCAN_RUN   = $(OPENROAD_RUN) flow/scripts/scan_stitch_dsc_top.tcl > $(LOGS)/4_scan.log 2>&1 \
                  || (tail -20 $(LOGS)/4_scan.log; exit 1)
+ECO_STEPS_TCL := $(subst :, ,:flow/scripts/eco_slew.tcl)
 TOP_TRACE_RUN  = SCAN_TRACE_SOURCE=6_final $(OPENROAD_RUN) flow/scripts/scan_trace_dsc_top.tcl \
                  > $(LOGS)/6_scan_trace.log 2>&1 || (tail -20 $(LOGS)/6_scan_trace.log; exit 1)
 ECO_TRACE_RUN  = SCAN_TRACE_SOURCE=7_eco $(OPENROAD_RUN) flow/scripts/scan_trace_dsc_top.tcl \
@@ -63,8 +64,8 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM)/lef/fakeram_256x64.lef $(if $(filter dsc_top,$(LEVEL)),$(VIEWS_DIR)/dsc_slice.lef)
-CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-             $(if $(filter dsc_top,$(LEVEL)),build/dsc_slice/7_eco.gds)
+BLOCK_GDS := $(if $(filter dsc_top,$(LEVEL)),build/dsc_slice/7_eco.gds)
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS)
 GDS_EMPTY_CELLS := fakeram_256x64
 
 # ----------------------------------------------------------------------------
@@ -200,7 +201,7 @@ $(BUILD_DIR)/6_final.spef: $(STAMPS)/eco_extract.hash
 
 $(STAMPS)/eco.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
 	@$(HASH) $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/scripts/eco.tcl \
-	  flow/scripts/route_retry.tcl flow/scripts/reports.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)
+	  flow/scripts/route_retry.tcl flow/scripts/reports.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)$(ECO_STEPS_TCL)
 
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD_RUN) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1 \
@@ -211,7 +212,8 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 $(BUILD_DIR)/7_eco.def: $(BUILD_DIR)/7_eco.odb
 	@test -f $@
 
-$(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.def flow/scripts/stream_gds.py
+# The top's layout is streamed again when the slice's changes.
+$(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.def flow/scripts/stream_gds.py $(BLOCK_GDS)
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd design=$(LEVEL) \
 	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd empty_cells="$(GDS_EMPTY_CELLS)" \
 	  -r flow/scripts/stream_gds.py > $(LOGS)/7_gds.log 2>&1 \
@@ -261,12 +263,17 @@ export ABSTRACT_SOURCE
 abstract: $(addprefix $(VIEWS_DIR)/$(LEVEL),.lef _SS.lib _TT.lib _FF.lib)
 
 $(STAMPS)/abstract.hash: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb FORCE
-	@$(HASH) $@ $< flow/scripts/abstract.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< flow/scripts/abstract.tcl flow/scripts/parasitics.tcl tools/view_arcs.py $(STAGE_TCL)
 
+# Each model gets early clock-to-output arcs from the slice's own timing,
+# and is then compared with it, early and late, port by port.
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMPS)/abstract.hash
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/reports
 	CORNERS=$(shell echo $* | tr A-Z a-z) TIMING_MODEL=1 $(OPENROAD_RUN) flow/scripts/abstract.tcl \
 	  > $(LOGS)/abstract_$*.log 2>&1 || (tail -20 $(LOGS)/abstract_$*.log; exit 1)
+	$(PYTHON) tools/view_arcs.py add $@ $(VIEWS_DIR)/$(LEVEL)_$*.ports.tsv
+	$(PYTHON) tools/view_arcs.py check $@ $(VIEWS_DIR)/$(LEVEL)_$*.ports.tsv \
+	  --report $(BUILD_DIR)/reports/views_$*.tsv || (rm -f $@; exit 1)
 
 $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
 	@test -f $@

@@ -4,10 +4,11 @@
 # ============================================================================
 """Times the top's final netlist with every slice linked from the slice's own
 final netlist, with each level's extracted parasitics, in sta: func and shift
-at SS (setup and hold) and FF (hold), one corner a session. Fails on any
-negative slack and reports the worst paths across the slice edge. At SS it
-also reads the clock slew at the slices' root buffers, driven by the top's
-tree, and fails on a register clock pin over the 60 ps limit.
+at SS (setup and hold), TT and FF (hold), one corner a session. Fails on any
+negative slack, and on hold across the slice edge under the 6 ps margin that
+the top keeps there. At each corner it also reads the clock slew at every
+pin of the clock network, the slices' own trees included, and fails on one
+over the 60 ps limit.
 
 Each slice's port nets must meet the top's nets at the slice pins as one
 parasitic network. sta gives no warning where they do not, and times the
@@ -33,9 +34,13 @@ import subprocess
 import sys
 import time
 
-SESSIONS = [("func", "SS"), ("shift", "SS"), ("func", "FF"), ("shift", "FF")]
+SESSIONS = [("func", "SS"), ("shift", "SS"), ("func", "TT"), ("shift", "TT"), ("func", "FF"), ("shift", "FF")]
+CORNERS = ("SS", "TT", "FF")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP|FILLERxp5)\w*_ASAP7_75t_")
 CLOCK_SLEW_LIMIT = 60.0
+# Hold kept on paths across the slice edge, in both directions: the slice's
+# own margin (specification, section 8.2).
+EDGE_HOLD_MARGIN = 6.0
 ESTIMATE_NOTE = "ESTIMATE: placed netlists, no parasitics, ideal clocks; not a sign-off figure"
 
 
@@ -51,7 +56,7 @@ def session(root, work, mode, corner, inputs, paths, timeout):
     if os.path.exists(results):
         os.remove(results)
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_WORK=folder, FLAT_RESULTS=results,
-               FLAT_PATHS=str(paths), FLAT_TOP_NETLIST=inputs["top_netlist"],
+               FLAT_PATHS=str(paths), FLAT_CLOCK_SLEW_LIMIT=str(CLOCK_SLEW_LIMIT), FLAT_TOP_NETLIST=inputs["top_netlist"],
                FLAT_SLICE_NETLIST=inputs["slice_netlist"], FLAT_SDC=inputs["sdc"],
                FLAT_TOP_SPEF=inputs["top_spef"].get(corner, ""),
                FLAT_SLICE_SPEF=inputs["slice_spef"].get(corner, ""))
@@ -219,7 +224,7 @@ def main():
             folders = {"top": args.top_spef_dir or os.path.join(args.top_out, "parasitics"),
                        "slice": args.slice_spef_dir or os.path.join(args.slice_out, "parasitics")}
             os.makedirs(os.path.join(work, "spef"), exist_ok=True)
-            for corner in ("SS", "FF"):
+            for corner in CORNERS:
                 sources = {}
                 for level, folder in folders.items():
                     sources[level] = os.path.abspath(os.path.join(folder, corner + ".spef"))
@@ -263,17 +268,17 @@ def main():
         slews = []
         if not args.estimate:
             for mode, corner in SESSIONS:
-                if corner != "SS":
-                    continue
                 figures = found[(mode, corner)]
                 try:
                     root = figures["slice_root_slew"].split()
                     clock = figures["clock_pin_slew"].split()
-                    slews.append((mode, float(root[0]), root[1], float(clock[0]), clock[1], int(clock[2])))
+                    tree = figures["clock_tree_slew"].split()
+                    slews.append((mode, corner, float(root[0]), root[1], float(clock[0]), clock[1], int(clock[2]),
+                                  float(tree[0]), tree[1], int(tree[2])))
                 except (KeyError, ValueError, IndexError):
                     raise CheckError("%s %s: the results have no clock slew figures" % (mode, corner))
-                if slews[-1][5] == 0:
-                    raise CheckError("%s %s: no register clock pin was found" % (mode, corner))
+                if slews[-1][6] == 0 or slews[-1][9] == 0:
+                    raise CheckError("%s %s: no register clock pin or clock network pin was found" % (mode, corner))
 
         rows = []
         for mode, corner in SESSIONS:
@@ -311,14 +316,22 @@ def main():
             print("FIGURE flat_edge_%s_%s_%s_ps%s %.1f" % (check, mode, corner, suffix, min(edge)))
         if worst is not None and worst < 0:
             misses.append("negative slack %s %s %s %.1f ps" % (mode, corner, check, worst))
-    for mode, root, root_pin, clock, clock_pin, count in slews:
-        print("%s SS clock slew: %.1f ps at slice root buffer %s, worst of %d register clock pins"
-              " %.1f ps at %s" % (mode, root, root_pin, count, clock, clock_pin))
-        print("FIGURE flat_slice_root_slew_%s_SS_ps %.1f" % (mode, root))
-        print("FIGURE flat_clock_pin_slew_%s_SS_ps %.1f" % (mode, clock))
-        if clock > CLOCK_SLEW_LIMIT:
-            misses.append("%s SS clock pin slew %.1f ps over %.0f ps at %s"
-                          % (mode, clock, CLOCK_SLEW_LIMIT, clock_pin))
+        if check == "hold" and not args.estimate:
+            if not edge:
+                misses.append("no hold path across the slice edge %s %s" % (mode, corner))
+            elif min(edge) < EDGE_HOLD_MARGIN:
+                misses.append("hold across the slice edge %s %s %.1f ps under the %.0f ps margin"
+                              % (mode, corner, min(edge), EDGE_HOLD_MARGIN))
+    for mode, corner, root, root_pin, clock, clock_pin, count, tree, tree_pin, tree_count in slews:
+        print("%s %s clock slew: %.1f ps at slice root buffer %s, worst of %d register clock pins"
+              " %.1f ps at %s, worst of %d clock network pins %.1f ps at %s"
+              % (mode, corner, root, root_pin, count, clock, clock_pin, tree_count, tree, tree_pin))
+        print("FIGURE flat_slice_root_slew_%s_%s_ps %.1f" % (mode, corner, root))
+        print("FIGURE flat_clock_pin_slew_%s_%s_ps %.1f" % (mode, corner, clock))
+        print("FIGURE flat_clock_tree_slew_%s_%s_ps %.1f" % (mode, corner, tree))
+        if max(clock, tree) > CLOCK_SLEW_LIMIT:
+            misses.append("%s %s clock slew %.1f ps over %.0f ps at %s"
+                          % (mode, corner, tree, CLOCK_SLEW_LIMIT, tree_pin))
     print("logs and edge paths in %s/MODE_CORNER/sta.log" % work)
     print("runtime %.0f s" % (time.time() - start))
     label = " (%s)" % ESTIMATE_NOTE if args.estimate else ""
@@ -328,8 +341,9 @@ def main():
     if args.estimate:
         print("PASS flat timing: no negative slack in %d sessions%s" % (len(SESSIONS), label))
     else:
-        print("PASS flat timing: no negative slack and no clock pin over %.0f ps in %d sessions"
-              % (CLOCK_SLEW_LIMIT, len(SESSIONS)))
+        print("PASS flat timing: no negative slack, hold across the slice edge at least %.0f ps, and no"
+              " clock network pin over %.0f ps in %d sessions"
+              % (EDGE_HOLD_MARGIN, CLOCK_SLEW_LIMIT, len(SESSIONS)))
     return 0
 
 

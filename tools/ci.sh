@@ -43,6 +43,10 @@ step slice-floorplan python3 tools/check_floorplan.py --level dsc_slice
 step slice-vt-share python3 tools/vt_share.py build/dsc_slice/1_synth.v
 step slice-early signoff run signoff/dsc_slice.toml --early build/dsc_slice/4_place.odb --out $out/slice_early
 
+# Timing views: early arcs added to a hand-written model, and the model as
+# written, with its single late arc, refused
+step view-arcs tools/view_arcs_test.sh
+
 # Top bump pads against the grid settings
 step top-bumps python3 tools/bump_sources.py --check
 

@@ -43,6 +43,7 @@ step top-scan-shift python3 tools/check_scan_shift.py --level dsc_top
 step slice-vt-share python3 tools/vt_share.py build/dsc_slice/7_eco.odb
 step top-vt-share python3 tools/vt_share.py build/dsc_top/7_eco.odb
 step flat-timing python3 tools/check_flat_timing.py
+step ir-pin-ends python3 tools/check_ir_pin_ends.py
 step ir-total python3 tools/check_ir_total.py
 
 for name in "${failures[@]}"; do

@@ -47,31 +47,47 @@ proc flavour {inst vt} {
 }
 
 # Cells on the worst paths of one side, worst path first
-proc path_cells {side count} {
+proc path_cells {side count {below 0}} {
   set cells {}
-  foreach path [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max 0] {
+  foreach path [sta::find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max $below] {
     foreach pin [[$path path] pins] {
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || $db_pin eq ""} {
         continue
       }
       set inst [$db_pin getInst]
-      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && $inst ni $cells} {
-        lappend cells $inst
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $cells} {
+        continue
       }
+      # Clock cells belong to the clock-slew step alone.
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      lappend cells $inst
     }
   }
   return $cells
 }
 
-# Paths read each round, and rounds on each side
-set eco_paths  50
-set eco_rounds 4
-
 set setup_before [worst_slack max]
 set hold_before  [worst_slack min]
 puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps" $setup_before $hold_before]
 set swaps [open $reports/7_eco_swaps.txt w]
+
+# Paths read each round, and rounds on each side
+set eco_paths  50
+set eco_rounds 4
+
+# The slice keeps 6 ps of hold of its own (specification, section 8.2), to
+# which the final stage repaired it. The top holds its own at 0.
+set eco_hold_target [expr {$level eq "dsc_slice" ? 6.0 : 0.0}]
+
+# Level steps ahead of the swaps (the top's slew repair)
+if {[info exists eco_steps]} {
+  foreach step $eco_steps {
+    source $step
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Setup: slower cells on failing paths to a faster flavour
@@ -118,9 +134,9 @@ for {set round 0} {$round < $eco_rounds && [worst_slack max] < 0} {incr round} {
 # ----------------------------------------------------------------------------
 
 set slower {SL L L R}
-for {set round 0} {$round < $eco_rounds && [worst_slack min] < 0} {incr round} {
+for {set round 0} {$round < $eco_rounds && [worst_slack min] < $eco_hold_target} {incr round} {
   set changed 0
-  foreach inst [path_cells min $eco_paths] {
+  foreach inst [path_cells min $eco_paths $eco_hold_target] {
     set name [[$inst getMaster] getName]
     regexp {_(L|R|SL)$} $name -> vt
     if {![dict exists $slower $vt] || [regexp {^(SDF|DFF|ICG|DLL)} $name]} {
@@ -141,7 +157,7 @@ for {set round 0} {$round < $eco_rounds && [worst_slack min] < 0} {incr round} {
     puts $swaps "hold [$inst getName] [$old getName] -> [$target getName]"
     incr swapped
     incr changed
-    if {[worst_slack min] >= 0} {
+    if {[worst_slack min] >= $eco_hold_target} {
       break
     }
   }
@@ -190,5 +206,6 @@ puts $summary [format "%-28s %10s %10s" figure before after]
 puts $summary [format "%-28s %10.1f %10.1f" "setup WNS at SS (ps)" $setup_before $setup_after]
 puts $summary [format "%-28s %10.1f %10.1f" "hold WNS (ps)" $hold_before $hold_after]
 puts $summary [format "%-28s %10s %10d" "cells swapped" - $swapped]
+
 close $summary
 puts "eco: $swapped cells swapped, setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps"

@@ -9,6 +9,7 @@ set work       $::env(FLAT_WORK)
 set results    $::env(FLAT_RESULTS)
 set path_count $::env(FLAT_PATHS)
 set slices     {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5}
+set clock_slew_limit $::env(FLAT_CLOCK_SLEW_LIMIT)
 
 source flow/settings/asap7.tcl
 
@@ -214,9 +215,11 @@ foreach side $sides {
   }
 }
 
-# Clock slew at the slices' root buffers, driven by the top's tree, and the
-# worst slew at any register clock pin
-if {$corner eq "SS" && !$estimate} {
+# Clock slew at the slices' root buffers, driven by the top's tree, the
+# worst slew at any register clock pin, and the worst at any pin of the
+# clock network: buffers, gates, muxes, lockup latches and register clock
+# pins, the slices' own trees included.
+if {!$estimate} {
   set root_worst 0.0
   set root_pin   none
   foreach slice $slices {
@@ -246,6 +249,31 @@ if {$corner eq "SS" && !$estimate} {
     }
   }
   puts $out "clock_pin_slew [format %.2f $clock_worst] $clock_pin [llength $clock_pins]"
+  set tree_worst 0.0
+  set tree_pin   none
+  set tree_count 0
+  set tree_over  {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_hierarchical] || [get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
+    }
+    incr tree_count
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit} {
+      lappend tree_over [list $slew [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]]
+    }
+    if {$slew > $tree_worst} {
+      set tree_worst $slew
+      set tree_pin   [get_full_name $pin]
+    }
+  }
+  puts $out "clock_tree_slew [format %.2f $tree_worst] $tree_pin $tree_count"
+  set listing [open $work/clock_slew.txt w]
+  puts $listing "# clock network pins over $clock_slew_limit ps, [llength $tree_over] of $tree_count"
+  foreach entry [lsort -real -decreasing -index 0 $tree_over] {
+    puts $listing [format "%8.1f  %s  %s" {*}$entry]
+  }
+  close $listing
 }
 close $out
 

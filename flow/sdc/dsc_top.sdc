@@ -71,6 +71,13 @@ if {![info exists ::env(TIMING_MODEL)]} {
 }
 set_load 4 [all_outputs]
 
+# The flow repairs slew to 250 ps, below the kit's 320 ps. On route-5 the
+# routed spine nets read up to 25% more slew than their global routes, and
+# 24 pins ended over 320 ps at SS (worst 360.4 ps).
+if {$top_mode eq "flow"} {
+  set_max_transition 250 [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Channelizer and FEC ports (clk)
 # ----------------------------------------------------------------------------

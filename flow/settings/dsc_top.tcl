@@ -186,3 +186,10 @@ set route_adjustment   0.20
 set route_slack_floor  -20
 set route_iterations   64
 set fill_cells         [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Slew on the routed top is repaired with buffers before the Vt swaps.
+set eco_steps          [list flow/scripts/eco_slew.tcl]
