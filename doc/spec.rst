@@ -420,21 +420,343 @@ The minimum length of either reset is therefore 36 ``clk`` cycles and 16
 6 Final revision
 ================
 
-The final revision adds Doppler-rate tracking for a faster airframe, enabled
-by ``CONTROL.RATE_TRACK``, which is 0 after reset. It adds a third
-integrator to the loop filter, inside the filter's two cycles, and a rate
-estimator that differences the phases of successive pilot estimates. The
-outline, the pins, the loop delay of section 3.9 and the M6 reservation do
-not change. With ``RATE_TRACK`` at 0 the final revision's soft symbols equal
-the base revision's.
+The final revision adds Doppler-rate tracking for a faster airframe. It is
+enabled by ``CONTROL.RATE_TRACK``, which is 0 after reset, and it adds four
+functions to the slice: a rate estimator that differences the phases of
+successive pilot estimates, a counter-rotation of the latched taps, a rate
+ramp in the NCO's frequency input, and a third integrator in the loop
+filter. The interpolated gain then only has to follow what is left of the
+carrier phase once a straight ramp is taken out, so the slice keeps tracking
+beyond the Doppler of about 0.45 turn per interval at which the base
+revision's interpolator fails. The outline, the pins, the loop delay of
+section 3.9 and the M6 reservation do not change, and ``ID.REVISION`` reads
+2.
 
-The estimator's frequency word for interval k is computed from the two
-newest taps that the read of interval k latches, and is stored with those
-taps, so it takes effect at the first chip of that interval's read whatever
-the output stalls. Because the interpolated gain already follows the
-Doppler ramp between pilots, the latched taps are counter-rotated by the
-estimator's phase ramp before interpolation. The Doppler is then removed
-once, by the NCO, and the interpolator sees only the residual.
+``RATE_TRACK`` and ``RATE.KR_SHIFT`` are interval settings. They are sampled
+with ``FORMAT``, ``LOOP`` and ``FREQ`` at the interval's first pilot chip,
+stay with the interval, and take part in the comparison of runs (section
+3.7). Below, rt_k is the ``RATE_TRACK`` sampled for interval k. An interval
+read with rt_k at 0 is read exactly as in the base revision, apart from the
+removal of an earlier ramp at its first chip (section 6.4), so with
+``RATE_TRACK`` at 0 in every interval the soft symbols equal the base
+revision's.
+
+6.1 Rate estimator
+------------------
+
+The estimator works on every estimate of an acquisition, whatever
+``RATE_TRACK``. When estimate E_j is available, its angle alpha_j (16 bits,
+one turn is 2^16) is computed as section 6.2 gives. For j >= 1 the rate word
+F_(j-1) follows from the angle step and the previous word, with F_(-1) = 0:
+
+* delta_j = alpha_j - alpha_(j-1) - 1,476 F_(j-2), taken modulo 2^16 as a
+  signed 16-bit value
+* F_(j-1) = sat8(F_(j-2) + floor((delta_j + 738) / 1,476))
+
+sat8 limits a value to -128 to 127. The rate word F_k of interval k thus
+comes from the pair E_k and E_(k+1), the pilot fields at the two ends of
+interval k's data. It is the NCO step per chip (2^16 per turn) that carries
+the carrier phase from the centre of pilot field k to the centre of pilot
+field k + 1, to the nearest step. Because delta_j is measured against the
+step that the previous word predicts, the word follows the Doppler past the
+half turn per interval that one pair of pilot fields can resolve.
+
+F_k is computed within 64 cycles after E_(k+1) is available, and is kept
+with E_(k+1) in the store of four, so it leaves the store with that
+estimate. ``RATE.WORD`` shows the newest word. The limits of the estimator
+are listed in the following table, in turns per interval and at both chip
+rates. One turn per interval is 609.8 kHz at 900 Mchip/s and 338.8 kHz at
+500 Mchip/s.
+
+=====================================  ===============  ================  ================
+Limit                                  Turns/interval   900 Mchip/s       500 Mchip/s
+=====================================  ===============  ================  ================
+Doppler at acquisition, magnitude      below 0.5        305 kHz           169 kHz
+change of Doppler between intervals    below 0.48       1.8 x 10^11 Hz/s  5.5 x 10^10 Hz/s
+word step (one unit of F)              0.0225           13.7 kHz          7.6 kHz
+word range (F of -128 to 127)          -2.88 to 2.86    -1.76 to 1.74     -0.98 to 0.97
+                                                        MHz               MHz
+=====================================  ===============  ================  ================
+
+The change between intervals must stay below half a turn less the word's
+rounding (0.011 turn) and the noise of two estimates. Outside these limits
+the word slips by whole turns per interval, and the symbols of the intervals
+read with it are wrong until the slice acquires again.
+
+6.2 Angle and rotation arithmetic
+---------------------------------
+
+Angles and rotations use twelve CORDIC steps with the angle table below,
+A_i = round(2^16 atan(2^-i) / (2 pi)) in units of 2^-16 turn. x and y are
+16-bit signed values that carry two fraction bits, and the angle is 16 bits.
+
+===  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+i    0      1      2      3      4      5      6      7      8      9      10     11
+===  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+A_i  8,192  4,836  2,555  1,297  651    326    163    81     41     20     10     5
+===  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The angle of an estimate (EI, EQ) is found as follows.
+
+1. x = 4 EI, y = 4 EQ and z = 0. If x < 0 and y >= 0, then (x, y, z)
+   becomes (y, -x, 16,384). If x < 0 and y < 0, it becomes (-y, x,
+   -16,384).
+2. For i = 0 to 11: if y >= 0, (x, y, z) becomes (x + floor(y / 2^i),
+   y - floor(x / 2^i), z + A_i), else (x - floor(y / 2^i), y + floor(x /
+   2^i), z - A_i), each from the old values.
+3. The angle is z modulo 2^16.
+
+The rotation of an estimate (EI, EQ) by an angle a (16 bits, taken as signed)
+multiplies it by exp(j 2 pi a / 2^16):
+
+1. x = 4 EI and y = 4 EQ. If a >= 16,384, then (x, y, a) becomes (-y, x,
+   a - 16,384). If a < -16,384, it becomes (y, -x, a + 16,384).
+2. For i = 0 to 11: if a >= 0, (x, y, a) becomes (x - floor(y / 2^i),
+   y + floor(x / 2^i), a - A_i), else (x + floor(y / 2^i), y - floor(x /
+   2^i), a + A_i), each from the old values.
+3. The result is (c(x), c(y)), where c(v) = sat12(floor((g(v) + 2) / 4))
+   and g(v) = floor(v / 2) + floor(v / 8) - floor(v / 64) - floor(v / 512).
+
+g corrects the CORDIC gain of 1.64676 to within 0.03%. In a random sample
+of 20,000 estimates of each magnitude from 1,024 to 2,047, the angle was
+within 9 units of the exact angle and a rotation within 3 LSB of the exact
+product.
+
+6.3 Counter-rotation of the taps
+--------------------------------
+
+The interpolated gain of section 3.6 already follows the carrier phase
+between pilot fields, and the NCO ramp of section 6.4 takes the Doppler out
+of the chips. Used together without a correction, they would remove the
+Doppler twice. The taps of an interval read with rt_k at 1 are therefore
+counter-rotated by the same ramp before interpolation, so that the
+interpolator sees only the difference between the carrier phase and a
+straight ramp through the newest tap, which for a constant Doppler rate is
+a quadratic that the interpolator follows exactly.
+
+When the read of interval k starts with rt_k at 1 and F_k other than 0, tap
+t (0 to T - 2) is the latched estimate rotated (section 6.2) by
+
+* a_t = (T - 1 - t) 1,476 F_k, modulo 2^16
+
+The newest tap, t = T - 1, is used as latched. With rt_k at 0 or F_k at 0
+every tap is used as latched. For T = 4 the three older taps are rotated by
+4,428 F_k, 2,952 F_k and 1,476 F_k.
+
+The rotated taps of interval k are computed while the read of interval k - 1
+is open (for the first read, once F_k is available), from estimates that
+are then already in the store. They are ready at most 128 cycles after the
+read of interval k - 1 starts, or after F_k is available if that is later.
+A read with rt at 1 does not start before its rotated taps are ready, which
+can delay only a read that follows a read of fewer than 128 cycles, and so
+only after a loss. A read with rt at 0 starts as in the base revision. For
+T = 2 or 3 the newest tap is E_(k+1), so the read of interval k also waits
+for F_k.
+
+6.4 Rate ramp in the NCO
+------------------------
+
+The NCO adds the rate ramp through its frequency input. In step 2 of
+section 3.9, a chip n of interval k that is not lost makes theta become
+theta + f + v modulo 2^16, with
+
+* f = ``FREQ`` + s_k(n), where s_k(n) = w_k for n >= 1
+* s_k(0) = w_k (19 - 1,476 A) - w_p (1,458 - 1,476 A), modulo 2^16
+
+w_k is F_k if rt_k is 1 and 0 otherwise. w_p is the w of the previous read
+of the acquisition. It is taken as 0 for the first read, and for a read that
+starts with a loop clear (section 3.9). For T = 4 (A = 2), s_k(0) = -2,933
+w_k + 1,494 w_p.
+
+theta then holds the loop's own phase plus the ramp R_k(n) = w_k (n + 19 -
+1,476 A). R_k(n) is the Doppler phase of data chip n measured from the
+centre of the newest tap's pilot field, as the taps of section 6.3 are, with
+the chip taken half a chip late. The first chip of each read replaces the
+previous read's ramp by its own.
+
+The rate word is stored with its interval's taps. w_k and w_p are fixed when
+the read of interval k starts, together with the taps, the interval's
+settings and the loop clear, and they travel with the chip stream as
+``FREQ`` does. The first chip of the read therefore takes s_k(0) whatever
+the output stalls, and a word that the estimator computes later never
+reaches an interval that is already latched.
+
+6.5 Third integrator
+--------------------
+
+The third integrator J is a 24-bit signed value. It is cleared with the rest
+of the loop (section 3.9) and takes part in step 3 of section 3.9 only for a
+symbol of an interval with rt at 1. For such a symbol, with e its phase
+error:
+
+* I becomes sat16(I + rnd(e, ``KI_SHIFT``) + rnd(J, ``KR_SHIFT``)), with
+  the J from before this symbol
+* J becomes sat24(J + e)
+* the correction u = sat16(I + floor(e / 2^``KP_SHIFT``)) is as in the base
+  revision
+
+rnd(x, s) = floor((x + h) / 2^s), with h = 2^(s-1) for s >= 1 and h = 0 for
+s = 0, and sat24 limits to -8,388,608 to 8,388,607. For a symbol of an
+interval with rt at 0, I is updated as in the base revision and J becomes 0.
+``KR_SHIFT`` is the interval's sampled value.
+
+J sums the error itself and is scaled only at its output, so that a small
+gain does not round small errors away. The integral path rounds instead of
+taking the floor. The base loop's floor leaves a standing phase error of
+about 4 to 5 degrees at a symbol magnitude of 1,000, and the final loop
+settles at a mean error near 0. J then follows a frequency that ramps in the
+loop's own path, such as a residual that the rate word does not remove,
+without a standing error.
+
+A change of ``KR_SHIFT`` scales J's output at once. It should therefore be
+written for an interval with ``RATE_TRACK`` at 0, which clears J, or while
+J is near 0.
+
+6.6 Loop stability
+------------------
+
+For small phase errors the phase detector gives e = 2 M sin(psi), where M is
+the mean magnitude of ``sym_i`` and ``sym_q`` and psi the symbol's phase
+error, so its gain is K_d = 4 pi M / 2^16 per NCO unit. The correction u_m
+of symbol m applies from chip (m + 1) SF + 10 of the read, so the mean NCO
+phase of symbol m exceeds that of symbol m - 1 by the sum over i of h_i
+u_(m-i). The coefficients h_i follow from the delay of 11 chips and are
+given in the following table. Their sum is SF.
+
+=====  =============================================================
+SF     Nonzero h_i
+=====  =============================================================
+2      h_6 = 1.5, h_7 = 0.5
+4      h_3 = 0.75, h_4 = 3, h_5 = 0.25
+8      h_2 = 2.625, h_3 = 5.25, h_4 = 0.125
+16     h_1 = 1.3125, h_2 = 11.875, h_3 = 2.8125
+=====  =============================================================
+
+With H(z) the sum of h_i z^-i, the linearized loop at the symbol rate has
+the characteristic equation
+
+* (1 - z^-1)^3 + K_d H(z) (2^-KP (1 - z^-1)^2 + 2^-KI (1 - z^-1) +
+  2^-KR z^-1) = 0
+
+with KP, KI and KR the three shifts. The loop is stable when every root
+lies inside the unit circle. Three integrators make it stable only within
+a band of gain, so too small a symbol magnitude is unstable as well as too
+large a one. The upper bound is the base loop's, which J moves by less than
+1%. With ``KI_SHIFT`` at least ``KP_SHIFT`` + 5, as at reset, the lower
+bound is below 6,250 2^(KP + KI - KR) / SF. The band and the margins at
+M = 1,000 with the reset shifts (3, 8 and 16) are given in the following
+table.
+
+=====  ===============  ============  ==============  ==============  ==============
+SF     Stable M         Slowest pole  Gain margin up  Gain margin     Phase margin
+                                      (dB)            down (dB)       (degrees)
+=====  ===============  ============  ==============  ==============  ==============
+2      97 to 5,169      0.9955        14.3            20.2            41.5
+4      45 to 4,632      0.9955        13.3            27.0            53.4
+8      22 to 3,725      0.9954        11.4            33.4            56.5
+16     11 to 2,685      0.9954        8.6             39.5            50.3
+=====  ===============  ============  ==============  ==============  ==============
+
+The shifts are safely in range when ``KI_SHIFT`` >= ``KP_SHIFT`` + 5 and
+``KR_SHIFT`` >= ``KP_SHIFT`` + ``KI_SHIFT`` + 5, which keeps the lower bound
+below 100 at every SF, and when M stays at least four times (12 dB) above
+the lower bound. The margin is needed because the detector's gain falls for
+phase errors beyond about 30 degrees, so a loop near its lower bound can run
+away after a fade or a phase step.
+
+6.7 Pipeline
+------------
+
+The loop's budget of section 3.9 does not change, as the following table
+shows.
+
+=========  ==========================  =====================================
+Cycle      Stage                       Final revision
+=========  ==========================  =====================================
+0 to 1     derotator multiply          unchanged
+2 to 3     conjugate weighting         unchanged, gain from the rotated taps
+4          despreading, symbol         unchanged
+5          phase detector              unchanged
+6          loop filter, integral       I takes a third input and two
+                                       rounding carries, J is updated
+7          loop filter, sum            unchanged
+8          NCO phase accumulate        unchanged
+9 to 10    sin and cos lookup          unchanged
+11         correction applied          unchanged
+=========  ==========================  =====================================
+
+The NCO stays a three-input 16-bit add, theta + f + v, with the load select
+of the loop clear. f is a register loaded at issue with ``FREQ`` + s_k(0)
+for the first chip of a read and ``FREQ`` + w_k for the second, from values
+fixed when the read starts, so no part of the rate ramp is on the loop. In
+cycle 6 the third input is rnd(J, ``KR_SHIFT``), which is registered every
+cycle from J and the symbol's ``KR_SHIFT``. Two updates of the loop filter
+are at least two cycles apart, because a symbol holds at least two chips, so
+this register always holds the J from before the symbol. The rounding
+carries take the free carry inputs of the three-input add. J's own 24-bit
+add runs in parallel and is not on the path to the correction.
+
+6.8 Changes, resets and losses
+------------------------------
+
+The outcome of each change of ``RATE_TRACK``, each reset and each loss is
+given in the following table.
+
+=========================================  ===========================================
+Event                                      Outcome
+=========================================  ===========================================
+``RATE_TRACK`` written during interval j   Applies from the first interval whose first
+                                           pilot chip is accepted in the cycle after
+                                           the write is answered or later (section
+                                           3.7). Each interval is read with one value.
+``RATE_TRACK`` set and cleared again       No effect.
+before the next first pilot chip
+rt_(k-1) = 0, rt_k = 1                     The taps of k are rotated, s_k(0) starts the
+                                           ramp, J starts from 0.
+rt_(k-1) = 1, rt_k = 0                     The taps of k are used as latched, s_k(0)
+                                           removes the ramp of k - 1, and J becomes 0
+                                           at the first update in k.
+``rst_n``                                  Every register takes its reset value
+                                           (``RATE_TRACK`` 0, ``KR_SHIFT`` 16). The
+                                           estimator, the word store, the rotated taps
+                                           and the loop with J are cleared.
+``ENABLE`` written 0, or a framing error   The loop with J is cleared, the estimator
+                                           restarts with the next acquisition (F_(-1)
+                                           = 0), and ``RATE.WORD`` reads 0 until the
+                                           second estimate of that acquisition.
+                                           ``RATE_TRACK`` and ``KR_SHIFT`` keep their
+                                           values.
+``hresetn``                                No effect on the slice. The estimator and
+                                           the loop go on (section 5.2).
+Interval dropped in whole, or read with    The next read starts with the loop clear of
+lost words                                 section 3.9, which clears J and makes w_p
+                                           0. Estimates are never lost, so the
+                                           estimator and the next rate word are not
+                                           affected.
+=========================================  ===========================================
+
+6.9 Registers
+-------------
+
+The final revision's register fields are listed in the following table.
+Address 0x05 is unlisted in the base revision, where it reads 0 and ignores
+writes.
+
+=======  ========  =====  ==============  ======  ======  ===================================
+Address  Register  Bits   Field           Access  Reset   Function
+=======  ========  =====  ==============  ======  ======  ===================================
+0x00     CONTROL   8      ``RATE_TRACK``  rw      0       rate tracking, an interval setting
+0x05     RATE      4:0    ``KR_SHIFT``    rw      16      third-integrator gain shift, an
+                                                          interval setting
+0x05     RATE      15:8   ``WORD``        ro      0       newest rate word F, signed
+0x0F     ID        15:8   ``REVISION``    ro      2       2 for the final revision
+=======  ========  =====  ==============  ======  ======  ===================================
+
+``RATE.WORD`` changes within 64 cycles after an estimate is available, and a
+read in that window returns the old or the new word. A write to ``RATE``
+with a strobe on byte 0 sets ``KR_SHIFT``, and a write to ``RATE`` answered
+in the cycle of an interval's first pilot chip leaves that interval with
+the value before the write, as for ``FORMAT``.
 
 7 Floorplan
 ===========
@@ -550,7 +872,17 @@ period, and the slice keeps the rest. The slice's timing views are written
 per corner from its routed layout and extracted wires, with an SDC without
 ``set_driving_cell``, and carry the kit's 320 ps slew limit on their inputs.
 The slice keeps 6 ps of hold margin of its own, because hold across the
-partition edge at FF has only about 14 ps.
+partition edge at FF has only about 14 ps. The top keeps the same 6 ps on
+every path across the edge, in both directions, as flat timing reads it.
+
+OpenSTA's ``write_timing_model`` gives each output one clock-to-output arc,
+from the latest path, and a top would read that arc for hold too. Each view
+therefore carries two arcs per output. The first is set to the slice's own
+latest arrival at the port and the second, conditioned on the clock pin so
+that the timer keeps both, to its earliest. The view build compares every
+output's early and late arrival and every input's setup and hold
+requirement, as a timer reads them from the view, with the slice's own
+timing, and fails on a difference over 3 ps.
 
 8.3 Power
 ---------

@@ -113,6 +113,8 @@ class IntervalSettings:
     loop_open: int = 0
     freq: int = 0
     seed: int = 1
+    rate_track: int = 0
+    kr_shift: int = 16
 
     @property
     def sf(self):
@@ -625,3 +627,202 @@ class ReadScheduler:
             self.reading = None
             self.next_interval = k + 1
         return sent
+
+
+# ----------------------------------------------------------------------------
+# Final revision: Doppler-rate tracking
+# ----------------------------------------------------------------------------
+REG_RATE = 0x05
+REVISION_FINAL = 2
+KR_SHIFT_RESET = 16
+RATE_TRACK_BIT = 8
+
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+CORDIC_FRACTION = 2
+QUARTER_TURN = 16384
+WORD_BITS = 8
+THIRD_BITS = 24
+RAMP_OFFSET = 19
+
+
+def cordic_angle(estimate):
+    """Angle of an estimate in 2^-16 turns."""
+    x, y = (value << CORDIC_FRACTION for value in estimate)
+    z = 0
+    if x < 0:
+        if y >= 0:
+            x, y, z = y, -x, QUARTER_TURN
+        else:
+            x, y, z = -y, x, -QUARTER_TURN
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+    return z & 0xFFFF
+
+
+def cordic_gain(value):
+    corrected = (value >> 1) + (value >> 3) - (value >> 6) - (value >> 9)
+    return sat12((corrected + (1 << (CORDIC_FRACTION - 1))) >> CORDIC_FRACTION)
+
+
+def cordic_rotate(estimate, angle):
+    """Estimate turned by an angle in 2^-16 turns, gain corrected."""
+    x, y = (value << CORDIC_FRACTION for value in estimate)
+    a = signed(angle, 16)
+    if a >= QUARTER_TURN:
+        x, y, a = -y, x, a - QUARTER_TURN
+    elif a < -QUARTER_TURN:
+        x, y, a = y, -x, a + QUARTER_TURN
+    for i, step in enumerate(CORDIC_ANGLES):
+        if a >= 0:
+            x, y, a = x - (y >> i), y + (x >> i), a - step
+        else:
+            x, y, a = x + (y >> i), y - (x >> i), a + step
+    return cordic_gain(x), cordic_gain(y)
+
+
+def rounded_shift(value, shift):
+    return (value + (1 << shift >> 1)) >> shift
+
+
+def rate_words(store):
+    """Rate word F_k of every interval k from the pair E_k, E_(k+1)."""
+    angles = [cordic_angle(estimate) for estimate in store]
+    words = []
+    previous = 0
+    for j in range(1, len(store)):
+        predicted = INTERVAL_CHIPS * previous
+        step = signed(angles[j] - angles[j - 1] - predicted, 16)
+        word = sat(previous + (step + INTERVAL_CHIPS // 2) // INTERVAL_CHIPS, WORD_BITS)
+        words.append(word)
+        previous = word
+    return words
+
+
+class FinalRegisters(SliceRegisters):
+    """Register file of the final revision. RATE.WORD follows the estimator,
+    which this class does not see, so it reads 0 here."""
+
+    writable = {**WRITABLE_MASK, REG_RATE: 0x0000_001F}
+
+    def reset(self):
+        super().reset()
+        self.words[REG_RATE] = KR_SHIFT_RESET
+
+    def write(self, address, strobe, data):
+        if address not in self.writable:
+            return
+        mask = strobe_mask(strobe) & self.writable[address]
+        self.words[address] = (self.words[address] & ~mask) | (data & mask)
+
+    def read(self, address):
+        if address == REG_ID:
+            return (REVISION_FINAL << 8) | self.taps
+        if address == REG_RATE:
+            return self.words[REG_RATE]
+        return super().read(address)
+
+    def settings(self):
+        cfg = super().settings()
+        return replace(cfg, rate_track=(self.words[REG_CONTROL] >> RATE_TRACK_BIT) & 1,
+                       kr_shift=self.words[REG_RATE] & 31)
+
+
+@dataclass
+class FinalLoopState(LoopState):
+    third: int = 0
+    word: int = 0
+
+
+class FinalSliceModel(SliceModel):
+    """Soft symbols of the final revision. With RATE_TRACK at 0 in every
+    interval they equal SliceModel's."""
+
+    def run(self, chips, settings, losses=None, intervals=None):
+        losses = losses or {}
+        dchips = self.descramble_chips(chips, settings)
+        store = self.estimates(dchips)
+        words = rate_words(store)
+        if intervals is None:
+            intervals = self.readable_intervals(len(chips))
+        loop = FinalLoopState()
+        previous_lossy = False
+        symbols = []
+        for k in intervals:
+            if previous_lossy:
+                loop = FinalLoopState()
+            first_lost = losses.get(k, DATA_CHIPS)
+            word = words[k] if settings[k].rate_track else 0
+            symbols.extend(self._read_final(k, dchips, store, settings[k], first_lost, loop,
+                                            word))
+            previous_lossy = k in losses
+        return symbols
+
+    def latched_taps(self, store, k, word):
+        taps = [store[k - self.behind + t] for t in range(self.taps)]
+        if word == 0:
+            return taps
+        return [taps[t] if t == self.taps - 1
+                else cordic_rotate(taps[t], (self.taps - 1 - t) * INTERVAL_CHIPS * word)
+                for t in range(self.taps)]
+
+    def _read_final(self, k, dchips, store, cfg, first_lost, loop, word):
+        sf = cfg.sf
+        code = cfg.code % sf
+        gains = self.gains(self.latched_taps(store, k, word))
+        base = k * INTERVAL_CHIPS + PILOT_CHIPS
+
+        # rate ramp restarted at the interval, relative to the newest tap
+        node = INTERVAL_CHIPS * self.ahead
+        first_step = word * (RAMP_OFFSET - node) \
+            - loop.word * (RAMP_OFFSET + DATA_CHIPS - 1 - node)
+        loop.word = word
+
+        symbols = []
+        acc_i = acc_q = power = 0
+        for n in range(DATA_CHIPS):
+            if loop.pending and loop.pending[0][0] == loop.chip:
+                loop.correction = loop.pending.pop(0)[1]
+            lost = n >= first_lost
+            position = n % sf
+            if position == 0:
+                acc_i = acc_q = power = 0
+            if not lost:
+                step = first_step if n == 0 else word
+                loop.theta = (loop.theta + cfg.freq + step + loop.correction) & 0xFFFF
+                d_i, d_q = dchips[base + n]
+                sine, cosine = self.sine_cosine(loop.theta)
+                r_i = (d_i * cosine + d_q * sine) >> 9
+                r_q = (d_q * cosine - d_i * sine) >> 9
+                g_i, g_q = gains[n]
+                z_i = r_i * g_i + r_q * g_q
+                z_q = r_q * g_i - r_i * g_q
+                if bin(code & position).count("1") & 1:
+                    z_i, z_q = -z_i, -z_q
+                acc_i += z_i
+                acc_q += z_q
+                power += g_i * g_i + g_q * g_q
+            if position == sf - 1:
+                if lost:
+                    symbols.append(Symbol(0, 0, 0, k, n // sf, True))
+                else:
+                    sym_i = sat12(acc_i >> cfg.out_shift)
+                    sym_q = sat12(acc_q >> cfg.out_shift)
+                    weight = min(1023, power >> cfg.w_shift)
+                    symbols.append(Symbol(sym_i, sym_q, weight, k, n // sf))
+                    if not cfg.loop_open:
+                        error = sgn(sym_i) * sym_q - sgn(sym_q) * sym_i
+                        if cfg.rate_track:
+                            loop.integrator = sat16(loop.integrator
+                                                    + rounded_shift(error, cfg.ki_shift)
+                                                    + rounded_shift(loop.third, cfg.kr_shift))
+                            loop.third = sat(loop.third + error, THIRD_BITS)
+                        else:
+                            loop.integrator = sat16(loop.integrator + (error >> cfg.ki_shift))
+                            loop.third = 0
+                        update = sat16(loop.integrator + (error >> cfg.kp_shift))
+                        loop.pending.append((loop.chip + LOOP_DELAY, update))
+            loop.chip += 1
+        return symbols
