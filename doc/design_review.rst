@@ -124,7 +124,12 @@ The findings are listed in the following table.
        (375.9 ps for ``reg_rdata[17]`` at SS, against 282 ps in the flat
        run), so the top's own sign-off (+0.9 ps at FF) is about 90 ps
        optimistic out of the slices. The slice alone keeps +6.9 ps
-       (route-3 of the slice).
+       (route-3 of the slice). The views are now extracted from the routed
+       slice and carry an early twin of every clock-to-output arc, checked
+       port by port against the slice's own timing (specification section
+       8.2). With them the top's own timing of route-5 reads -43.8 ps of
+       hold at SS, as flat timing does. The top built on them (route-6)
+       stopped at global route, so the repair is not yet routed. Open.
    * - R11
      - In ``shift`` the flow's timer passes no clock through gates held
        open, so gated flops get no hold repair.
@@ -232,7 +237,8 @@ The findings are listed in the following table.
        slices it reads -32.8 ps at FF and -43.0 ps at SS, into the top's
        register-read captures (``u_slice_2/reg_rdata[17]`` to
        ``g_link[2].u_link.master_rdata[17]``), where the top's own sign-off
-       on the slice models passes. Open.
+       on the slice models passed, because the models had no early arc
+       (R10). Open.
    * - D2
      - ``u_slice_5``'s scan outputs reach the first flop of each top segment
        half a cycle after the lockup latch opens, in ``func``, and the
@@ -255,13 +261,18 @@ The findings are listed in the following table.
        supply pins, so the drop at the pins' west ends over ``u_slice_0``
        and ``u_slice_3`` is counted at neither level.
      - medium
-     - Open. A flat IR run with the slice grid, or the drop read at the M7
-       crossings over the pin ends and added to the slice's.
-     - Not run. A probe wrote the top's grid of ``route-3`` with
-       ``write_pg_spice``: the database carries no resistance on M8 and M9,
-       so a solve of its own needs the kit's sheet resistances first, and no
-       sparse solver for a network of 1.4 million resistors is installed
-       for the project's Python.
+     - The top's grid is solved with each slice's current drawn along its
+       pins (``tools/check_ir_pin_ends.py``), and the worst crossing of a
+       top M7 strap with a slice M6 pin is added to the slice's own drop
+       (``tools/check_ir_total.py``, which fails on a missing slice or
+       rail).
+     - On route-5's sign-off database: at most 0.958% at a crossing
+       (``u_slice_0``, VSS), 1.646% with the slice's 0.689%, against 3%.
+       The far ends read at most 0.789%. The tool's network, solved with
+       the slice's current at the pin middles as sign-off draws it, gives
+       sign-off's 1.687% to within 0.001%. The profile of the slice's
+       current along its pins is taken from the slice's own sign-off IR run
+       and rests on the banks' typical-only power.
    * - D5
      - The clock slew at each slice's root buffer input (75.7 ps at SS in the
        slice's own run, with its test driver) is checked at neither level,
@@ -275,7 +286,13 @@ The findings are listed in the following table.
        upsizes a tree buffer whose clock pins read over 52 ps. On
        ``route-5`` (no buffer upsized, 49.8 ps at the clock stage), flat
        timing reads 48.3 ps at ``u_slice_1``'s root buffer and 52.7 ps at
-       the worst register clock pin at SS. Closed.
+       the worst register clock pin at SS. Flat timing now reads every pin
+       of the clock network at SS, TT and FF. On route-5, 41 of 33,952 pins
+       read over 60 ps at SS: the ``clk`` port's first buffer 93 um from the
+       pin (87.5 ps), the root buffer 89 um from the last root delay buffer
+       (86.4 ps), clock-gate and leaf-buffer inputs in the channels (60.3 to
+       76.8 ps) and, inside each slice, the root buffer behind the
+       correlator's ``g_store[2]`` gate (66.1 ps). Reopened.
    * - D6
      - The flow's nine-cycle multicycle on the slice hops gives a hop launched
        at the falling edge 9.44 ns, against the 5.0 ns that shift mode

@@ -29,6 +29,12 @@ FF
 ``dsc_top.gds``             layout with the slices' layout merged
 ==========================  ==================================================
 
+Each output of the top's timing models has one clock-to-output arc, from
+its latest path, as ``write_timing_model`` writes it. Hold at the chip level
+through these models is therefore optimistic on paths from the top's
+outputs, and must be timed flat or with margin until the models carry early
+arcs as the slice's views do (specification section 8.2).
+
 The power pins are the M9 straps, which the chip's bumps meet as
 specification section 7.2 states. Both revisions (base and final) are to
 share the outlines and pins.

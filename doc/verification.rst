@@ -137,7 +137,9 @@ Run                 Content
 ========================
 
 The following checks ran on run ``route-5`` of the top
-(``runs/top_route5.rst``), built on run ``route-3`` of the slice. The
+(``runs/top_route5.rst``), built on run ``route-3`` of the slice, with the
+checks as they stand after run ``route-6`` (``runs/top_route6.rst``), which
+stopped at global route. The
 four-state simulation of both levels also runs and passes
 (``tools/check_four_state.py``: no unknown output over 7,092 cycles in the
 slice and 7,089 in the top).
@@ -145,23 +147,40 @@ slice and 7,089 in the top).
 ===============================  =============================================
 Check                            Result
 ===============================  =============================================
-flat timing                      fails: hold out of the slices -43.0 ps at SS
-(``check_flat_timing.py``)       and -32.8 ps at FF in both modes, into the
-                                 top's register-read captures
-                                 (``u_slice_2/reg_rdata[17]`` to
-                                 ``g_link[2].u_link.master_rdata[17]``).
-                                 Setup at SS +23.0 ps; hold into the slices
-                                 +99.6 ps at SS and +70.0 ps at FF; clock
-                                 slew at SS 52.7 ps at a register clock pin.
-                                 On ``route-3`` it read -5.2 ps of hold at FF
-                                 into ``u_slice_0`` and 61.5 ps of slew
+flat timing                      fails. Hold out of the slices -43.0 ps at
+(``check_flat_timing.py``)       SS, -36.5 ps at TT and -32.8 ps at FF in
+                                 both modes, into the top's register-read
+                                 captures (``u_slice_2/reg_rdata[17]`` to
+                                 ``g_link[2].u_link.master_rdata[17]``),
+                                 below the 6 ps kept at the slice edge.
+                                 Clock slew over 60 ps at 41 of 33,952 clock
+                                 network pins at SS (worst 87.5 ps), 81.3 ps
+                                 at TT and 79.9 ps at FF. Setup at SS
+                                 +23.0 ps; hold into the slices +99.6 ps at
+                                 SS and +70.0 ps at FF. On ``route-3`` it
+                                 read -5.2 ps of hold at FF into
+                                 ``u_slice_0``
 scan shift simulation            passes: nine chains of the final top, 3,690
 (``check_scan_shift.py``)        cycles, 0 wrong bits; the slice's eight
                                  chains, 563 cycles, 0 wrong bits
 combined IR drop                 passes: 2.376% against 3% (the top's 1.687%
-(``check_ir_total.py``)          and the slice's 0.689%). On ``route-3`` it
+(``check_ir_total.py``)          and the slice's 0.689%), and 1.646% with the
+                                 top's worst crossing of a slice pin from
+                                 ``check_ir_pin_ends.py``. On ``route-3`` it
                                  failed at 9.727%
 ===============================  =============================================
+
+The flat check's new failures were seen on this run's real data: the hold
+under the edge margin and the clock network pins over 60 ps, each listed in
+``MODE_CORNER/clock_slew.txt`` of the check's folder. The pin-end IR check
+was seen to fail on ``tests/cases/ir_total/vss_missing.json``, which lacks
+one slice's VSS figures.
+
+The slice's timing views are compared with the slice's own timing when
+they are built (``tools/view_arcs.py``). The model as
+``write_timing_model`` writes it, with one late arc per output, fails that
+comparison by up to 25 ps early and 47 ps late, and the check is seen to
+fail in CI on the hand-written model in ``tests/cases/view_arcs/``.
 
 Before it could read the top's parasitics, the flat-timing check failed on
 921 references that named nothing (section 3 of the run record). It now
@@ -188,8 +207,13 @@ were seen to fail on route-2 with the patches in ``tests/cases/flat_timing/``
 (``--spef-patch``). Drivers with no load at all (1,373 on route-2, dummy
 clock loads and unread inputs) are counted and passed.
 
-The final revision's rate-tracking case and its bit-off comparison (design
-review C3) have not been run: that revision is not built.
+The final revision's rate-tracking cases and its bit-off comparison run on
+the model (``model/gen_final_cases.py``, ``tests/cases/final/``): with the
+bit on, the Doppler ramp keeps all 4,680 symbols inside their decision
+regions, and with the bit off the sustained workload's 3,240 symbols equal
+the base model's (``tools/check_bit_off.py``, which fails on the altered
+copy beside them). The final revision's RTL is not built, so neither has
+run on RTL or netlists.
 
 5 Mutants that no test reaches
 ==============================

@@ -16,27 +16,34 @@ and tracks the residual phase in a decision-directed loop.
 
 ## Targets and results
 
-The slice was built again with memories mapped before `synth` (run
-`route-3` of the slice, flow at `84f32a0`, record `runs/slice_route3.rst`),
-and `signoff run signoff/dsc_slice.toml` gives **SIGNOFF PASS** (28
-checks). The top was built on that slice (run `route-5`, flow at
-`84f32a0`, record `runs/top_route5.rst`). `signoff run signoff/dsc_top.toml` gives SIGNOFF OPEN: 28 checks pass,
-and `electrical` (slew) fails under its pending row. Both levels' runs are
-recorded in `runs/signoff.csv`. Figures that involve the banks rest on their
-typical-only view and are estimates.
+The slice was built with memories mapped before `synth` (run `route-3` of
+the slice, record `runs/slice_route3.rst`), and its ECO stage ran again on
+the flow at `add9bf2` without a change. `signoff run
+signoff/dsc_slice.toml --record` gives **SIGNOFF PASS** on it at `d741ed2`
+(28 checks passed, the locked outline goal among them, and the figures
+written to `runs/signoff.csv`). The
+latest routed top is run `route-5` (flow at `84f32a0`, record
+`runs/top_route5.rst`), whose sign-off is SIGNOFF OPEN: 28 checks pass, and
+`electrical` (slew) fails under its pending row. The top built on the
+slice's views with early arcs (run `route-6`, flow at `add9bf2`, record
+`runs/top_route6.rst`) stopped at global route on congestion, so the
+committed flow has no routed top yet. Figures that involve the banks rest on
+their typical-only view and are estimates.
 
 | Target | Limit | Slice (`route-3`) | Top (sign-off, `route-5`) | Flat (`route-5`) |
 |---|---|---|---|---|
 | Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps (func), +1,768 ps (shift) | +39.3 ps (func), +387.0 ps (shift) | +23.0 ps |
-| Hold at FF | slack >= 0 | +6.9 ps (func and shift) | +0.9 ps (func and shift) | -32.8 ps (func and shift), out of the slices; -43.0 ps at SS |
-| Clock-pin slew | at most 60 ps at SS | 41.9 ps (sign-off) | 46.3 ps (sign-off) | 52.7 ps at SS, at a top register |
+| Hold at FF | slack >= 0 | +6.9 ps (func and shift) | +0.9 ps (func and shift), optimistic out of the slices | -32.8 ps (func and shift), out of the slices; -43.0 ps at SS |
+| Hold across the slice edge | at least 6 ps (specification 8.2) | | | -32.8 ps at FF, -43.0 ps at SS (out of the slices); +70.0 ps at FF into them |
+| Clock slew | at most 60 ps | 41.9 ps at register clock pins (sign-off) | 46.3 ps at register clock pins (sign-off) | 52.7 ps at register clock pins; 87.5 ps at SS at the worst of all 33,952 clock network pins, 41 over |
 | Signal slew | at most 320 ps | within (sign-off) | 360.4 ps at SS on `_13154_/C2`, 24 pins over (pending) | |
 | Port-register skew | 5 % of the period | 18.3 ps | 21.6 ps | |
+| Outline | 11,197.5 um2 slice, 91,013 um2 top | 11,197 um2 (129.6 x 86.4 um) | 91,013 um2 (438.912 x 207.36 um) | |
 | Cells | estimate 24,000 and 14,000 | 28,954 synthesized (`INTERP_TAPS` 4), 31,131 routed | 14,159 synthesized, 16,793 routed | |
 | Starting utilization | 50 % | 52.9 % (50.7 % at RTL freeze) | | |
 | Channels between slices | at most 12 um | | 11.664 um | |
 | SLVT share | at most 28 % | 4.0 % routed | 1.2 % routed | |
-| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 % (`check_ir_total.py`) |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 % (`check_ir_total.py`); 1.65 % with the top's worst slice-pin crossing (`check_ir_pin_ends.py`) |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) | |
 | Residual-phase loop | at most 14 cycles | 11 cycles | | |
 | Power on the workload | | 31.5 mW at TT (22.2 mW banks) | 195.4 mW at TT (188.9 mW the six slices) | |
@@ -45,38 +52,46 @@ typical-only view and are estimates.
 | Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % (both levels' RTL, function checks at `3430bbb`) | |
 | Coverage | 90 % lines and branches | 97.1 %, 93.5 % | 97.9 %, 95.2 % (function checks at `3430bbb`) | |
 
+The flat column is `tools/check_flat_timing.py` as it stands at `add9bf2`,
+run on `route-5` with route-3 of the slice.
+
 ## Status
 
 The design is not signed off as a whole. Closed: the specification and
 interface, the reference model, the RTL of both levels at full size, both
 testbenches (every run in `design.json` passes, with mutants and coverage in
-CI, and no known miss is left), constraints for both modes, and the slice
-routed to GDS and signed off (SIGNOFF PASS, run `route-3` of the slice).
+CI, and no known miss is left), constraints for both modes, the slice routed
+to GDS and signed off (SIGNOFF PASS), the drop at the slice pins' far ends
+(1.65 % with the slice's own, against 3 %), and the final revision's design
+and model (specification section 6; with its enable bit off, the model's
+soft symbols equal the base's over the sustained workload).
 
 Open:
 
+* Hold out of the slices. The slice's views of route-3 and route-5 came
+  from placement estimates and gave one clock-to-output arc per output, at
+  the latest path, so the top's own hold was about 90 ps optimistic there
+  (flat: -43.0 ps at SS, -32.8 ps at FF). The views are now extracted and
+  carry an early twin of each arc, checked port by port against the
+  slice's own timing. The top built on them (`route-6`) needed 958 hold
+  buffers at its clock stage, and global routing then detoured round the
+  mouth of the channel between `u_slice_1` and `u_slice_2` (34 extra
+  iterations, -569.3 ps before repair), and the run stopped.
+* Clock slew at every clock network pin. Flat timing of `route-5` reads 41
+  pins over 60 ps at SS: the `clk` port's first buffer, the root buffer and
+  channel gate and leaf-buffer inputs, which need the top's clock stage to
+  hold every clock pin and to relay spans over about 60 um, and one root
+  buffer input inside each slice (66.1 ps), which a Vt swap of its gate
+  mends but which changes the slice's abstract.
 * Top sign-off (`route-5`): `electrical` fails on 24 pins over the 320 ps
-  slew limit at SS (worst 360.4 ps on a long net driven by a `BUFx2`), 7 at
-  FF and 1 at TT. The ECO stage swaps cells for setup and hold only; a
-  slew repair there is next.
-* Flat timing of `route-5`: hold out of the slices into the top's
-  register-read captures, -43.0 ps at SS and -32.8 ps at FF
-  (`u_slice_2/reg_rdata[17]` to `g_link[2].u_link.master_rdata[17]`). The
-  slice's timing models give one clock-to-output arc per output, at the
-  slice's long clock paths: `reg_rdata[17]` reads 375.9 ps at the smallest
-  load of the SS model, against 282 ps from the slice's clock pin to that
-  output in the flat run. So the top's hold analysis through the models,
-  its sign-off's included, is about 90 ps optimistic out of the slices.
-  The hold into the slices (+70.0 ps at FF) and the clock slew (52.7 ps)
-  now pass.
-* Design review section 3: D4 (the drop at the slice pins' far ends) is not
-  measured.
-* The final revision is not built.
+  slew limit at SS. The flow now repairs slew to 250 ps before routing, and
+  the ECO stage repairs what routing leaves with an incremental route,
+  which took over an hour on a copy of route-5.
+* The final revision: designed and modelled, not yet reviewed by a second
+  reader in the project's records, and its RTL, implementation and sign-off
+  are not built.
+* The top's hand-off timing models still give one arc per output.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
-
-Closed in these runs: the top's IR drop (1.69%, and 2.38% with the slice),
-the flat clock slew, the hold into the slices, and the hand-off views
-(`make handoff LEVEL=dsc_top`, written from `route-5`).
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
 after it, at commit `3430bbb`, for three failing top runs (section 6 of
@@ -87,16 +102,17 @@ change needs a reason from a report, a review or a failing test.
 ## Use
 
 The tools are those of the machine image: Yosys with `read_slang`, OpenROAD
-and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, g++ with
+Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 `signoff` command, which is the project's sign-off and is required.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share and the top's bump pads against its grid |
+| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share, the timing-view check on a hand-written model and the top's bump pads against its grid |
 | `make place LEVEL=dsc_slice` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make gds LEVEL=dsc_slice` | clock tree, routing, extraction, fill and GDS of one level (`dsc_top` builds the slice first) |
-| `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires |
-| `make eco-gds LEVEL=dsc_top` | a level's ECO stage (Vt swaps on the routed database, routing untouched) and its GDS, which sign-off reads at both levels |
+| `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires, early clock-to-output arcs and their check against the slice's own timing |
+| `make eco-gds LEVEL=dsc_top` | a level's ECO stage and its GDS, which sign-off reads at both levels: Vt swaps for setup and hold on the routed database, and at the top a slew repair with an incremental route and faster drivers on clock nets over 60 ps |
 | `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, and GDS, in `build/handoff/` |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `make signoff` | both levels to GDS, the `signoff` command at each level, then the project's own checks; hours, outside CI |
