@@ -308,3 +308,384 @@ The findings are listed in the following table.
      - low
      - Corrected with D3.
      - ``signoff/dsc_top.bumps.toml`` against section 7.2.
+
+4 Review of the final revision
+==============================
+
+4.1 Scope
+---------
+
+Section 6 of the specification (``doc/spec.rst``), the final revision's
+Doppler-rate tracking, was reviewed as an architecture change before its
+RTL is written. Cases were worked through the section's arithmetic and
+through the reference model (``FinalSliceModel``, ``SliceModel``,
+``rate_words``, ``cordic_angle`` and ``cordic_rotate`` in
+``model/dsc_slice_model.py``). Each finding below was shown by a failing
+case.
+
+The figures use the following terms. Chip SNR is the power of a pilot chip
+over the noise power per chip, with Gaussian noise added to the model's own
+stimulus before rounding to 8 bits. A symbol is counted wrong when its phase
+lies 45 degrees or more from the symbol sent, and SER is the fraction of
+wrong symbols. M is the mean of ``|sym_i|`` and ``|sym_q|`` as in section
+6.6, and D is the Doppler in turns per interval. Unless a case says
+otherwise, the chips have an amplitude of 40 and noise of 6 per rail
+(16.5 dB), as in the generated cases, and the loop runs at the reset shifts
+(3, 8 and 16).
+
+4.2 Findings
+------------
+
+The findings are listed in the following table. Tests named ``final`` are
+new cases for ``tests/cases/final/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Each rate word is measured against the previous one, and its step is
+       not bounded, so one bad pilot estimate moves the word by a whole turn
+       (44 or 45 units) and no later estimate brings it back. With D = 0.1
+       and pilot fields alone through ``rate_words``, the word left its
+       branch at interval 13,161 (21.6 ms at 900 Mchip/s) at a chip SNR of
+       -6 dB, and at interval 194 at -10 dB. One faded interval at
+       16.5 dB does the same (words of -44 and -45 from then on, against 0).
+       The integrator I takes up the turn (I near -44), but at SF 16 and
+       -3 dB the loop settles 90 degrees off while doing so, and every later
+       symbol is wrong (SER 1.00 from interval 7, against 0.02 or less with
+       the correct word). Section 6.1 gives no noise limit.
+     - high
+     - After the first word of an acquisition, the change of each word is
+       limited to a few units. A limit of 4 units kept the word on its branch
+       in 100,000 intervals at -6, -8 and -10 dB, with a deviation of 1.8 to
+       2.3 units against 22 to 74 without it, and it still passes the
+       ``rate_change`` profile (3.6 units per interval). The limit is set
+       from the airframe's qualified Doppler rate, and section 6.1 states it
+       together with the pilot SNR at which the word keeps its branch.
+     - final ``pilot_noise``: SF 16 at -6 dB over enough intervals to show
+       no slip. final ``pilot_fade``: one faded pilot field, the word back
+       within two intervals and the symbols correct from the next read.
+   * - F2
+     - The loop phase theta is never referred back to the pilots, and the
+       decision-directed detector has a stable point every 90 degrees. At
+       SF 4 with interval 6 faded, the base revision settles at -86 degrees
+       and the final revision at -90 degrees (D = 0.2), or at +94 and 180
+       degrees (D = 0). Both stay there in every later interval (SER 1.00)
+       and send full weights. The slip of F1 at SF 16 ends in the same way.
+     - high
+     - With rt_k at 1, the loop's accumulated phase is dropped when the
+       read of interval k starts (theta keeps only the ramp), and I and J
+       are kept, so the interpolated taps fix the quadrant in every
+       interval. In the model
+       this brings the symbols back from the first read after the fade, with
+       ``FREQ`` at 0, 16 and -40, and after the forced slip of F1. It leaves
+       the normal cases as they were (phase deviation 3.25 degrees on the
+       ``ramp`` profile in both). The base revision's behaviour after a fade
+       is recorded in section 3.9.
+     - final ``fade_quadrant``: one faded interval at SF 4 and SF 16, no
+       wrong symbol from the read after the fade. The same case with
+       ``RATE_TRACK`` at 0 records the base behaviour.
+   * - F3
+     - Section 6.5 puts the cost of the base loop's floor at a standing
+       error of 4 to 5 degrees. For weak symbols or in noise it is a loss of
+       lock, because for an error spread evenly about 0 the floor adds -0.5
+       to I per symbol on average. At 16.5 dB the base loop, which the
+       final revision with ``RATE_TRACK`` at 0 must equal, gives SER 0.26
+       at SF 2 and M 173, 0.23 at SF 4 and M 89, 0.46 at SF 8 and M 43, and
+       0.75 at SF 16 and M 22, where the final loop gives 0.00. At +3 dB
+       chip SNR and SF 2 (M 957) it gives 0.82 against 0.06, and at -3 dB
+       and SF 16 (M 213) 0.76 against 0.00.
+       The rounding alone (J inert, word forced to 0) holds lock at 0 dB and
+       SF 4, where the base loop spins.
+     - high
+     - Sections 3.9 and 6.5 state the M and chip SNR at each SF below which
+       the base loop, and so the bit-off mode, loses lock. A rounded base
+       integral is a change of the base revision (an ECO), and it moves the
+       bit-off reference with it.
+     - final ``weak_off``: the points above with ``RATE_TRACK`` at 0 and at
+       1, each against its documented outcome.
+   * - F4
+     - rnd(J, 16) is 0 while J lies within ±32,767, so J acts only in whole
+       units of I per symbol, as a relay with a dead band. On the ``ramp``
+       and ``rate_change`` profiles, on 0.2 turn per interval squared and on
+       a constant 0.2, ``KR_SHIFT`` 16 and 31 (J inert) give identical
+       symbols, as they do at SF 8 and 16 down to M 28. Where J does act, it
+       makes the loop worse. The mean phase error is 5.3 against 3.6 degrees
+       at SF 2 and M 223, and 4.1 against 2.9 at SF 4 and M 56. At SF 2 and
+       M 102, inside the band of 97 to 5,169 of section 6.6 though below its
+       four-times margin, J drives I to 12,576 (SER 0.75), where the loop
+       with J inert holds (SER 0.00). At 0 dB and SF 2 (M 554) I reads
+       32,764 to 32,767 at every tenth interval from 40 to 140, with J
+       between 82,000 and 241,000, because nothing limits J while I is
+       saturated. With J inert, I stays within ±150 in the same run. The one
+       case that shows J at work (``freq_ramp``) uses ``KR_SHIFT`` 14, below
+       the rule of section 6.6.
+     - medium
+     - J's output is added with fraction bits kept below the LSB of I (an
+       extended integrator), so that the loop is the linear one of section
+       6.6. J is held while I is saturated, and its range is limited to what
+       the largest residual ramp needs. Section 6.6 takes its band from runs
+       of the bit-exact loop at each SF.
+     - final ``third_band``: M at the lower bound and at 1.5 and 4 times it
+       at each SF, and a pull-in at 0 dB and SF 2 over 150 intervals in
+       which I never saturates.
+   * - F5
+     - ``KR_SHIFT`` takes part in the comparison of runs (section 3.7) also
+       for an interval with rt at 0, while address 0x05 does not exist in
+       the base revision. While the read of interval 9 is stalled,
+       ``SF_SEL`` is written for intervals 10 and 12 to 17, which gives
+       eight runs with the read's own, and the base keeps them all. If
+       ``KR_SHIFT`` is also written for interval 11, with ``RATE_TRACK`` at 0
+       throughout, the final revision opens one more run. Interval 17 then
+       joins the run of interval 16 and is read at SF 8 with 180 symbols,
+       where the base reads SF 16 with 90 (the model's ``SettingsStore``).
+       The statement of section 6 that the symbols then equal the base's
+       does not hold.
+     - medium
+     - An interval with rt at 0 is compared without ``KR_SHIFT`` (the store
+       keeps the newest run's value for it), in section 3.7 and in
+       ``IntervalSettings.same_read``.
+     - slice ``stalls`` case with a ``KR_SHIFT`` write in an interval
+       without other changes, run on both models and compared symbol by
+       symbol.
+   * - F6
+     - Section 6.8 says that a disable or a framing error restarts the
+       estimator with F_(-1) = 0 and that ``RATE.WORD`` reads 0, but not
+       what becomes of a word computation (up to 64 cycles) or a tap
+       rotation (up to 128 cycles) that is running. A chip at pos 36 marked
+       as pilot is a framing error a few cycles after E_j is available, a
+       slot marker may follow on the next chip, and the new E_0 is available
+       about 40 cycles later, while F_(j-1) of the old acquisition may still
+       be written to the store and to ``RATE.WORD``. In that window section
+       6.9 allows the old or the new word, and section 6.8 requires 0.
+     - medium
+     - A disable or a framing error aborts the word computation and the tap
+       rotation in the cycle in which it takes effect, and clears the ready
+       state of the rotated taps. ``RATE.WORD`` reads 0 from the cycle after
+       the write is answered, or after the chip that caused the framing
+       error.
+     - final ``restart_inflight``: the framing error above with the slot
+       marker on the next chip, and ``ENABLE`` written 0 and 1 within 64
+       cycles of an estimate, with ``RATE`` read in each of the next 70
+       cycles and the new acquisition's words checked.
+   * - F7
+     - No final case loses a word. ``gen_final_cases.py`` stops on any loss,
+       and ``ReadScheduler`` has no wait for rotated taps, so the loop clear
+       with w_p at 0 after a loss and the wait of section 6.3 are never
+       exercised. At 900 Mchip/s and SF 16 an interval dropped in whole
+       issues its 90 symbols in 90 cycles, and the next read may then wait
+       up to 38 cycles, which moves its loss checks by up to about ten
+       words, beyond the two-word window of section 3.5. For T = 2 or 3
+       every read waits up to 192 cycles after E_(k+1), not only after a
+       loss as section 6.3 says, which shortens the one-time slack of
+       section 4.3.
+     - medium
+     - The scheduler models the wait within the bound of section 6.3, with
+       scenarios at 0 and 128 cycles, and the generator accepts loss cases
+       with rate tracking. Section 6.3 gives the delay for T = 2 and 3 with
+       its effect on section 4.3, or limits rate tracking to T = 4.
+     - final ``losses``: SF 16 at 900 Mchip/s with rate tracking, one stall
+       that drops an interval in whole and one that loses a tail,
+       bit-exact after recovery, with ``DROPS`` counted.
+   * - F8
+     - Sections 6.1 to 6.3 state limits and figures that the model does not
+       show. A Doppler of 0.51 gives words of -22 and no wrong symbol. A
+       Doppler ramped to 4.2 turns per interval (word held at 127 where 184
+       is needed) keeps every symbol in its region, because I takes the
+       rest, though M falls to 558 in one interval against about 990. The
+       counter-rotated taps are not followed exactly, since the interpolator
+       works on complex values, and M rises from 903 to 1,048 between 0.05
+       and 0.48 turn per interval squared at SF 4. The CORDIC angle of
+       (-908, -849) is 40,621 against an exact 40,609.9 (11.1 units, not 9).
+       A rotation of an estimate of magnitude 2,048 to 2,895 exceeds 12 bits
+       in 10,588 of 20,000 random cases and is clipped, and full-scale chips
+       give estimates up to 2,286. The angle of (0, 0) is 18,177.
+     - low
+     - Section 6.1 gives the outcome outside its limits as the model shows
+       it (the word off by whole turns or held, the loop taking the rest,
+       the weights off). Section 6.3 gives the gain error against the
+       Doppler rate instead of "exactly", and section 6.2 gives the measured
+       bounds and the range in which a rotation clips.
+     - final ``limits``: D of 0.51, a ramp past the word range and
+       full-scale chips, each against the model.
+   * - F9
+     - The interface document, from which register tests are written, still
+       lists address 0x05 as unlisted (read as 0), ``ID.REVISION`` as 1 and
+       ``RATE_TRACK`` as without function, while section 6.9 gives ``RATE``
+       with a reset of 16 and a revision of 2. Section 6.8 says that
+       ``RATE_TRACK`` keeps its value when ``ENABLE`` is written 0, which
+       holds only for a write without the byte 1 strobe. The ``restart``
+       case writes ``CONTROL`` as 0 with all strobes, which clears
+       ``RATE_TRACK``, and then sets it again.
+     - low
+     - The interface document carries the final revision's register table.
+       Section 6.8 says that a ``CONTROL`` write with the byte 1 strobe also
+       writes ``RATE_TRACK``.
+     - final ``registers``: ``ENABLE`` written 0 and 1 by byte 0 alone, with
+       ``RATE_TRACK`` kept at 1 and the next acquisition read with rate
+       tracking.
+   * - F10
+     - Section 6.7 does not bound the third input of cycle 6. With
+       ``KR_SHIFT`` at 0, rnd(J, 0) has 24 bits, so the integral stage as
+       written is a three-input 25-bit add and a 16-bit saturation in one
+       cycle. Because the magnitude of I + rnd(e, ``KI_SHIFT``) is at most
+       34,816, a registered term saturated to 18 bits gives the same I with
+       a 19-bit add. The section also counts two rounding carries, while the
+       registered term is already rounded and only the carry of e is left.
+     - low
+     - Section 6.7 gives the width of the registered term (18 bits,
+       saturated) and the carries of the add, so that the depth of the
+       integral stage is fixed before RTL.
+     - An exhaustive check of the saturated term against the 24-bit term
+       over every ``KR_SHIFT``, J and I + rnd(e), and the timing of cycle 6
+       in the final revision's first synthesis.
+   * - F11
+     - ``ramp_stalls`` stops the credits after symbols 100 and 300 of a
+       read, and its random credits cross read boundaries only with short
+       gaps. No case holds a long stall across the first chip of a read,
+       where s_k(0), the taps and the loop clear change while corrections
+       of the previous read's last symbols are still pending (up to six at
+       SF 2). That is the point of finding C4.
+     - low
+     - None in the specification, which fixes the outcome in chips. The
+       testbench needs the stall.
+     - final ``boundary_stalls``: credits stopped for 600 cycles after each
+       of the last 16 symbols of a read and the first 6 of the next, at SF 2
+       and 16, with symbols equal to the same chips without stalls.
+
+4.3 Checked and found sound
+---------------------------
+
+The checks that found no fault are listed in the following table with the
+case used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Case and result
+   * - Bit-off equality
+     - Twelve random acquisitions (20,520 symbols) with random ``FORMAT``,
+       ``LOOP``, ``FREQ`` and ``KR_SHIFT`` in every interval,
+       ``RATE_TRACK`` at 0, and drops in whole and partial losses give the
+       same symbols from both models, one by one. ``workload_off`` and
+       ``ramp_off`` regenerate equal to the base model.
+   * - Generated cases
+     - All nine final cases regenerated in a copy are identical to the
+       committed files, and ``ramp_stalls`` equals ``ramp``.
+   * - Acquisition at the limit
+     - A constant D of 0.45, 0.48, 0.49, 0.495 and -0.49 at SF 4 gives
+       words of 20, 21, 22, 22 and -22 and no wrong symbol. The base
+       revision fails from 0.48.
+   * - Change of rate
+     - From D = 0.1, rates of 0.05 to 0.48 turn per interval squared at
+       SF 4 and 16 give words within one unit of the exact step until the
+       word saturates, and no wrong symbol.
+   * - ``RATE_TRACK`` between intervals
+     - At D = 0.35, SF 2 and 16, with rt of 1, 1, 1, 0, 0, 1, 1, 1, 0, 1
+       and 1 in intervals 1 to 11, no symbol is wrong. The off intervals
+       show the base floor's mean error of 2 to 7 degrees. A bit cleared
+       and set again within interval 9 of ``toggle`` leaves interval 10 on.
+   * - Ramp arithmetic
+     - s_k(0) moves the ramp from R_p(1,439) to R_k(0), with -2,933 w_k +
+       1,494 w_p for T = 4, as the model computes it. The word's range and
+       step (-2.88 to 2.86 and 0.0225 turn) and the rates of 609.8 and
+       338.8 kHz per turn per interval, 1.8 x 10^11 and 5.5 x 10^10 Hz/s,
+       were recomputed.
+   * - Loop band
+     - The h_i of section 6.6 and the characteristic equation were
+       recomputed. The bands on a grid are 97.5 to 5,164, 44.7 to 4,631,
+       21.6 to 3,724 and 10.6 to 2,677, with a slowest pole of 0.9955 at
+       M 1,000, as tabulated. At 16.5 dB the final loop holds at M 223
+       (SF 2), 56 (SF 4) and 28 (SF 8 and 16).
+   * - CORDIC widths
+     - x and y stay within 16 bits (at most about 19,080 for a full-scale
+       estimate), and a rotation of magnitude 1,024 to 2,047 lies within
+       2.3 LSB of the exact product.
+   * - Register map
+     - ``RATE`` at 0x05 is unused in the base revision. The model's masks
+       are 0x101 for ``CONTROL`` and 0x1F for ``RATE``. The ``toggle`` case
+       writes ``RATE_TRACK`` by the byte 1 strobe alone, and the top's copy
+       of ``ENABLE`` follows only strobe bit 0 (``dsc_reg_master.sv`` and
+       the top model).
+   * - Resets
+     - Read from section 6.8. ``rst_n`` clears the estimator, the word
+       store, the rotated taps, the loop with J and ``RATE``, and
+       ``hresetn`` reaches none of them, so neither needs a new crossing.
+   * - Loop budget
+     - Read from section 6.7. The NCO stays a three-input 16-bit add with
+       f loaded at issue, J's own add is off the correction path, and two
+       loop updates are at least two cycles apart because a symbol holds at
+       least two chips, so the registered rnd(J) holds the J from before the
+       symbol. The 11 cycles of section 3.9 are unchanged.
+   * - Output stalls (C4)
+     - w_k and w_p are fixed at the read start and travel with the chips,
+       and the model works in chips, so stalls cannot change a symbol in
+       it. ``ramp_stalls`` at 500 Mchip/s is equal to ``ramp``.
+
+4.4 Runs
+--------
+
+The final revision's RTL is not built, so every run used the reference
+model under Python 3. The model, tools and final cases were read from a copy of the
+repository at commit ``d741ed2``, and nothing in it was changed. The runs
+are listed in the following table. Their scratch scripts were not kept in
+the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Content
+   * - ``python3 model/gen_final_cases.py`` in the copy
+     - All nine cases in 24.6 s, then ``diff -rq`` against
+       ``tests/cases/final``, which found no difference.
+   * - ``stab.py``
+     - h_i, bands and slowest poles from the characteristic equation.
+   * - ``e1_acq.py``, ``e2_rate.py 4 16``, ``e15_sat.py``
+     - Acquisition limit, change of rate and a ramp past the word range.
+   * - ``e4_weak.py`` at SF 2, 4, 8 and 16
+     - Weak symbols by ``OUT_SHIFT``, with ``KR_SHIFT`` 16 and 31 and the
+       base model.
+   * - ``e5_slip.py``, ``e12_clamp.py``
+     - Word slips from pilot noise over 200,000 and 100,000 intervals, with
+       and without a step limit. The ``rate_change`` and ``ramp`` chips give
+       the same words with a limit of 4 (an inline run on the same
+       function).
+   * - ``e5b.py`` to ``e5i.py``
+     - Low chip SNR with the loop closed, open and with J inert, over up to
+       300 intervals.
+   * - ``e6_fade.py`` to ``e6f.py``, ``e11_anchor.py``, ``e11b.py``,
+       ``e11c.py``
+     - Fades, the quadrant after them and the re-anchored loop variant.
+   * - ``e13_forced.py``, ``e13b.py``
+     - A word forced one turn off from interval 6 at low chip SNR.
+   * - ``e7_store.py``
+     - The settings store with a ``KR_SHIFT`` write at ``RATE_TRACK`` 0.
+   * - ``e8_j.py``
+     - ``KR_SHIFT`` 16 against 31 on four Doppler profiles.
+   * - ``e9_bitoff.py``
+     - Random bit-off comparison of the two models.
+   * - ``e10_cordic.py``, ``e10b.py``
+     - CORDIC angle and rotation against exact values by magnitude.
+   * - ``e14_toggle.py``
+     - ``RATE_TRACK`` changed between intervals at D = 0.35.
+
+The following was not run. No RTL, testbench, synthesis or timing of the
+final revision exists, so the depth of cycle 6 (F10) and the boundary
+stalls (F11) are unchecked. The model has no cycle-level estimator or tap
+rotation, so F6 and the wait of F7 were read from the specification and not
+simulated. The low-SNR runs used the model's stimulus with Gaussian noise, a
+constant envelope and one seed per point, and the saturation of I at 0 dB
+(F4) was seen with one seed. The chip SNR figures follow this document's
+definition, since the specification gives no operating SNR. The top level,
+the register crossing and sign-off were not run, because the top does not
+change.

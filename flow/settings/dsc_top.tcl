@@ -182,7 +182,7 @@ foreach vt $vt_list {
 # their length, partly on M2 and M3 (424 ps of wire at FF into one clock
 # gate, run route-4). On the same database at 20% it took 6, and slack
 # before repair was +39.4 ps setup and -12.7 ps hold.
-set route_adjustment   0.20
+set route_adjustment   0.15
 set route_slack_floor  -20
 set route_iterations   64
 set fill_cells         [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]
