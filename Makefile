@@ -305,6 +305,16 @@ clean-level:
 	rm -rf $(BUILD_DIR)
 
 # ----------------------------------------------------------------------------
+# Final revision
+# ----------------------------------------------------------------------------
+
+# The final revision's RTL, bench and design description: the base's with
+# the patches of eco/, in build/final.
+.PHONY: final-rtl
+final-rtl:
+	tools/final_rtl.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

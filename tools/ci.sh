@@ -35,6 +35,21 @@ step slice-function signoff run signoff/dsc_slice.toml --only lock,design,bench,
 step top-function signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out $out/top_function
 step loop-bound python3 tools/check_loop_bound.py
 
+# Final revision: the patches of eco/ on a copy, its bench against the final
+# model, and the model's bit-off symbols against the base model's, which
+# must also refuse the altered copy beside them
+final_bit_off() {
+  local cases=tests/cases/final/workload_off
+  python3 tools/check_bit_off.py $cases/base.hex $cases/symbols.hex || return 1
+  if python3 tools/check_bit_off.py $cases/base.hex $cases/altered.hex; then
+    echo "check_bit_off.py passed the altered copy"
+    return 1
+  fi
+}
+step final-rtl tools/final_rtl.sh
+step final-function signoff run signoff/dsc_slice_final.toml --only lock,design,bench -j "$jobs" --out $out/final_function
+step final-bit-off final_bit_off
+
 # Slice through placement, floorplan and scan targets. The global placement
 # stage fails on unconstrained endpoints, unmatched constraints, illegal
 # macros and open supplies.

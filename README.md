@@ -108,12 +108,13 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share, the timing-view check on a hand-written model and the top's bump pads against its grid |
+| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels, the final revision's bench on its patched RTL and its bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share, the timing-view check on a hand-written model and the top's bump pads against its grid |
 | `make place LEVEL=dsc_slice` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make gds LEVEL=dsc_slice` | clock tree, routing, extraction, fill and GDS of one level (`dsc_top` builds the slice first) |
 | `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires, early clock-to-output arcs and their check against the slice's own timing |
 | `make eco-gds LEVEL=dsc_top` | a level's ECO stage and its GDS, which sign-off reads at both levels: Vt swaps for setup and hold on the routed database, and at the top a slew repair with an incremental route and faster drivers on clock nets over 60 ps |
 | `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, and GDS, in `build/handoff/` |
+| `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `make signoff` | both levels to GDS, the `signoff` command at each level, then the project's own checks; hours, outside CI |
 
@@ -129,6 +130,7 @@ stage is redone when the content of its inputs changes.
 | `model/` | bit-exact reference model and the generators of the test cases |
 | `tb/`, `tests/cases/` | self-checking testbenches and their generated cases |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings and constraints |
+| `eco/` | the final revision's RTL and bench changes, as patches on the base |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `tools/` | the project's own checks and helpers |
 | `runs/` | run table, run records and layout pictures |
