@@ -689,3 +689,132 @@ constant envelope and one seed per point, and the saturation of I at 0 dB
 definition, since the specification gives no operating SNR. The top level,
 the register crossing and sign-off were not run, because the top does not
 change.
+
+4.5 Resolutions
+---------------
+
+The design was changed after the review, before the final revision was implemented. The resolutions are listed in the following table. F3 concerns the base revision's loop, which is frozen, and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - Resolution and test
+   * - F1
+     - Every rate word after the first of an acquisition now moves by at
+       most four units (section 6.1, rate_words, dsc_rate). The first word
+       still takes the whole step of the first pair, and section 6.1 states
+       the acquisition behaviour: the Doppler must be below half a turn per
+       interval and the first pair clean enough, a first word off by fewer
+       than 22 units is pulled back by up to four units per interval, and a
+       larger error stays on a wrong branch until the slice acquires again.
+       The limit changes no word of the ramp, rate_change, toggle,
+       freq_ramp or restart cases. The table of 6.1 now gives the change
+       between intervals as 0.090 turn per interval (3.3 x 10^10 Hz/s at
+       900 Mchip/s). On synthetic pilot estimates at a constant 0.1 turn
+       per interval over 100,000 intervals, the limited word never left its
+       branch at -6, -8 and -10 dB chip SNR (RMS deviation 1.5 to 1.9
+       units), and the unlimited word left it after 11,848 intervals at -10
+       dB. The new final case fade (steep ramp at SF 4, interval 6 faded to
+       2% under the same noise) gives F_5 = 17 and F_6 = 21 with the limit,
+       against 25 without it, and passes on the RTL.
+   * - F2
+     - The review's variant is adopted and extended. The first chip of a
+       read with RATE_TRACK at 1, and of the first read after one, takes
+       theta as 0 before its step (section 6.4). I, J, v and the pending
+       corrections are kept. Because the drop also removes the previous
+       read's ramp, s_k(0) is now w_k (19 - 1,476 A) alone, and w_p and its
+       product are gone from the model and the sequencer. The drop uses the
+       NCO's load select through one flag registered at issue, so the loop
+       delay is unchanged. Every existing bit-on case stays inside its
+       decision regions (0 symbols outside in ramp, rate_change, toggle,
+       freq_ramp, restart, registers, losses and boundary_stalls). In fade,
+       the symbols outside their regions are confined to interval 6 (255
+       symbols, the faded interval itself), where the previous model had
+       2,773 outside in intervals 6 to 13. The step limit alone leaves
+       2,779 outside, so the drop is what restores the quadrant. The base
+       revision's behaviour after a fade is unchanged and still needs its
+       own statement in section 3.9.
+   * - F4
+     - J is now held while I stands at -32,768 or 32,767 before the symbol,
+       so it no longer winds up while I is saturated (section 6.5, the
+       model and dsc_phase_loop, a compare off the correction path). The
+       dead band is not removed. Section 6.5 states that rnd(J, KR_SHIFT)
+       is 0 within about 2^15 units of summed error at the reset shift,
+       that J then acts as a relay and not as the linear integrator of
+       section 6.6, that it can make the loop worse near the lower bound
+       (SF 2, M 102), and that an extended integrator is not part of this
+       revision. Section 6.6 says that its equation holds only outside the
+       dead band. No case exercises the hold (no final case saturates I),
+       and the third_band case was not added.
+   * - F5
+     - The settings store now compares KR_SHIFT only when one of the two
+       intervals compared has RATE_TRACK at 1 (specification section 6,
+       opening paragraphs, and 6.8; IntervalSettings.same_read in the
+       model; the run compare in dsc_sequencer). An interval with
+       RATE_TRACK at 0 joins the newest run whatever its KR_SHIFT, so a
+       RATE write opens no run that the base does not open. The new final
+       case settings_off fills the store while the read of interval 9 is
+       stalled, with a RATE write (KR_SHIFT 12) as the only change of
+       interval 11 and the bit at 0 throughout. The model reads interval 17
+       at its own SF 4, where the previous store read it at SF 16 from the
+       run of interval 16. The case equals the base model, and the final
+       RTL equals the base RTL on it (9,360 symbols, tools/check_bit_off.py
+       PASS).
+   * - F6
+     - Section 6.8 now says that a disable or a framing error abandons a
+       word computation and a tap rotation in progress in the cycle in
+       which the slice flushes, empties the word store and marks the
+       rotated taps not ready, and that a read of RATE answered from the
+       second cycle after the disabling write (third cycle after the chip
+       that causes the framing error is on the ports) returns WORD 0 until
+       F_0 of the next acquisition. Section 6.9 points to 6.8, so the two
+       agree. The RTL already flushed in that way and is unchanged. The
+       restart case covers the disable and the reset. A case with the
+       framing error a few cycles after an estimate was not added.
+   * - F7
+     - The read scheduler models the wait of a RATE_TRACK read for its
+       rotated taps (rotation begun at the previous read's start or when
+       the word is available, ready a set time later), and the final
+       generator runs every set of slice delays also with the word and
+       rotation at once and at the bounds of 64 and 128 cycles, and accepts
+       losses with scenarios as the slice generator does. Section 6.3 gives
+       the wait after an interval dropped in whole (up to 38 cycles at SF
+       16) and limits rate tracking to T = 4, with the cost for T = 2 or 3.
+       The new case losses (SF 16, 900 Mchip/s, bit at 1) loses words of
+       intervals 2 and 5 and drops 6 and 7 in whole, and passes on the RTL
+       with DROPS read. The RTL's rotation takes about 80 cycles, so in
+       this case the read after the drop does not actually wait.
+   * - F8
+     - Sections 6.1 to 6.3 now give the outcome outside the limits as the
+       model shows it (a word held at 127 or one turn off, with I and the
+       taps taking the rest and M falling to 558), the CORDIC angle error
+       as within 12 units (11.1 for (-908, -849)), the clipping of
+       rotations above a magnitude of 2,047 with full-scale estimates up to
+       2,286, the angle of (0, 0) as 18,177, and the interpolator's gain
+       error against the Doppler rate in place of "exactly". No design
+       change. The limits case was not added.
+   * - F9
+     - Section 6.8 now has rows for a CONTROL write (the byte 1 strobe also
+       writes RATE_TRACK, ENABLE by byte 0 alone keeps it) and for a RATE
+       write with RATE_TRACK at 0. The interface document still needs the
+       final revision's register table (0x05 RATE, REVISION 2, RATE_TRACK).
+   * - F10
+     - Section 6.7 now gives the cycle 6 term as floor(J / 2^KR_SHIFT)
+       saturated to 18 bits with bit KR_SHIFT - 1 of J registered beside it
+       as its rounding carry, and the integral stage as one 19-bit add of
+       I, floor(e / 2^KI_SHIFT), the 18-bit term and two carries, then the
+       16-bit saturation. The bound on I + rnd(e) is given as 36,864. This
+       is what the RTL does. The exhaustive check of the saturated term and
+       the timing of cycle 6 were not run.
+   * - F11
+     - The new case boundary_stalls (500 Mchip/s, SF 2 then SF 16, bit at
+       1) stops the credits for 1,700 cycles near the end of every other
+       read, at symbols from 20 before the end to 2 after it, so that each
+       stall outlasts the reader's wait between reads and holds the first
+       chip of the next read while corrections of the last symbols are
+       pending. Its symbols equal those of the same chips without stalls,
+       and it passes on the RTL with every symbol equal to the model.
+       ramp_stalls was removed, because the bench takes at most twelve runs
+       and boundary_stalls covers it at the same chip rate.

@@ -433,13 +433,17 @@ section 3.9 and the M6 reservation do not change, and ``ID.REVISION`` reads
 2.
 
 ``RATE_TRACK`` and ``RATE.KR_SHIFT`` are interval settings. They are sampled
-with ``FORMAT``, ``LOOP`` and ``FREQ`` at the interval's first pilot chip,
-stay with the interval, and take part in the comparison of runs (section
-3.7). Below, rt_k is the ``RATE_TRACK`` sampled for interval k. An interval
-read with rt_k at 0 is read exactly as in the base revision, apart from the
-removal of an earlier ramp at its first chip (section 6.4), so with
-``RATE_TRACK`` at 0 in every interval the soft symbols equal the base
-revision's.
+with ``FORMAT``, ``LOOP`` and ``FREQ`` at the interval's first pilot chip and
+stay with the interval. ``RATE_TRACK`` takes part in the comparison of runs
+(section 3.7). ``KR_SHIFT`` takes part only when one of the two intervals
+compared has ``RATE_TRACK`` at 1, so an interval with ``RATE_TRACK`` at 0
+joins the newest run whatever its ``KR_SHIFT``, and a write to ``RATE``
+opens no run that the base revision does not open. Below, rt_k is the
+``RATE_TRACK`` sampled for interval k. An interval read with rt_k at 0 is
+read exactly as in the base revision, apart from the phase drop at its
+first chip when the previous read had rt at 1 (section 6.4). With
+``RATE_TRACK`` at 0 in every interval the soft symbols therefore equal the
+base revision's, whatever is written to ``RATE``.
 
 6.1 Rate estimator
 ------------------
@@ -451,7 +455,8 @@ F_(j-1) follows from the angle step and the previous word, with F_(-1) = 0:
 
 * delta_j = alpha_j - alpha_(j-1) - 1,476 F_(j-2), taken modulo 2^16 as a
   signed 16-bit value
-* F_(j-1) = sat8(F_(j-2) + floor((delta_j + 738) / 1,476))
+* c_j = floor((delta_j + 738) / 1,476), limited to -4 to 4 for j >= 2
+* F_(j-1) = sat8(F_(j-2) + c_j)
 
 sat8 limits a value to -128 to 127. The rate word F_k of interval k thus
 comes from the pair E_k and E_(k+1), the pilot fields at the two ends of
@@ -460,6 +465,24 @@ the carrier phase from the centre of pilot field k to the centre of pilot
 field k + 1, to the nearest step. Because delta_j is measured against the
 step that the previous word predicts, the word follows the Doppler past the
 half turn per interval that one pair of pilot fields can resolve.
+
+The first word of an acquisition, F_0, takes the whole step of the first
+pair. Every later word moves by at most four units, so that one bad pilot
+estimate, such as that of a faded pilot field, moves the word by at most
+four units and not by a whole turn (44 or 45 units). With estimates of a
+constant Doppler of 0.1 turn per interval and Gaussian noise for pilot
+fields at -6, -8 and -10 dB chip SNR, the model's estimator kept the word
+on its branch over 100,000 intervals, with an RMS deviation of 1.5 to 1.9
+units. Without the limit the word left its branch after 11,848 intervals
+at -10 dB.
+
+Acquisition depends on the first pair. F_0 is right when the Doppler is
+below half a turn per interval in magnitude and the first two pilot fields
+are clean enough that the step between them is measured to within half a
+turn. A first word that is off by e units is pulled back by up to four
+units per interval while e stays below 22 units. A larger error, or a
+Doppler of half a turn or more at acquisition, leaves the word on another
+branch, off by whole turns, until the slice acquires again.
 
 F_k is computed within 64 cycles after E_(k+1) is available, and is kept
 with E_(k+1) in the store of four, so it leaves the store with that
@@ -472,16 +495,22 @@ rates. One turn per interval is 609.8 kHz at 900 Mchip/s and 338.8 kHz at
 Limit                                  Turns/interval   900 Mchip/s       500 Mchip/s
 =====================================  ===============  ================  ================
 Doppler at acquisition, magnitude      below 0.5        305 kHz           169 kHz
-change of Doppler between intervals    below 0.48       1.8 x 10^11 Hz/s  5.5 x 10^10 Hz/s
+change of Doppler between intervals    at most 0.090    3.3 x 10^10 Hz/s  1.0 x 10^10 Hz/s
 word step (one unit of F)              0.0225           13.7 kHz          7.6 kHz
 word range (F of -128 to 127)          -2.88 to 2.86    -1.76 to 1.74     -0.98 to 0.97
                                                         MHz               MHz
 =====================================  ===============  ================  ================
 
-The change between intervals must stay below half a turn less the word's
-rounding (0.011 turn) and the noise of two estimates. Outside these limits
-the word slips by whole turns per interval, and the symbols of the intervals
-read with it are wrong until the slice acquires again.
+The change between intervals is the limit of four units per word. A faster
+change leaves the word lagging by the difference, and a Doppler beyond the
+word range holds the word at -128 or 127. In both cases the interpolated
+taps and the loop take what the word leaves, within their own reach (about
+0.45 turn per interval for the taps, section 3.6), and the combining
+weights fall while they do. In the model a ramp to 4.2 turns per interval
+(word held at 127 where 184 is needed) kept every symbol in its region, and
+M fell to 558 against about 990 in the interval of the largest lag. A
+Doppler of 0.51 turn per interval at acquisition gave words near -22, one
+turn off, and no wrong symbol, because the integrator I takes up the turn.
 
 6.2 Angle and rotation arithmetic
 ---------------------------------
@@ -517,10 +546,14 @@ multiplies it by exp(j 2 pi a / 2^16):
 3. The result is (c(x), c(y)), where c(v) = sat12(floor((g(v) + 2) / 4))
    and g(v) = floor(v / 2) + floor(v / 8) - floor(v / 64) - floor(v / 512).
 
-g corrects the CORDIC gain of 1.64676 to within 0.03%. In a random sample
-of 20,000 estimates of each magnitude from 1,024 to 2,047, the angle was
-within 9 units of the exact angle and a rotation within 3 LSB of the exact
-product.
+g corrects the CORDIC gain of 1.64676 to within 0.03%. For estimates of
+magnitude 1,024 to 2,047 the angle is within 12 units of the exact angle
+(11.1 units for (-908, -849)) and a rotation within 3 LSB of the exact
+product. A rotated estimate of magnitude 2,048 or more can exceed 12 bits
+and is then saturated by c(v). Full-scale chips give estimates of up to
+2,286 in magnitude, which a rotation can clip. The angle of (0, 0) is
+18,177, so a faded pilot field gives an arbitrary angle, whose effect on
+the word the limit of section 6.1 bounds.
 
 6.3 Counter-rotation of the taps
 --------------------------------
@@ -531,8 +564,11 @@ of the chips. Used together without a correction, they would remove the
 Doppler twice. The taps of an interval read with rt_k at 1 are therefore
 counter-rotated by the same ramp before interpolation, so that the
 interpolator sees only the difference between the carrier phase and a
-straight ramp through the newest tap, which for a constant Doppler rate is
-a quadratic that the interpolator follows exactly.
+straight ramp through the newest tap. For a constant Doppler rate that is
+a quadratic phase. The interpolator works on the complex taps, not on their
+phase, so it follows the quadratic with a gain error that grows with the
+rate. In the model M at SF 4 rose from 903 to 1,048 between 0.05 and 0.48
+turn per interval squared.
 
 When the read of interval k starts with rt_k at 1 and F_k other than 0, tap
 t (0 to T - 2) is the latched estimate rotated (section 6.2) by
@@ -549,9 +585,17 @@ are then already in the store. They are ready at most 128 cycles after the
 read of interval k - 1 starts, or after F_k is available if that is later.
 A read with rt at 1 does not start before its rotated taps are ready, which
 can delay only a read that follows a read of fewer than 128 cycles, and so
-only after a loss. A read with rt at 0 starts as in the base revision. For
-T = 2 or 3 the newest tap is E_(k+1), so the read of interval k also waits
-for F_k.
+only after a loss. An interval dropped in whole at SF 16 is read in 90
+cycles, so the read after it can wait up to 38 cycles, which moves its loss
+checks by up to ten words (section 3.5). A read with rt at 0 starts as in
+the base revision. A rotation in progress is abandoned when a read starts,
+and a disable or a framing error abandons it and marks the rotated taps as
+not ready (section 6.8).
+
+Rate tracking is specified for T = 4, the tap count of this design. For
+T = 2 or 3 the newest tap is E_(k+1), so the read of interval k would also
+wait for F_k, up to 192 cycles after E_(k+1) in every interval, which
+would take that much from the one-time slack of section 4.3.
 
 6.4 Rate ramp in the NCO
 ------------------------
@@ -561,25 +605,36 @@ section 3.9, a chip n of interval k that is not lost makes theta become
 theta + f + v modulo 2^16, with
 
 * f = ``FREQ`` + s_k(n), where s_k(n) = w_k for n >= 1
-* s_k(0) = w_k (19 - 1,476 A) - w_p (1,458 - 1,476 A), modulo 2^16
+* s_k(0) = w_k (19 - 1,476 A), modulo 2^16
 
-w_k is F_k if rt_k is 1 and 0 otherwise. w_p is the w of the previous read
-of the acquisition. It is taken as 0 for the first read, and for a read that
-starts with a loop clear (section 3.9). For T = 4 (A = 2), s_k(0) = -2,933
-w_k + 1,494 w_p.
+w_k is F_k if rt_k is 1 and 0 otherwise. For T = 4 (A = 2), s_k(0) =
+-2,933 w_k.
 
-theta then holds the loop's own phase plus the ramp R_k(n) = w_k (n + 19 -
-1,476 A). R_k(n) is the Doppler phase of data chip n measured from the
-centre of the newest tap's pilot field, as the taps of section 6.3 are, with
-the chip taken half a chip late. The first chip of each read replaces the
-previous read's ramp by its own.
+The first chip of a read with rt_k at 1, and of the first read after a read
+with rt at 1, drops the loop's accumulated phase. theta is taken as 0 in
+step 2 of section 3.9 for that chip, lost or not, so it becomes ``FREQ`` +
+s_k(0) + v. The integrators I and J, the applied correction v and the
+pending corrections are kept. theta then holds the ramp R_k(n) = w_k (n +
+19 - 1,476 A) plus the loop's own phase since the start of the read. R_k(n)
+is the Doppler phase of data chip n measured from the centre of the newest
+tap's pilot field, as the taps of section 6.3 are, with the chip taken half
+a chip late.
 
-The rate word is stored with its interval's taps. w_k and w_p are fixed when
-the read of interval k starts, together with the taps, the interval's
-settings and the loop clear, and they travel with the chip stream as
-``FREQ`` does. The first chip of the read therefore takes s_k(0) whatever
-the output stalls, and a word that the estimator computes later never
-reaches an interval that is already latched.
+The drop refers the loop to the pilots at every read. The taps fix the
+carrier phase of each interval, and the loop only has to follow what is
+left within the read, so a decision-directed loop that has settled near
+another of its stable points, 90 or 180 degrees off after a fade, is
+brought back at the next read. The drop also removes the previous read's
+ramp, so a read with rt at 0 after one with rt at 1 starts from theta = 0
+with no ramp. With rt at 0 in this read and the previous one nothing is
+dropped, as in the base revision.
+
+The rate word is stored with its interval's taps. w_k and the drop are
+fixed when the read of interval k starts, together with the taps, the
+interval's settings and the loop clear, and they travel with the chip
+stream as ``FREQ`` does. The first chip of the read therefore takes s_k(0)
+and the drop whatever the output stalls, and a word that the estimator
+computes later never reaches an interval that is already latched.
 
 6.5 Third integrator
 --------------------
@@ -591,7 +646,8 @@ error:
 
 * I becomes sat16(I + rnd(e, ``KI_SHIFT``) + rnd(J, ``KR_SHIFT``)), with
   the J from before this symbol
-* J becomes sat24(J + e)
+* J becomes sat24(J + e), unless I was -32,768 or 32,767 before this
+  symbol, in which case J is kept
 * the correction u = sat16(I + floor(e / 2^``KP_SHIFT``)) is as in the base
   revision
 
@@ -600,13 +656,25 @@ s = 0, and sat24 limits to -8,388,608 to 8,388,607. For a symbol of an
 interval with rt at 0, I is updated as in the base revision and J becomes 0.
 ``KR_SHIFT`` is the interval's sampled value.
 
-J sums the error itself and is scaled only at its output, so that a small
-gain does not round small errors away. The integral path rounds instead of
-taking the floor. The base loop's floor leaves a standing phase error of
-about 4 to 5 degrees at a symbol magnitude of 1,000, and the final loop
-settles at a mean error near 0. J then follows a frequency that ramps in the
-loop's own path, such as a residual that the rate word does not remove,
-without a standing error.
+J sums the error itself and is scaled only at its output. The integral path
+rounds instead of taking the floor. The base loop's floor leaves a standing
+phase error of about 4 to 5 degrees at a symbol magnitude of 1,000, and the
+final loop settles at a mean error near 0. J is held while I stands at a
+limit, so that it does not wind up while I cannot follow it.
+
+rnd(J, ``KR_SHIFT``) is 0 while J lies within -2^(``KR_SHIFT`` - 1) to
+2^(``KR_SHIFT`` - 1) - 1, and J acts on I only in whole units per symbol.
+At the reset shift of 16, J is therefore a relay with a dead band of about
+32,768 units of summed error, not the linear third integrator of section
+6.6. It changes nothing until a residual ramp has built up that much error,
+so on the Doppler profiles of the final cases ``KR_SHIFT`` 16 and 31 (J
+inert) give the same symbols. Where J does act at small symbol magnitudes,
+it can make the loop worse. In the model at SF 2 and M 102, inside the band
+of section 6.6 but below its margin, J drove I to 12,576 (SER 0.75) where
+the loop with J inert held. A smaller ``KR_SHIFT`` narrows the dead band and
+moves the loop toward the linear analysis (``freq_ramp`` uses 14). An
+extended integrator with fraction bits below the LSB of I would remove the
+dead band, and is not part of this revision.
 
 A change of ``KR_SHIFT`` scales J's output at once. It should therefore be
 written for an interval with ``RATE_TRACK`` at 0, which clears J, or while
@@ -638,8 +706,9 @@ the characteristic equation
 * (1 - z^-1)^3 + K_d H(z) (2^-KP (1 - z^-1)^2 + 2^-KI (1 - z^-1) +
   2^-KR z^-1) = 0
 
-with KP, KI and KR the three shifts. The loop is stable when every root
-lies inside the unit circle. Three integrators make it stable only within
+with KP, KI and KR the three shifts. The equation takes J as linear, which
+holds only once J is well outside the dead band of section 6.5. The loop is
+stable when every root lies inside the unit circle. Three integrators make it stable only within
 a band of gain, so too small a symbol magnitude is unstable as well as too
 large a one. The upper bound is the base loop's, which J moves by less than
 1%. With ``KI_SHIFT`` at least ``KP_SHIFT`` + 5, as at reset, the lower
@@ -677,8 +746,8 @@ Cycle      Stage                       Final revision
 2 to 3     conjugate weighting         unchanged, gain from the rotated taps
 4          despreading, symbol         unchanged
 5          phase detector              unchanged
-6          loop filter, integral       I takes a third input and two
-                                       rounding carries, J is updated
+6          loop filter, integral       I takes a third input and a second
+                                       rounding carry, J is updated
 7          loop filter, sum            unchanged
 8          NCO phase accumulate        unchanged
 9 to 10    sin and cos lookup          unchanged
@@ -686,21 +755,31 @@ Cycle      Stage                       Final revision
 =========  ==========================  =====================================
 
 The NCO stays a three-input 16-bit add, theta + f + v, with the load select
-of the loop clear. f is a register loaded at issue with ``FREQ`` + s_k(0)
-for the first chip of a read and ``FREQ`` + w_k for the second, from values
-fixed when the read starts, so no part of the rate ramp is on the loop. In
-cycle 6 the third input is rnd(J, ``KR_SHIFT``), which is registered every
-cycle from J and the symbol's ``KR_SHIFT``. Two updates of the loop filter
-are at least two cycles apart, because a symbol holds at least two chips, so
-this register always holds the J from before the symbol. The rounding
-carries take the free carry inputs of the three-input add. J's own 24-bit
-add runs in parallel and is not on the path to the correction.
+of the loop clear. The phase drop of section 6.4 uses the same load select,
+driven by one flag registered at issue, so the add is unchanged. f is a
+register loaded at issue with ``FREQ`` + s_k(0) for the first chip of a
+read and ``FREQ`` + w_k for the second, from values fixed when the read
+starts, so no part of the rate ramp is on the loop.
+
+In cycle 6 the third input is floor(J / 2^``KR_SHIFT``) saturated to 18
+bits (-131,072 to 131,071), with bit ``KR_SHIFT`` - 1 of J beside it as its
+rounding carry. Both are registered every cycle from J and the symbol's
+``KR_SHIFT``. I + rnd(e, ``KI_SHIFT``) lies within -36,864 to 36,863, so a
+term beyond 18 bits saturates I exactly as the 24-bit term would. The
+integral stage is therefore one 19-bit add of I (16 bits), floor(e /
+2^``KI_SHIFT``) (13 bits), the 18-bit term and two carries (the rounding
+carries of e and of J), followed by the 16-bit saturation. Two updates of
+the loop filter are at least two cycles apart, because a symbol holds at
+least two chips, so the registered term always comes from the J before the
+symbol. J's own 25-bit add and saturation, and the compare of I with its
+limits that holds J, run in parallel and are not on the path to the
+correction.
 
 6.8 Changes, resets and losses
 ------------------------------
 
-The outcome of each change of ``RATE_TRACK``, each reset and each loss is
-given in the following table.
+The outcome of each change of ``RATE_TRACK`` and ``RATE``, each reset and
+each loss is given in the following table.
 
 =========================================  ===========================================
 Event                                      Outcome
@@ -711,27 +790,45 @@ Event                                      Outcome
                                            3.7). Each interval is read with one value.
 ``RATE_TRACK`` set and cleared again       No effect.
 before the next first pilot chip
-rt_(k-1) = 0, rt_k = 1                     The taps of k are rotated, s_k(0) starts the
+rt_(k-1) = 0, rt_k = 1                     The taps of k are rotated, the first chip
+                                           drops the loop phase and s_k(0) starts the
                                            ramp, J starts from 0.
-rt_(k-1) = 1, rt_k = 0                     The taps of k are used as latched, s_k(0)
-                                           removes the ramp of k - 1, and J becomes 0
-                                           at the first update in k.
+rt_(k-1) = 1, rt_k = 0                     The taps of k are used as latched, the first
+                                           chip drops the loop phase with the ramp of
+                                           k - 1, and J becomes 0 at the first update
+                                           in k.
+``RATE`` written with ``RATE_TRACK`` at 0  ``KR_SHIFT`` is sampled but not compared, so
+                                           the write opens no run and changes no
+                                           symbol.
+``CONTROL`` written                        A write with the byte 1 strobe also writes
+                                           ``RATE_TRACK``. ``ENABLE`` written by byte 0
+                                           alone leaves it as it is.
 ``rst_n``                                  Every register takes its reset value
                                            (``RATE_TRACK`` 0, ``KR_SHIFT`` 16). The
                                            estimator, the word store, the rotated taps
                                            and the loop with J are cleared.
-``ENABLE`` written 0, or a framing error   The loop with J is cleared, the estimator
-                                           restarts with the next acquisition (F_(-1)
-                                           = 0), and ``RATE.WORD`` reads 0 until the
-                                           second estimate of that acquisition.
+``ENABLE`` written 0, or a framing error   In the cycle in which the slice flushes, a
+                                           word computation and a tap rotation in
+                                           progress are abandoned, the word store is
+                                           emptied and the rotated taps are marked not
+                                           ready. The loop with J is cleared, and the
+                                           estimator restarts with the next
+                                           acquisition (F_(-1) = 0). A read of
+                                           ``RATE`` answered in the second cycle after
+                                           the write is answered, or in the third
+                                           cycle after the chip that causes the
+                                           framing error is on the ports, or later,
+                                           returns ``WORD`` 0 until F_0 of the next
+                                           acquisition is computed.
                                            ``RATE_TRACK`` and ``KR_SHIFT`` keep their
-                                           values.
+                                           values unless the write changes them.
 ``hresetn``                                No effect on the slice. The estimator and
                                            the loop go on (section 5.2).
 Interval dropped in whole, or read with    The next read starts with the loop clear of
-lost words                                 section 3.9, which clears J and makes w_p
-                                           0. Estimates are never lost, so the
-                                           estimator and the next rate word are not
+lost words                                 section 3.9, which clears theta and J. If it
+                                           has rt at 1 it can wait for its rotated taps
+                                           (section 6.3). Estimates are never lost, so
+                                           the estimator and the next rate word are not
                                            affected.
 =========================================  ===========================================
 
@@ -753,10 +850,13 @@ Address  Register  Bits   Field           Access  Reset   Function
 =======  ========  =====  ==============  ======  ======  ===================================
 
 ``RATE.WORD`` changes within 64 cycles after an estimate is available, and a
-read in that window returns the old or the new word. A write to ``RATE``
-with a strobe on byte 0 sets ``KR_SHIFT``, and a write to ``RATE`` answered
-in the cycle of an interval's first pilot chip leaves that interval with
-the value before the write, as for ``FORMAT``.
+read in that window returns the old or the new word. It reads 0 after a
+disable or a framing error as section 6.8 gives, until the first word of
+the next acquisition. A write to ``RATE`` with a strobe on byte 0 sets
+``KR_SHIFT``, and a write to ``RATE`` answered in the cycle of an interval's
+first pilot chip leaves that interval with the value before the write, as
+for ``FORMAT``. ``KR_SHIFT`` matters only to intervals with ``RATE_TRACK``
+at 1 (section 6).
 
 7 Floorplan
 ===========

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/rtl/slice/dsc_rate.sv
-@@ -0,0 +1,278 @@
+@@ -0,0 +1,296 @@
 +// ============================================================================
 +// dsc_rate.sv : rate estimator and counter-rotation of the taps
 +// ============================================================================
@@ -30,7 +30,8 @@
 +  localparam logic [1:0]        ROTATE_FIRST = 2'(INTERP_TAPS - 2);
 +  localparam logic [1:0]        NEWEST_TAP   = 2'(INTERP_TAPS - 1);
 +  localparam logic [15:0]       ROUND_LIMIT  = 16'd1034;
-+  localparam logic signed [8:0] STEP_BIAS    = 9'sd21;
++  localparam logic signed [6:0] STEP_BIAS    = 7'sd21;
++  localparam logic signed [6:0] STEP_LIMIT   = 7'sd4;
 +
 +  // --------------------------------------------------------------------------
 +  // Estimates waiting for an angle
@@ -163,11 +164,15 @@
 +
 +  // The engine divides delta + 32,768 by 1,476. floor((delta + 738) / 1,476)
 +  // is that quotient less 21, and 1 less again where the remainder is
-+  // below 1,034. The first angle of an acquisition gives no word.
++  // below 1,034. The first angle of an acquisition gives no word, and every
++  // word after the first moves by at most four units.
 +  logic              angle_known;
 +  logic              word_due;
++  logic              word_known;
 +  logic              word_done;
 +  logic              round_down;
++  logic signed [6:0] word_change;
++  logic signed [6:0] word_step;
 +  logic signed [8:0] word_sum;
 +  logic [7:0]        word_next;
 +
@@ -189,16 +194,29 @@
 +    end
 +  end
 +
-+  assign round_down = engine_angle < ROUND_LIMIT;
-+  assign word_sum   = $signed({word_newest[7], word_newest}) + $signed({3'd0, engine_quotient})
-+                    - STEP_BIAS - $signed({8'd0, round_down});
++  assign round_down  = engine_angle < ROUND_LIMIT;
++  assign word_change = $signed({1'b0, engine_quotient}) - STEP_BIAS - $signed({6'd0, round_down});
++
++  always_comb begin
++    if (word_known && word_change > STEP_LIMIT) begin
++      word_step = STEP_LIMIT;
++    end else if (word_known && word_change < -STEP_LIMIT) begin
++      word_step = -STEP_LIMIT;
++    end else begin
++      word_step = word_change;
++    end
++  end
++
++  assign word_sum = $signed({word_newest[7], word_newest}) + $signed({{2{word_step[6]}}, word_step});
 +  assign word_next  = (word_sum > 9'sd127) ? 8'h7f : (word_sum < -9'sd128) ? 8'h80 : word_sum[7:0];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || flush) begin
 +      word_newest <= 8'd0;
++      word_known  <= 1'b0;
 +    end else if (word_done) begin
 +      word_newest <= word_next;
++      word_known  <= 1'b1;
 +    end
 +  end
 +

@@ -1,18 +1,19 @@
 --- a/rtl/slice/dsc_phase_loop.sv
 +++ b/rtl/slice/dsc_phase_loop.sv
-@@ -12,8 +12,10 @@
+@@ -12,8 +12,11 @@
    input  logic        issue_sym_last,
    input  logic        issue_code_neg,
    input  logic        issue_interval_first,
 +  input  logic        issue_interval_second,
    input  logic        issue_loop_clear,
 -  input  logic [15:0] freq,
++  input  logic        issue_phase_drop,
 +  input  logic [15:0] freq_first,
 +  input  logic [15:0] freq_rest,
    input  logic        symbol_valid,
    input  logic        symbol_update,
    input  logic        symbol_clear,
-@@ -21,6 +23,8 @@
+@@ -21,6 +24,8 @@
    input  logic [12:0] symbol_error,
    input  logic [3:0]  kp_shift,
    input  logic [3:0]  ki_shift,
@@ -21,8 +22,19 @@
    output logic        rot_valid,
    output logic        rot_lost,
    output logic        rot_sym_first,
-@@ -70,10 +74,13 @@
+@@ -51,6 +56,7 @@
+   logic        nco_code_neg;
+   logic        nco_interval_first;
+   logic        nco_loop_clear;
++  logic        nco_phase_drop;
+   logic [15:0] nco_freq;
+ 
+   always_ff @(posedge clk) begin
+@@ -68,12 +74,16 @@
+     nco_code_neg       <= issue_code_neg;
+     nco_interval_first <= issue_interval_first;
      nco_loop_clear     <= issue_loop_clear;
++    nco_phase_drop     <= issue_phase_drop;
    end
  
 -  // The step follows the interval of the chip, not the reader.
@@ -37,7 +49,16 @@
      end
    end
  
-@@ -268,28 +275,68 @@
+@@ -106,7 +116,7 @@
+   logic [15:0] theta_next;
+ 
+   assign clear           = nco_valid && nco_loop_clear;
+-  assign theta_base      = clear ? 16'd0 : theta;
++  assign theta_base      = (nco_valid && nco_phase_drop) ? 16'd0 : theta;
+   assign correction_base = clear ? 16'd0 : correction;
+   assign stream_base     = clear ? 5'd0 : stream_chip;
+ 
+@@ -268,28 +278,69 @@
    end
  
    // --------------------------------------------------------------------------
@@ -83,6 +104,7 @@
 +  logic signed [18:0] integral_sum;
 +  logic signed [23:0] third_base;
 +  logic signed [24:0] third_sum;
++  logic               third_hold;
    logic signed [12:0] proportional;
    logic               filter_update;
    logic [5:0]         filter_tag;
@@ -112,19 +134,23 @@
          integrator <= 16'sh8000;
        end else begin
          integrator <= integral_sum[15:0];
-@@ -299,6 +346,26 @@
+@@ -299,6 +350,30 @@
      end
    end
  
-+  // J sums the error itself and is set to 0 by a symbol without rate tracking.
++  // J sums the error itself and is set to 0 by a symbol without rate
++  // tracking. It holds while I stands at a limit, to avoid wind-up.
 +  assign third_base = symbol_clear ? 24'sd0 : third;
 +  assign third_sum  = 25'(third_base) + 25'($signed(symbol_error));
++  assign third_hold = integrator_base == 16'sh7fff || integrator_base == 16'sh8000;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || flush) begin
 +      third <= 24'sd0;
 +    end else if (symbol_valid && symbol_update && rate_track) begin
-+      if (third_sum > 25'sd8388607) begin
++      if (third_hold) begin
++        third <= third_base;
++      end else if (third_sum > 25'sd8388607) begin
 +        third <= 24'sh7fffff;
 +      end else if (third_sum < -25'sd8388608) begin
 +        third <= 24'sh800000;

@@ -38,15 +38,17 @@
    dsc_correlator u_correlator (
      .clk           (clk),
      .rst_n         (reset_n_q),
-@@ -169,6 +174,7 @@
+@@ -169,7 +174,9 @@
    logic        issue_sym_last;
    logic        issue_code_neg;
    logic        issue_interval_first;
 +  logic        issue_interval_second;
    logic        issue_loop_clear;
++  logic        issue_phase_drop;
    logic [7:0]  ring_i;
    logic [7:0]  ring_q;
-@@ -188,46 +194,78 @@
+ 
+@@ -188,46 +195,79 @@
    );
  
    // --------------------------------------------------------------------------
@@ -128,6 +130,7 @@
 +    .issue_interval_first  (issue_interval_first),
 +    .issue_interval_second (issue_interval_second),
 +    .issue_loop_clear      (issue_loop_clear),
++    .issue_phase_drop      (issue_phase_drop),
 +    .settings              (settings),
 +    .freq_first            (freq_first),
 +    .freq_rest             (freq_rest),
@@ -154,7 +157,7 @@
    );
  
    dsc_interp #(
-@@ -239,6 +277,8 @@
+@@ -239,6 +279,8 @@
      .advance  (coef_advance),
      .tap_base (tap_base),
      .store    (estimate_store),
@@ -163,7 +166,7 @@
      .gain_i   (gain_i),
      .gain_q   (gain_q)
    );
-@@ -247,7 +287,6 @@
+@@ -247,7 +289,6 @@
    // Phase loop and combiner
    // --------------------------------------------------------------------------
  
@@ -171,7 +174,7 @@
    logic        rot_valid;
    logic        rot_lost;
    logic        rot_sym_first;
-@@ -271,41 +310,45 @@
+@@ -271,41 +312,46 @@
    logic [12:0] symbol_error;
    logic [3:0]  kp_shift;
    logic [3:0]  ki_shift;
@@ -223,6 +226,7 @@
 +    .issue_interval_first  (issue_interval_first),
 +    .issue_interval_second (issue_interval_second),
 +    .issue_loop_clear      (issue_loop_clear),
++    .issue_phase_drop      (issue_phase_drop),
 +    .freq_first            (freq_first),
 +    .freq_rest             (freq_rest),
 +    .symbol_valid          (symbol_valid),
@@ -250,7 +254,7 @@
    );
  
    dsc_combiner u_combiner (
-@@ -328,7 +371,7 @@
+@@ -328,7 +374,7 @@
      .cos_for_q          (cos_for_q),
      .gain_i             (gain_i),
      .gain_q             (gain_q),
@@ -259,7 +263,7 @@
      .symbol_valid       (symbol_valid),
      .symbol_update      (symbol_update),
      .symbol_clear       (symbol_clear),
-@@ -336,6 +379,8 @@
+@@ -336,6 +382,8 @@
      .symbol_error       (symbol_error),
      .kp_shift           (kp_shift),
      .ki_shift           (ki_shift),

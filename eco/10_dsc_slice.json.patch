@@ -37,7 +37,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -32,27 +34,24 @@
+@@ -32,27 +34,27 @@
    "bench": {
      "top": "dsc_slice_tb",
      "files": [
@@ -67,12 +67,15 @@
 +      "+cases=tests/cases/final +test=workload_off",
 +      "+cases=tests/cases/final +test=ramp",
 +      "+cases=tests/cases/final +test=ramp_off",
-+      "+cases=tests/cases/final +test=ramp_stalls",
 +      "+cases=tests/cases/final +test=rate_change",
 +      "+cases=tests/cases/final +test=toggle",
 +      "+cases=tests/cases/final +test=freq_ramp",
 +      "+cases=tests/cases/final +test=restart",
-+      "+cases=tests/cases/final +test=registers"
++      "+cases=tests/cases/final +test=registers",
++      "+cases=tests/cases/final +test=losses",
++      "+cases=tests/cases/final +test=boundary_stalls",
++      "+cases=tests/cases/final +test=settings_off",
++      "+cases=tests/cases/final +test=fade"
      ]
    },
    "spec": "doc/spec.rst",

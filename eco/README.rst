@@ -20,12 +20,17 @@ every change is a patch in this folder, applied to a copy.
 The estimator and the rotation share one CORDIC engine (``dsc_cordic``),
 which works 25 cycles on each job. An angle job takes the estimate's angle,
 subtracts the previous angle and the prediction 1,476 F of the newest word,
-and divides the step by 1,476 on the same adder. A rotation job builds its
+and divides the step by 1,476 on the same adder. Every word after the first
+of an acquisition moves by at most four units. A rotation job builds its
 angle (T - 1 - t) 1,476 F, rotates the tap and removes the CORDIC gain,
 again on the engine's own three adders. Angle jobs go ahead of rotation
-jobs. The loop's stages and its delay of 11 chips do not change. The third
+jobs. The loop's stages and its delay of 11 chips do not change. A read
+with ``RATE_TRACK`` at 1, and the read after one, drops the NCO phase at
+its first chip through the load select of the loop clear. The third
 integrator's scaled output is registered every cycle and enters the
-integral add of cycle 6 with the two rounding carries.
+integral add of cycle 6 with the two rounding carries, and J holds while I
+stands at a limit. The settings store compares ``KR_SHIFT`` only for an
+interval with ``RATE_TRACK`` at 1.
 
 2 Patches
 =========
@@ -41,24 +46,27 @@ Patch                              Change
                                    ``KR_SHIFT`` added to the sampled settings (45 bits)
 ``02_dsc_cordic.sv.patch``         new: CORDIC engine with the angle and rotation
                                    programs, gain removal and division by 1,476
-``03_dsc_rate.sv.patch``           new: rate estimator, word store of four beside the
-                                   estimates, rotation of the next read's taps
-``04_dsc_sequencer.sv.patch``      wider settings runs, a read with ``RATE_TRACK`` at 1
-                                   waits for its rotated taps, words w and w_p fixed
-                                   at the read start, NCO steps FREQ + s(0) and
-                                   FREQ + w
+``03_dsc_rate.sv.patch``           new: rate estimator with the step limit of four
+                                   units, word store of four beside the estimates,
+                                   rotation of the next read's taps
+``04_dsc_sequencer.sv.patch``      wider settings runs, ``KR_SHIFT`` compared only
+                                   with ``RATE_TRACK`` at 1, a read with ``RATE_TRACK``
+                                   at 1 waits for its rotated taps, word w and the
+                                   phase drop fixed at the read start, NCO steps
+                                   FREQ + s(0) and FREQ + w
 ``05_dsc_interp.sv.patch``         the older taps are latched from the rotated taps
                                    when ``RATE_TRACK`` is 1 and the word is not 0
 ``06_dsc_combiner.sv.patch``       ``RATE_TRACK`` and ``KR_SHIFT`` latched with the
                                    interval's other loop settings
 ``07_dsc_phase_loop.sv.patch``     NCO step loaded at the first and second chip of a
-                                   read, third integrator J, rounded integral path
+                                   read, phase drop, third integrator J held while I
+                                   is at a limit, rounded integral path
 ``08_dsc_slice.sv.patch``          the rate estimator and the new connections
 ``09_dsc_slice_tb.sv.patch``       ``+cases=`` selects the case folder (default
                                    ``tests/cases/slice``), chip memory of 65,536
                                    entries for the longest final case
 ``10_dsc_slice.json.patch``        the final design description: patched file list,
-                                   bench data ``tests/cases/final`` and its nine runs
+                                   bench data ``tests/cases/final`` and its twelve runs
 =================================  ===================================================
 
 3 Applying
@@ -77,43 +85,45 @@ are never changed.
 4.1 Final cases
 ---------------
 
-The slice bench was built from the patched copy with Verilator 5.046
-(``--binary --timing``, ``--x-initial unique``) with the kit's flop and
-clock gate models. The kit's fakeram model ORs each write into the old
-word, so a copy of it with plain writes was used. The bench ran from the
-project root with ``+cases=tests/cases/final`` at seeds 1, 2 and 3.
-Every symbol is also compared, segment by segment, with the model's
-``symbols.hex``. The results are given in the following table.
+The final bench ran through ``signoff run signoff/dsc_slice_final.toml
+--only lock,design,bench``, which builds the patched copy and runs the
+twelve runs of the design description. Every run passed. The bench was
+also built from the patched copy with Verilator 5.046 (``--binary
+--timing``, ``--x-initial unique``) with the kit's flop and clock gate
+models. The kit's fakeram model ORs each write into the old word, so a copy
+of it with plain writes was used. Each case ran at seed 1 with ``+trace``,
+and every traced symbol was compared with the model's ``symbols.hex``. The
+results are given in the following table.
 
-================  ========  ===================  ======================================
-Case              Bit       Bench, seeds 1 to 3  Symbols against the model
-================  ========  ===================  ======================================
-``workload_off``  off       PASS                 3,240 equal
-``ramp``          on        PASS                 4,680 equal
-``ramp_off``      off       PASS                 4,680 equal
-``ramp_stalls``   on        PASS                 4,680 equal
-``rate_change``   on        PASS                 9,360 equal
-``toggle``        changed   PASS                 2,340 equal
-``freq_ramp``     on        PASS                 1,170 equal
-``restart``       on        PASS                 5,153 equal (the disable and the reset
-                                                 end two segments early, as the
-                                                 specification allows)
-``registers``     on        PASS                 450 equal
-================  ========  ===================  ======================================
-
-In these runs, and in the base ``stalls``, ``losses``, ``enable`` and
-``framing`` runs, the rate word followed its estimate within 27 cycles, and
-the rotated taps were ready 80 cycles after their rotation could begin,
-against the specification's 64 and 128.
+===================  ========  ======  ===========================================
+Case                 Bit       Bench   Symbols against the model
+===================  ========  ======  ===========================================
+``workload_off``     off       PASS    3,240 equal
+``ramp``             on        PASS    4,680 equal
+``ramp_off``         off       PASS    4,680 equal
+``rate_change``      on        PASS    9,360 equal
+``toggle``           changed   PASS    2,340 equal
+``freq_ramp``        on        PASS    1,170 equal
+``restart``          on        PASS    5,153 equal (the disable and the reset end
+                                       two segments early, as the specification
+                                       allows)
+``registers``        on        PASS    450 equal
+``losses``           on        PASS    990, of which 8 differ, all inside the loss
+                                       windows where either value is correct
+``boundary_stalls``  on        PASS    7,200 equal
+``settings_off``     off       PASS    9,360, of which 10 differ, all inside the
+                                       loss windows
+``fade``             on        PASS    4,680 equal
+===================  ========  ======  ===========================================
 
 4.2 Bit-off comparison
 ----------------------
 
 The base RTL with the base bench, and the final RTL with the patched bench,
 were run on the same cases with ``+trace``, and ``tools/check_bit_off.py``
-compared their soft symbols. ``ramp_off`` and ``workload_off`` ran on the
-base RTL with the patched bench. Every comparison passed, as the following
-table shows.
+compared their soft symbols. ``workload_off``, ``ramp_off`` and
+``settings_off`` ran on the base RTL with the patched bench. Every
+comparison passed, as the following table shows.
 
 ==========================================  =========  ===========
 Run                                         Symbols    Result
@@ -122,6 +132,7 @@ Run                                         Symbols    Result
 ``workload_off``, final RTL against the     3,240      PASS
 base model's ``base.hex``
 ``ramp_off``                                4,680      PASS
+``settings_off``                            9,360      PASS
 ``workload``                                3,240      PASS
 ``stalls``                                  8,910      PASS
 ``budget``                                  3,600      PASS
@@ -139,72 +150,43 @@ The check failed, as it must, on ``altered.hex`` (symbol 1,000 differs).
 ``registers`` is not a bit-off run: its traffic runs with ``RATE_TRACK``
 at 1.
 
-4.3 Base slice cases on the final RTL
--------------------------------------
-
-All twelve base runs fail on the final RTL. Run with ``+keep_going``,
-eleven of them fail only on their read of ``ID``, which expects
-``REVISION`` 1, and their symbols are those of the base RTL (section 4.2). ``registers`` also reads 0 from ``RATE`` and expects the
-base symbols of traffic with ``RATE_TRACK`` at 1, so it needs the final
-revision's own case, ``registers`` of ``tests/cases/final``, which passes.
-
-4.4 Loop delay and four-state reset
------------------------------------
-
-The loop-bound probe bench of ``tests/loop_bound/`` was built on the
-patched RTL and measured 11 cycles at worst over 4,284 symbols. A copy of
-it that writes ``CONTROL`` as 0x101 also measured 11 cycles. The four-state
-slice bench of ``tests/four_state/`` ran in Icarus on the patched RTL,
-elaborated by Yosys as the project's check does, and reported no unknown
-control output (7,092 cycles, 934 symbols).
-
-4.5 Losses and stalls with the bit on
--------------------------------------
-
-The final cases have no loss while ``RATE_TRACK`` is 1. For this check
-only, the base generator's ``losses``, ``stalls``, ``partial``,
-``recovery``, ``enable``, ``framing``, ``budget`` and ``credits`` scripts
-were generated again with ``CONTROL`` at 0x101, on chips turned by the
-final generator's Doppler profiles, with the expected symbols of the final
-model. These cases are not kept in the repository. All ten cases passed on
-the patched RTL (``losses`` and ``stalls`` also on the steep ramp, and the
-first four at seeds 1 and 2), including dropped intervals, reads with lost
-words and the loop clears after them.
-
-4.6 Cell count
+4.3 Cell count
 --------------
 
 Both RTL lists were synthesized with a short Yosys script that repeats the
 flow's synthesis passes, with the banks as black boxes from their Liberty,
-in about 50 seconds each. The slice grows by 3,190 cells, against a budget
+in about 50 seconds each. The slice grows by 3,113 cells, against a budget
 of about 2,300, as the following table shows. The flow's own synthesis of
 the base gave 28,954 cells.
 
 =====================  ========  ========  ================
 Figure                 Base      Final     Difference
 =====================  ========  ========  ================
-cells                  28,992    32,182    +3,190 (+11.0%)
-flops                  3,983     4,370     +387
+cells                  28,992    32,105    +3,113 (+10.7%)
+flops                  3,983     4,367     +384
 clock gates            44        55        +11
-standard cells (um2)   3,906     4,285     +379 (+9.7%)
+standard cells (um2)   3,906     4,270     +364 (+9.3%)
 =====================  ========  ========  ================
 
-A run that kept the hierarchy places the growth as follows: the CORDIC
-engine 1,180 cells, the rest of the rate estimator 736, the sequencer 742
-(of which about 550 for the ramp steps), the phase loop 636, the
-interpolator 90, the combiner 104 and the registers 56.
+The count is 77 cells below that of the previous patches, whose sequencer
+also multiplied the previous read's word to remove its ramp. The phase drop
+made that product unnecessary.
 
 5 Open items
 ============
 
-* The slice is about 890 cells over the budget. Scaled from the base's
+* The slice is about 810 cells over the budget. Scaled from the base's
   52.9% after scan replacement, the final revision would fill about 58% of
   the outline against the planned 54% (an estimate, from synthesis only).
-  The ramp's two constant products in the sequencer are the largest part
-  that could still move onto the CORDIC engine.
-* The final cases hold no loss with ``RATE_TRACK`` at 1. The runs of
-  section 4.5 pass, but a case of that kind belongs in the final generator.
-* Not run: sign-off and make, gate-level simulation, coverage and mutants
-  of the final bench, static timing of the new paths, the top-level bench,
-  and ``INTERP_TAPS`` of 2 or 3 beyond a Verilator lint.
-* The final revision has no sign-off configuration of its own yet.
+  The ramp's remaining constant product in the sequencer could still move
+  onto the CORDIC engine.
+* The rotation of the taps takes about 80 cycles in this RTL, so the read
+  after an interval dropped in whole at SF 16 (90 cycles) does not wait in
+  ``losses``. The model's scenarios cover a wait up to the specification's
+  128 cycles.
+* The third integrator keeps its dead band (specification, section 6.5).
+* Not run: sign-off beyond ``lock``, ``design`` and ``bench``, make,
+  gate-level simulation, coverage and mutants of the final bench, static
+  timing of the new paths, the top-level bench, the loop-bound probe and
+  the four-state reset bench on this revision of the patches, and
+  ``INTERP_TAPS`` of 2 or 3.

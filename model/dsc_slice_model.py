@@ -133,7 +133,10 @@ class IntervalSettings:
                    seed=seed_word & 0x3FFFF)
 
     def same_read(self, other):
-        """Equal in everything sampled for the read, SEED aside."""
+        """Equal in everything sampled for the read, SEED aside. KR_SHIFT is
+        compared only where one of the two has RATE_TRACK set."""
+        if not self.rate_track and not other.rate_track:
+            other = replace(other, kr_shift=self.kr_shift)
         return replace(self, seed=0) == replace(other, seed=0)
 
 
@@ -497,6 +500,8 @@ class Latencies:
     output: int = 16        # last chip of a symbol issued to sym_valid
     credit: int = 1         # sym_ready sampled to credit usable
     skid: int = 2           # symbols the reader may run ahead of its credits
+    word: int = 27          # estimate available to its rate word, final revision
+    rotation: int = 80      # rotation begun to rotated taps ready, final revision
 
 
 class ReadScheduler:
@@ -509,7 +514,9 @@ class ReadScheduler:
     its first lost word on, it issues one whole symbol per cycle, because
     lost symbols need no ring reads. Each read takes its interval's settings
     from the store when it starts, and SEED stays with the interval as
-    sampled, because the chip writer uses it.
+    sampled, because the chip writer uses it. In the final revision a read
+    with RATE_TRACK at 1 also waits for its rotated taps, whose rotation
+    begins when the previous read starts and the read's word is available.
     """
 
     def __init__(self, settings, taps=4, latencies=None, credits=0):
@@ -532,6 +539,7 @@ class ReadScheduler:
         self.in_flight = []
         self.sent_times = []
         self.start_wait = None
+        self.rotation_from = 0
 
     def add_chip(self, cycle):
         count = len(self.accepted)
@@ -557,6 +565,15 @@ class ReadScheduler:
     def _available(self, j, cycle):
         ready = self.estimate_ready.get(j)
         return ready is not None and ready <= cycle
+
+    def _rotated(self, k, cycle):
+        if not self.store.runs or not self.store.settings_of(k).rate_track:
+            return True
+        estimate = self.estimate_ready.get(k + 1)
+        if estimate is None:
+            return False
+        begin = max(self.rotation_from, estimate + self.lat.word)
+        return begin + self.lat.rotation <= cycle
 
     def _count_at(self, cycle):
         lo, hi = 0, len(self.accepted)
@@ -589,7 +606,7 @@ class ReadScheduler:
         # in use before a read that starts in the same cycle frees any.
         if self.reading is None:
             k = self.next_interval
-            if self._available(k + self.ahead, cycle):
+            if self._available(k + self.ahead, cycle) and self._rotated(k, cycle):
                 if self.start_wait is None:
                     self.start_wait = cycle + self.lat.start
                 if cycle >= self.start_wait:
@@ -597,6 +614,7 @@ class ReadScheduler:
                     self.reading = k
                     self.position = 0
                     self.read_starts[k] = cycle
+                    self.rotation_from = cycle
                     self.read_settings[k] = replace(self.store.start_read(k),
                                                     seed=self.settings[k].seed)
                     self.lost_from = None
@@ -641,8 +659,10 @@ CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 CORDIC_FRACTION = 2
 QUARTER_TURN = 16384
 WORD_BITS = 8
+WORD_STEP_LIMIT = 4
 THIRD_BITS = 24
 RAMP_OFFSET = 19
+INTEGRATOR_LIMITS = (-32768, 32767)
 
 
 def cordic_angle(estimate):
@@ -687,15 +707,19 @@ def rounded_shift(value, shift):
     return (value + (1 << shift >> 1)) >> shift
 
 
-def rate_words(store):
-    """Rate word F_k of every interval k from the pair E_k, E_(k+1)."""
+def rate_words(store, limit=WORD_STEP_LIMIT):
+    """Rate word F_k of every interval k from the pair E_k, E_(k+1). Every
+    word after the first moves by at most `limit` units."""
     angles = [cordic_angle(estimate) for estimate in store]
     words = []
     previous = 0
     for j in range(1, len(store)):
         predicted = INTERVAL_CHIPS * previous
         step = signed(angles[j] - angles[j - 1] - predicted, 16)
-        word = sat(previous + (step + INTERVAL_CHIPS // 2) // INTERVAL_CHIPS, WORD_BITS)
+        change = (step + INTERVAL_CHIPS // 2) // INTERVAL_CHIPS
+        if words:
+            change = max(-limit, min(limit, change))
+        word = sat(previous + change, WORD_BITS)
         words.append(word)
         previous = word
     return words
@@ -733,7 +757,7 @@ class FinalRegisters(SliceRegisters):
 @dataclass
 class FinalLoopState(LoopState):
     third: int = 0
-    word: int = 0
+    rate_track: int = 0
 
 
 class FinalSliceModel(SliceModel):
@@ -774,11 +798,13 @@ class FinalSliceModel(SliceModel):
         gains = self.gains(self.latched_taps(store, k, word))
         base = k * INTERVAL_CHIPS + PILOT_CHIPS
 
-        # rate ramp restarted at the interval, relative to the newest tap
-        node = INTERVAL_CHIPS * self.ahead
-        first_step = word * (RAMP_OFFSET - node) \
-            - loop.word * (RAMP_OFFSET + DATA_CHIPS - 1 - node)
-        loop.word = word
+        # The loop's phase is dropped at a read with rate tracking, and at the
+        # read after one, so that theta holds only this read's ramp and the
+        # taps fix the quadrant.
+        if cfg.rate_track or loop.rate_track:
+            loop.theta = 0
+        loop.rate_track = cfg.rate_track
+        first_step = word * (RAMP_OFFSET - INTERVAL_CHIPS * self.ahead)
 
         symbols = []
         acc_i = acc_q = power = 0
@@ -815,10 +841,12 @@ class FinalSliceModel(SliceModel):
                     if not cfg.loop_open:
                         error = sgn(sym_i) * sym_q - sgn(sym_q) * sym_i
                         if cfg.rate_track:
+                            held = loop.integrator in INTEGRATOR_LIMITS
                             loop.integrator = sat16(loop.integrator
                                                     + rounded_shift(error, cfg.ki_shift)
                                                     + rounded_shift(loop.third, cfg.kr_shift))
-                            loop.third = sat(loop.third + error, THIRD_BITS)
+                            if not held:
+                                loop.third = sat(loop.third + error, THIRD_BITS)
                         else:
                             loop.integrator = sat16(loop.integrator + (error >> cfg.ki_shift))
                             loop.third = 0

@@ -11,26 +11,40 @@ import cmath
 import math
 import os
 import sys
+
+import numpy as np
 from dataclasses import replace
 from statistics import mean, pstdev as deviation
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dsc_bench_timeline  # noqa: E402
-from dsc_bench_timeline import (CREDIT_ALWAYS, CREDIT_NONE, CREDIT_RANDOM,  # noqa: E402
-                                OP_READ, OP_WAIT_SYMBOLS, RATE_FIVE_NINTHS, RATE_FULL)
-from dsc_slice_model import (INTERVAL_CHIPS, REG_CONTROL, REG_DROPS, REG_FORMAT,  # noqa: E402
-                             REG_FREQ, REG_INTERVALS, REG_LOOP, REG_RATE, REG_SEED,
-                             REG_STATUS, FinalRegisters, FinalSliceModel, SliceModel,
-                             rate_words)
+import gen_slice_cases  # noqa: E402
+from dsc_bench_timeline import (CREDIT_ALWAYS, CREDIT_NONE,  # noqa: E402
+                                OP_READ, OP_READ_DROPS, OP_READ_STATUS, OP_WAIT_SYMBOLS,
+                                RATE_FIVE_NINTHS, RATE_FULL)
+from dsc_slice_model import (INTERVAL_CHIPS, REG_CONTROL, REG_DROPS,  # noqa: E402
+                             REG_FORMAT, REG_FREQ, REG_INTERVALS, REG_LOOP, REG_RATE,
+                             REG_SEED, REG_STATUS, FinalRegisters, FinalSliceModel,
+                             SliceModel, rate_words)
 from dsc_stimulus import Channel  # noqa: E402
-from gen_slice_cases import (FLAG_END, FLAG_SCENARIO, FLAG_SEGMENT, Case,  # noqa: E402
+from gen_slice_cases import (FLAG_END, FLAG_SCENARIO, FLAG_SEGMENT,  # noqa: E402
+                             LATENCY_SETS, STORE_STALL_FIRST, STORE_STALL_SETTINGS, Case,
                              case_registers, case_workload, entry, expected_entries,
-                             format_word, loop_word, predict, scenarios_of)
+                             format_word, loop_word, predict, scenarios_of, sf_list)
 
 # The bench timeline builds its register file by class name, so the final
 # revision's file is put in its place before any prediction runs.
 dsc_bench_timeline.SliceRegisters = FinalRegisters
+
+# Every set of slice delays is also run with the rate word and the rotated
+# taps at once and at the bounds of section 6.3 of the specification. The
+# first set stays the nominal one.
+gen_slice_cases.LATENCY_SETS = LATENCY_SETS[:1] + [
+    (chip_delay, replace(latencies, word=word, rotation=rotation))
+    for chip_delay, latencies in LATENCY_SETS
+    for word, rotation in ((0, 0), (64, 128))
+]
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 OUT_DIR = os.path.join(ROOT, "tests", "cases", "final")
@@ -40,6 +54,15 @@ RATE_ON = 0x0101
 RATE_OFF = 0x0001
 ALTERED_SYMBOL = 1000
 FREQ_STEP = 16
+LOSS_TAIL_STALL = 1500
+LOSS_DROP_STALL = 3000
+BOUNDARY_STALL = 1700
+BOUNDARY_STALLS = [(1, -20), (3, -16), (5, -6), (7, -1), (9, 2), (10, -18), (12, -16),
+                   (14, -1), (16, 2)]
+FADE_INTERVAL = 6
+FADE_DEPTH = 0.02
+FADE_NOISE = 6.0
+FADE_SEED = 39
 
 FINAL = FinalSliceModel(TAPS)
 BASE = SliceModel(TAPS)
@@ -92,27 +115,14 @@ def read_rate(case, interval, position=700):
     case.script.read(REG_RATE)
 
 
-def ramp_case(name, control, rate=RATE_FULL, stalls=False):
+def ramp_case(name, control):
     seeds = [0x1D0A5]
     formats = [(4, 1)] * 16
-    case = turned(Case(name, rate, 16, 16, seeds, formats, 31, still()), ramp_turns)
+    case = turned(Case(name, RATE_FULL, 16, 16, seeds, formats, 31, still()), ramp_turns)
     case.rate_reads = {}
     s = case.script
     case.preamble([(REG_FORMAT, format_word(4, 1)), (REG_LOOP, loop_word()),
                    (REG_FREQ, 0), (REG_SEED, seeds[0])], control)
-    if stalls:
-        s.symbols(100 + 360)
-        s.credit(CREDIT_NONE)
-        s.wait(600)
-        s.credits_used()
-        s.credit(CREDIT_ALWAYS)
-        s.symbols(300 + 360)
-        s.credit(CREDIT_NONE)
-        s.wait(1300)
-        s.credits_used()
-        s.credit(CREDIT_RANDOM)
-        s.symbols(6 * 360)
-        s.credit(CREDIT_ALWAYS)
     read_rate(case, 9)
     s.symbols(13 * 360)
     s.wait(50)
@@ -128,10 +138,6 @@ def case_ramp():
 
 def case_ramp_off():
     return ramp_case("ramp_off", RATE_OFF)
-
-
-def case_ramp_stalls():
-    return ramp_case("ramp_stalls", RATE_ON, RATE_FIVE_NINTHS, stalls=True)
 
 
 def case_rate_change():
@@ -258,6 +264,143 @@ def case_freq_ramp():
     return case
 
 
+# SF 16 at the full chip rate with rate tracking: a stall that loses the
+# tail of interval 2, then one that drops intervals in whole, whose reads of
+# 90 cycles make the next read wait for its rotated taps
+def case_losses():
+    seeds = [0x1A2B3]
+    formats = [(16, 5)] * 14
+    case = turned(Case("losses", RATE_FULL, 14, 14, seeds, formats, 36, still()), gentle_turns)
+    case.rate_reads = {}
+    s = case.script
+    sfs = sf_list(formats)
+    case.preamble([(REG_FORMAT, format_word(16, 5)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 0), (REG_SEED, seeds[0])], RATE_ON)
+    s.symbols(case.symbols_before(sfs, 1, 2, 50))
+    s.credit(CREDIT_NONE)
+    s.wait(LOSS_TAIL_STALL)
+    s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, 5, 10))
+    s.credit(CREDIT_NONE)
+    s.wait(LOSS_DROP_STALL)
+    s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, 12))
+    s.wait(50)
+    s.read_drops()
+    s.read_status()
+    s.read(REG_INTERVALS)
+    return case
+
+
+# Credits stopped near the end of every other read, at a different symbol
+# each time, for longer than the reader waits between reads, so that it
+# stops at and around the first chip of the next read while corrections of
+# the last symbols wait
+def boundary_case(name, stalls):
+    seeds = [0x2E0F1]
+    formats = [(2, 1)] * 10 + [(16, 3)] * 10
+    case = turned(Case(name, RATE_FIVE_NINTHS, 20, 20, seeds, formats, 37, still()),
+                  ramp_turns)
+    case.rate_reads = {}
+    s = case.script
+    sfs = sf_list(formats)
+    case.preamble([(REG_FORMAT, format_word(2, 1)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 0), (REG_SEED, seeds[0])], RATE_ON)
+    # The read of interval k ends while interval k + 2 arrives, so the
+    # format of interval 10 is written between the stalls of reads 6 and 7.
+    for k, offset in BOUNDARY_STALLS if stalls else []:
+        if k == 7:
+            case.at_chip(9, 700)
+            s.write(REG_FORMAT, format_word(16, 3))
+        s.symbols(case.symbols_before(sfs, 1, k + 1, offset))
+        s.credit(CREDIT_NONE)
+        s.wait(BOUNDARY_STALL)
+        s.credits_used()
+        s.credit(CREDIT_ALWAYS)
+    if not stalls:
+        case.at_chip(9, 700)
+        s.write(REG_FORMAT, format_word(16, 3))
+    s.symbols(case.symbols_before(sfs, 1, 18))
+    s.wait(50)
+    s.read_drops()
+    s.read_status()
+    return case
+
+
+def case_boundary_stalls():
+    return boundary_case("boundary_stalls", True)
+
+
+# The store case of the base revision with RATE_TRACK at 0 throughout and a
+# RATE write as the only change for interval 11. The base has eight runs in
+# use at the sample of interval 17 and reads it with its own settings, and so
+# must the final revision.
+def case_settings_off():
+    seeds = [0x0B00B]
+    stall_settings = list(STORE_STALL_SETTINGS)
+    stall_settings[1] = stall_settings[0]
+    full = STORE_STALL_FIRST + len(stall_settings) - 1
+    carried = [(sf, code) for sf, code, _, _ in stall_settings]
+    formats = [(2, 1)] * STORE_STALL_FIRST + carried + [carried[-1]] * 3
+    case = Case("settings_off", RATE_FIVE_NINTHS, len(formats), 5, seeds, formats, 12)
+    case.rate_reads = {}
+    s = case.script
+    sfs = sf_list(formats)
+    case.preamble([(REG_FORMAT, format_word(2, 1)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 0xFFFE), (REG_SEED, seeds[0])], RATE_OFF)
+    for interval, (sf, code, out_shift, freq) in enumerate(stall_settings,
+                                                           start=STORE_STALL_FIRST):
+        if interval == STORE_STALL_FIRST + 2:
+            s.symbols(case.symbols_before(sfs, 1, 9, 100))
+            s.credit(CREDIT_NONE)
+        if interval == full:
+            case.at_chip(full - 1, 100)
+            s.credits_used()
+            s.credit(CREDIT_ALWAYS)
+        case.at_chip(interval - 1, 700)
+        s.write(REG_FORMAT, format_word(sf, code, out_shift))
+        s.write(REG_FREQ, freq)
+        if interval == STORE_STALL_FIRST + 1:
+            s.write(REG_RATE, 12, 0x1)
+    s.symbols(case.symbols_before(sfs, 1, len(formats) - 2))
+    s.wait(50)
+    s.read_drops()
+    s.read_status()
+    s.read(REG_INTERVALS)
+    return case
+
+
+# The steep ramp at SF 4 with interval 6 faded to 2% under the same noise.
+# The reads whose taps hold the faded estimate (4 to 7) are exempt, and
+# every other symbol must stay in its region.
+def case_fade():
+    seeds = [0x15F0A]
+    formats = [(4, 2)] * 16
+    case = turned(Case("fade", RATE_FULL, 16, 16, seeds, formats, 38, still()), ramp_turns)
+    rng = np.random.default_rng(FADE_SEED)
+    start = FADE_INTERVAL * INTERVAL_CHIPS
+    for index in range(start, start + INTERVAL_CHIPS):
+        chip_i, chip_q, pilot, slot = case.chips[index]
+        noise = rng.normal(0.0, FADE_NOISE, 2)
+        case.chips[index] = (max(-128, min(127, round(FADE_DEPTH * chip_i + noise[0]))),
+                             max(-128, min(127, round(FADE_DEPTH * chip_q + noise[1]))),
+                             pilot, slot)
+    case.exempt = range(FADE_INTERVAL - 2, FADE_INTERVAL + 2)
+    case.rate_reads = {}
+    s = case.script
+    case.preamble([(REG_FORMAT, format_word(4, 2)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 0), (REG_SEED, seeds[0])], RATE_ON)
+    read_rate(case, 8)
+    read_rate(case, 10)
+    s.symbols(13 * 360)
+    s.wait(50)
+    s.read(REG_STATUS)
+    s.read(REG_INTERVALS)
+    return case
+
+
 def case_workload_off():
     case = case_workload()
     case.name = "workload_off"
@@ -276,13 +419,16 @@ def case_registers_final():
 CASES = {
     "ramp": case_ramp,
     "ramp_off": case_ramp_off,
-    "ramp_stalls": case_ramp_stalls,
     "rate_change": case_rate_change,
     "toggle": case_toggle,
     "freq_ramp": case_freq_ramp,
     "restart": case_restart,
     "workload_off": case_workload_off,
     "registers": case_registers_final,
+    "losses": case_losses,
+    "boundary_stalls": case_boundary_stalls,
+    "settings_off": case_settings_off,
+    "fade": case_fade,
 }
 
 
@@ -325,17 +471,22 @@ def build(case):
     results = []
     for index, acquisition in enumerate(nominal.acquisitions):
         settings = nominal.settings[index]
-        scenarios = scenarios_of(outcomes, index)
-        if len(scenarios) != 1 or scenarios[0][0]:
-            raise RuntimeError("%s: acquisition %d loses chips" % (case.name, index))
-        lines, symbols = expected_entries(FINAL, acquisition, settings, {}, case.measure)
-        expect.append("%02x%05x%02x%03x" % (FLAG_SEGMENT, len(lines), 1, 0))
-        expect.append("%02x%02x%04x%04x" % (FLAG_SCENARIO, 0, 0, 0))
-        expect.extend(lines)
+        streams = []
+        for windows, fewest, most in scenarios_of(outcomes, index):
+            lines, symbols = expected_entries(FINAL, acquisition, settings, windows,
+                                              case.measure)
+            streams.append((windows, lines, symbols, fewest, most))
+        expect.append("%02x%05x%02x%03x" % (FLAG_SEGMENT, len(streams[0][1]), len(streams), 0))
+        for _, lines, _, fewest, most in streams:
+            expect.append("%02x%02x%04x%04x" % (FLAG_SCENARIO, 0, most, fewest))
+            expect.extend(lines)
+        windows, _, symbols = streams[0][:3]
+        losses = {k: high for k, (low, high) in windows.items()}
         chips = [(i, q, slot) for i, q, slot in acquisition.chips]
-        base = BASE.run(chips, settings)
+        base = BASE.run(chips, settings, losses)
         store = FINAL.estimates(FINAL.descramble_chips(chips, settings))
-        results.append((acquisition, settings, symbols, base, rate_words(store)))
+        results.append((acquisition, settings, symbols, base, rate_words(store),
+                        [w for w, _, _, _, _ in streams]))
     expect.append(entry(FLAG_END))
 
     waits = [c.y for c in case.script.commands if c.op == OP_WAIT_SYMBOLS]
@@ -350,11 +501,16 @@ def build(case):
     for pc, command in enumerate(case.script.commands):
         if command.op == dsc_bench_timeline.OP_NEXT_SEGMENT:
             segment += 1
+        if command.op == OP_READ_STATUS:
+            command.y = expects[pc] & ~0x8 & 0xFFFFFFFF
+            command.z &= ~0x8 & 0xFFFFFFFF
+        elif command.op == OP_READ_DROPS:
+            command.y = expects[pc]
         if command.op != OP_READ:
             continue
         command.y = expects[pc]
         if pc in case.rate_reads:
-            acquisition, _, _, _, words = results[segment]
+            acquisition, words = results[segment][0], results[segment][4]
             interval = case.rate_reads[pc] - acquisition.first // INTERVAL_CHIPS
             command.y |= (words[interval - 1] & 0xFF) << 8
     watchdog = max(o.cycles for o in outcomes) + 3000
@@ -382,10 +538,12 @@ def write_case(case):
     write_hex(os.path.join(folder, "symbols.hex"), [symbol_line(s) for s in symbols])
     print("%s: %d chips, %d commands, %d symbols, watchdog %d cycles"
           % (case.name, len(case.chips), len(case.script.commands), len(symbols), watchdog))
-    for index, (acquisition, settings, final, base, words) in enumerate(results):
+    for index, (acquisition, settings, final, base, words, windows) in enumerate(results):
         offset = acquisition.first // INTERVAL_CHIPS
         read = sorted({s.interval for s in final})
         rate_on = [k for k in read if settings[k].rate_track]
+        if windows != [{}]:
+            print("  acquisition %d: scenarios of lost words %s" % (index, windows))
         same = [(s.i, s.q, s.weight) for s in final] == [(s.i, s.q, s.weight) for s in base]
         outside, total, worst, first = region_report(case, final, offset)
         base_outside, _, base_worst, base_first = region_report(case, base, offset)
@@ -418,8 +576,10 @@ def check(case, results, reference=None):
         raise RuntimeError("%s: bit-off symbols differ from the base model" % case.name)
     if reference is not None and final != reference:
         raise RuntimeError("%s: symbols differ from the case without stalls" % case.name)
-    for acquisition, _, symbols, _, _ in results:
-        outside = region_report(case, symbols, acquisition.first // INTERVAL_CHIPS)[0]
+    exempt = getattr(case, "exempt", ())
+    for acquisition, _, symbols, _, _, _ in results:
+        errors = phase_errors(case, symbols, acquisition.first // INTERVAL_CHIPS)
+        outside = sum(1 for k, angle in errors if abs(angle) >= 45.0 and k not in exempt)
         if outside and rate_used:
             raise RuntimeError("%s: %d symbols outside their region with rate tracking"
                                % (case.name, outside))
@@ -442,16 +602,14 @@ def write_base_symbols(folder, results):
 
 def main(names):
     names = names or list(CASES)
-    done = {}
     for name in names:
         case = CASES[name]()
         results = write_case(case)
         reference = None
-        if name == "ramp_stalls":
-            ramp = done.get("ramp") or build(case_ramp())[1]
-            reference = [(s.i, s.q, s.weight) for r in ramp for s in r[2]]
+        if name == "boundary_stalls":
+            plain = build(boundary_case("boundary_plain", False))[1]
+            reference = [(s.i, s.q, s.weight) for r in plain for s in r[2]]
         check(case, results, reference)
-        done[name] = results
         if name == "workload_off":
             folder = os.path.join(OUT_DIR, name)
             write_base_symbols(folder, results)

@@ -88,13 +88,13 @@ Open:
   the ECO stage repairs what routing leaves with an incremental route,
   which took over an hour on a copy of route-5.
 * The final revision: designed, modelled and reviewed (section 4 of
-  `doc/design_review.rst`: 11 findings, of which the three high ones, an
-  unbounded rate-word step, no re-anchoring of the loop after a fade and the
-  base loop's floor rounding with weak symbols, change the design). Its RTL
-  stands as patches in `eco/` and passes every final case on its bench,
-  with the bit-off symbols equal to the base's, but it is 3,190 cells over
-  the base against a budget of about 2,300, and its slice and top are not
-  implemented or signed off.
+  `doc/design_review.rst`). Ten of the review's eleven findings are
+  resolved in the specification, the model, the cases and the RTL; F3, the
+  base loop's floor rounding with weak symbols, concerns the frozen base.
+  The RTL stands as patches in `eco/` and passes every final case on its
+  bench, with the bit-off symbols equal to the base RTL's, but it is 3,113
+  cells over the base against a budget of about 2,300, and its slice and
+  top are not implemented or signed off.
 * The top's hand-off timing models still give one arc per output.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 

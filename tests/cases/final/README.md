@@ -8,17 +8,20 @@ one per line as I, Q and weight in hexadecimal.
 
 The cases are listed in the following table.
 
-| Case           | Content                                                                    |
-|----------------|----------------------------------------------------------------------------|
-| `ramp`         | Doppler from 0.30 to 0.78 turn per interval, `RATE_TRACK` at 1              |
-| `ramp_off`     | the same chips with `RATE_TRACK` at 0, equal to the base revision          |
-| `ramp_stalls`  | the same chips at 500 Mchip/s with output stalls, equal to `ramp`          |
-| `rate_change`  | Doppler rate of +0.05 then -0.08 turn per interval squared, bit at 1        |
-| `toggle`       | `RATE_TRACK` cleared and set between intervals, and within one interval    |
-| `freq_ramp`    | `FREQ` stepped in every interval, followed by the third integrator         |
-| `restart`      | disable and enable, then a core reset, with the bit at 1                   |
-| `workload_off` | the sustained workload with the bit at 0                                   |
-| `registers`    | the base register case against the final register map                     |
+| Case              | Content                                                                       |
+|-------------------|-------------------------------------------------------------------------------|
+| `ramp`            | Doppler from 0.30 to 0.78 turn per interval, `RATE_TRACK` at 1                 |
+| `ramp_off`        | the same chips with `RATE_TRACK` at 0, equal to the base revision             |
+| `rate_change`     | Doppler rate of +0.05 then -0.08 turn per interval squared, bit at 1           |
+| `toggle`          | `RATE_TRACK` cleared and set between intervals, and within one interval       |
+| `freq_ramp`       | `FREQ` stepped in every interval, followed by the third integrator            |
+| `restart`         | disable and enable, then a core reset, with the bit at 1                      |
+| `workload_off`    | the sustained workload with the bit at 0                                      |
+| `registers`       | the base register case against the final register map                        |
+| `losses`          | SF 16 at 900 Mchip/s with the bit at 1: lost words, then intervals dropped in whole, and the wait for rotated taps after them |
+| `boundary_stalls` | output stalls across the first chip of a read at SF 2 and 16, 500 Mchip/s, equal to the same chips without stalls |
+| `settings_off`    | the settings store filled while a read is stalled, with a `RATE` write as the only change of one interval and the bit at 0, equal to the base revision |
+| `fade`            | the steep ramp at SF 4 with interval 6 faded, every symbol outside intervals 4 to 7 in its region |
 
 `workload_off` also holds `base.hex`, the base model's symbols for the same
 case, and `altered.hex`, a copy of `symbols.hex` with one symbol changed, for
