@@ -151,6 +151,19 @@ the counter, whatever the data. A read never clears it.
 chip is written, and the values travel with that interval to the reader
 (specification section 3.7). ``SEED`` is sampled at each superframe start.
 
+The final revision adds the fields in the following table (specification
+sections 6.8 and 6.9). ``RATE_TRACK`` and ``KR_SHIFT`` are then sampled with
+``FORMAT``, ``LOOP`` and ``FREQ``.
+
+===========  =======  ==============  ======  ================================
+Register     Bits     Field           Reset   Function
+===========  =======  ==============  ======  ================================
+CONTROL      8        ``RATE_TRACK``  0       1 enables rate tracking
+RATE (0x05)  4:0      ``KR_SHIFT``    16      third-integrator gain shift
+RATE (0x05)  15:8     ``WORD``        0       newest rate word, signed, ro
+ID           15:8     ``REVISION``    2       2 for the final revision
+===========  =======  ==============  ======  ================================
+
 2.5 Requests that meet on one resource
 --------------------------------------
 

@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. top_route7.rst : top at 15% global-route adjustment, detailed routing
+.. ===========================================================================
+
+======================================
+Run route-7 of the top
+======================================
+
+1 Build
+=======
+
+Run route-6 stopped at global route on congestion at the mouth of the
+channel between ``u_slice_1`` and ``u_slice_2`` (``runs/top_route6.rst``).
+Global routing was first tried alone on route-6's clock-tree database, at
+15% capacity adjustment instead of 20%. That cleared overflow in 10 extra
+iterations (route-6: 34), with -8.1 ps of setup and -10.7 ps of hold at FF
+before repair and +52.6 ps and -4.1 ps after. The top was then built again
+from its floorplan with the flow at commit ``5d65304`` (``make eco-gds
+LEVEL=dsc_top NUM_THREADS=8``), on the slice's views with early arcs. Its clock-tree
+database is byte for byte route-6's, since only global routing's setting
+changed.
+
+2 Stages
+========
+
+The flow's own figures are given in the following table.
+
+=====================  ==============  ==============  ==============
+Figure                 clock tree      global route    repaired
+=====================  ==============  ==============  ==============
+setup WNS at SS        +59.6 ps        -8.1 ps         +52.6 ps
+hold WNS at FF         +8.0 ps         -10.7 ps        -4.1 ps
+hold WNS at SS         +20.2 ps                        +19.5 ps
+cells                  17,378          17,378          17,533
+hold buffers           958             958             1,104
+=====================  ==============  ==============  ==============
+
+Global routing used 9.50% of the capacity with no overflow. Detailed
+routing went from 12,024 markers to 2,560, 1,665, 202, 17 and 10 in its
+first six passes (about two hours on 8 threads), and then stayed at 10: an
+end-of-line rule on M5, metal spacing on M3 to M5, shorts on M2, M3 and M5,
+and one end-of-line keep-out on M3. The router was still working on them
+when the session's runs ended, so the run has no routed database, no sign-off
+and no flat timing.
+
+3 Probe of the clock stage
+==========================
+
+A change of the top's clock stage was tried on this run's placement in a
+scratch build, to hold every clock network pin to the 52 ps target and not
+only register clock pins: the ``clk`` port's first buffer, which the tree
+builder's net repair places, is moved to the pin, a span whose loads lie
+more than 40 um from their driver gets a relay halfway, and the upsizing
+counts every clock pin. With placement wires it left 26 of 6,060 clock
+network pins over 52 ps at SS, against 65 in this run's clock tree (worst
+78.8 ps, a clock-gate input of ``g_fifo[0]``, against 89.8 ps), with 10
+relays, 10 buffers upsized, +132.3 ps of setup and +7.9 ps of hold at FF.
+The aggregator's gate inputs and the leaf-buffer inputs fed from the
+channels remain, so the change is not yet in the flow.

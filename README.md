@@ -26,8 +26,12 @@ latest routed top is run `route-5` (flow at `84f32a0`, record
 `runs/top_route5.rst`), whose sign-off is SIGNOFF OPEN: 28 checks pass, and
 `electrical` (slew) fails under its pending row. The top built on the
 slice's views with early arcs (run `route-6`, flow at `add9bf2`, record
-`runs/top_route6.rst`) stopped at global route on congestion, so the
-committed flow has no routed top yet. Figures that involve the banks rest on
+`runs/top_route6.rst`) stopped at global route on congestion. At 15%
+capacity adjustment (run `route-7`, flow at `5d65304`, record
+`runs/top_route7.rst`) global routing is clean and its repair ends at
++52.6 ps of setup and -4.1 ps of hold at FF, but detailed routing held at 10
+markers after six passes when the session's runs ended, so the committed
+flow has no routed top yet. Figures that involve the banks rest on
 their typical-only view and are estimates.
 
 | Target | Limit | Slice (`route-3`) | Top (sign-off, `route-5`) | Flat (`route-5`) |
@@ -76,13 +80,18 @@ Open:
   slice's own timing. The top built on them (`route-6`) needed 958 hold
   buffers at its clock stage, and global routing then detoured round the
   mouth of the channel between `u_slice_1` and `u_slice_2` (34 extra
-  iterations, -569.3 ps before repair), and the run stopped.
+  iterations, -569.3 ps before repair), and the run stopped. At 15%
+  capacity adjustment (`route-7`) global routing is clean; its detailed
+  routing is to be finished, then signed off and timed flat.
 * Clock slew at every clock network pin. Flat timing of `route-5` reads 41
   pins over 60 ps at SS: the `clk` port's first buffer, the root buffer and
   channel gate and leaf-buffer inputs, which need the top's clock stage to
   hold every clock pin and to relay spans over about 60 um, and one root
   buffer input inside each slice (66.1 ps), which a Vt swap of its gate
-  mends but which changes the slice's abstract.
+  mends but which changes the slice's abstract. A clock stage that relays
+  long spans, moves the port's first buffer to the pin and sizes for every
+  clock pin left 26 pins over 52 ps with placement wires on route-7's
+  placement, against 65 (section 3 of its record).
 * Top sign-off (`route-5`): `electrical` fails on 24 pins over the 320 ps
   slew limit at SS. The flow now repairs slew to 250 ps before routing, and
   the ECO stage repairs what routing leaves with an incremental route,
