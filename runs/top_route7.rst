@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. top_route7.rst : top at 15% global-route adjustment, detailed routing
+.. top_route7.rst : top at 15% global-route adjustment, GDS and sign-off
 .. ===========================================================================
 
 ======================================
@@ -37,11 +37,19 @@ hold buffers           958             958             1,104
 
 Global routing used 9.50% of the capacity with no overflow. Detailed
 routing went from 12,024 markers to 2,560, 1,665, 202, 17 and 10 in its
-first six passes (about two hours on 8 threads), and then stayed at 10: an
-end-of-line rule on M5, metal spacing on M3 to M5, shorts on M2, M3 and M5,
-and one end-of-line keep-out on M3. The router was still working on them
-when the session's runs ended, so the run has no routed database, no sign-off
-and no flat timing.
+first six passes, held at 10 for two more (an end-of-line rule on M5, metal
+spacing on M3 to M5, shorts on M2, M3 and M5), and reached 0 in its
+"stubborn tiles" pass, in 2 hours 8 minutes on 8 threads. The final stage
+read +58.6 ps of setup at SS and +5.7 ps of hold at FF (+28.6 ps at SS) on
+the extracted wires.
+
+The ECO stage found 3 pins over 320 ps at SS (24 on route-5). Its
+``repair_design`` put no buffer on them, and its first version then sent
+the router over the whole top with nothing to route. That run was stopped,
+and the stage now routes only where a net changed and puts back the fill
+it took out. The clock step swapped 14 drivers of clock nets to a faster
+flavour, which left 41 of the top's clock pins over 60 ps (54 before). Setup
+ended at +57.9 ps and hold at +5.8 ps.
 
 3 Probe of the clock stage
 ==========================

@@ -80,7 +80,11 @@ if {[tcl::mathop::+ {*}[dict values $slew_before]] > 0} {
   }
   puts "eco: $slew_buffers cells added by the slew repair, $slew_rerouted nets routed again"
   global_route -end_incremental
+}
 
+# The router runs only where the repair changed a net: a pass over the
+# whole top takes half an hour even with nothing to route.
+if {$slew_rerouted > 0} {
   set route_retry_log      $::env(BUILD_DIR)/logs/7_eco.log
   set route_retry_attempts 6
   source flow/scripts/route_retry.tcl
@@ -91,8 +95,10 @@ if {[tcl::mathop::+ {*}[dict values $slew_before]] > 0} {
   if {![design_is_routed]} {
     error "eco: nets are left unrouted after the slew repair"
   }
+}
 
-  # Fill as in the final stage
+# Fill as in the final stage, where the repair took it out
+if {[tcl::mathop::+ {*}[dict values $slew_before]] > 0} {
   set fill_masters {}
   foreach cell $fill_cells {
     foreach vt $vt_list {
@@ -102,8 +108,10 @@ if {[tcl::mathop::+ {*}[dict values $slew_before]] > 0} {
   filler_placement [lsort -unique $fill_masters]
   global_connect
   check_placement -verbose
+}
 
-  # The timer takes the new wires from extraction.
+# The timer takes the new wires from extraction.
+if {$slew_rerouted > 0} {
   extract_routed
   write_spef $build_dir/7_eco_slew.spef
   foreach corner $corners {
