@@ -51,7 +51,43 @@ it took out. The clock step swapped 14 drivers of clock nets to a faster
 flavour, which left 41 of the top's clock pins over 60 ps (54 before). Setup
 ended at +57.9 ps and hold at +5.8 ps.
 
-3 Probe of the clock stage
+3 Sign-off and own checks
+=========================
+
+``signoff run signoff/dsc_top.toml -j 8 --record`` was started on the final
+database. When the session's runs ended its DRC was still running, so it
+gave no verdict and recorded nothing. Every other check had passed but
+``electrical``, which fails on 3 pins over 320 ps at SS (worst 331.9 ps at
+``_13341_/B2``) under its pending row, and ``slack`` passed all 36 items:
+setup +57.9 ps at SS in func and +557.1 ps in shift, hold +6.7 ps at FF in
+both modes and +28.6 ps at SS. The run is to be repeated whole.
+
+The project's own checks on the same database are given in the following
+table.
+
+=================================  ============================================
+Check                              Result
+=================================  ============================================
+flat timing                        fails on clock slew only. Setup at SS
+(``check_flat_timing.py``)         +23.0 ps; hold +17.6 ps at SS, +14.9 ps at
+                                   TT, +6.9 ps at FF. Across the slice edge
+                                   +15.1 ps at FF out of the slices (route-5:
+                                   -32.8 ps) and +38.4 ps into them. 47 of
+                                   33,933 clock network pins over 60 ps at SS
+                                   (worst 112.3 ps, a clock-gate input of
+                                   ``g_fifo[4]``), 55.3 ps at register clock
+                                   pins
+scan shift                         passes: 9 chains, 3,690 cycles, no wrong
+(``check_scan_shift.py``)          bit
+SLVT share (``vt_share.py``)       1.2% of 17,533 cells
+IR along the slice pins            not run: it needs the sign-off's report
+(``check_ir_pin_ends.py``)
+=================================  ============================================
+
+The worst paths of sign-off and flat timing are in
+``runs/top_route7_paths.txt`` (``tools/path_excerpts.py``).
+
+4 Probe of the clock stage
 ==========================
 
 A change of the top's clock stage was tried on this run's placement in a

@@ -21,81 +21,69 @@ the slice, record `runs/slice_route3.rst`), and its ECO stage ran again on
 the flow at `add9bf2` without a change. `signoff run
 signoff/dsc_slice.toml --record` gives **SIGNOFF PASS** on it at `d741ed2`
 (28 checks passed, the locked outline goal among them, and the figures
-written to `runs/signoff.csv`). The
-latest routed top is run `route-5` (flow at `84f32a0`, record
-`runs/top_route5.rst`), whose sign-off is SIGNOFF OPEN: 28 checks pass, and
-`electrical` (slew) fails under its pending row. The top built on the
-slice's views with early arcs (run `route-6`, flow at `add9bf2`, record
-`runs/top_route6.rst`) stopped at global route on congestion. At 15%
-capacity adjustment (run `route-7`, flow at `5d65304`, record
-`runs/top_route7.rst`) global routing is clean and its repair ends at
-+52.6 ps of setup and -4.1 ps of hold at FF, but detailed routing held at 10
-markers after six passes when the session's runs ended, so the committed
-flow has no routed top yet. Figures that involve the banks rest on
-their typical-only view and are estimates.
+written to `runs/signoff.csv`). The top was built on the slice's views with
+early clock-to-output arcs, at 15% global-route adjustment (run `route-7`,
+flow at `5d65304` with the ECO stage of `3cfc8a2`, record
+`runs/top_route7.rst`). `signoff run signoff/dsc_top.toml --record` has
+no verdict yet: at the session's stop its DRC was still running, and every other check had passed but `electrical`, which is open under its pending row (the run is to be repeated whole). Worst paths of both sign-off and flat runs are in
+`runs/top_route7_paths.txt`. Figures that involve the banks rest on their
+typical-only view and are estimates.
 
-| Target | Limit | Slice (`route-3`) | Top (sign-off, `route-5`) | Flat (`route-5`) |
+| Target | Limit | Slice (`route-3`) | Top (sign-off, `route-7`) | Flat (`route-7`) |
 |---|---|---|---|---|
-| Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps (func), +1,768 ps (shift) | +39.3 ps (func), +387.0 ps (shift) | +23.0 ps |
-| Hold at FF | slack >= 0 | +6.9 ps (func and shift) | +0.9 ps (func and shift), optimistic out of the slices | -32.8 ps (func and shift), out of the slices; -43.0 ps at SS |
-| Hold across the slice edge | at least 6 ps (specification 8.2) | | | -32.8 ps at FF, -43.0 ps at SS (out of the slices); +70.0 ps at FF into them |
-| Clock slew | at most 60 ps | 41.9 ps at register clock pins (sign-off) | 46.3 ps at register clock pins (sign-off) | 52.7 ps at register clock pins; 87.5 ps at SS at the worst of all 33,952 clock network pins, 41 over |
-| Signal slew | at most 320 ps | within (sign-off) | 360.4 ps at SS on `_13154_/C2`, 24 pins over (pending) | |
-| Port-register skew | 5 % of the period | 18.3 ps | 21.6 ps | |
+| Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps (func), +1,768 ps (shift) | +57.9 ps (func), +557.1 ps (shift) | +23.0 ps (func), +557.1 ps (shift) |
+| Hold at FF | slack >= 0 | +6.9 ps (func and shift) | +6.7 ps (func and shift) | +6.9 ps (func and shift) |
+| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +15.1 ps at FF out of the slices, +38.4 ps into them; +46.4 and +94.2 ps at SS |
+| Clock slew | at most 60 ps | 41.9 ps at register clock pins (sign-off) | passes at register clock pins (sign-off) | 55.3 ps at register clock pins; 112.3 ps at SS at the worst of 33,933 clock network pins, 47 over |
+| Signal slew | at most 320 ps | within (sign-off) | 331.9 ps at SS on `_13341_/B2`, 3 pins over (pending) | |
+| Port-register skew | 5 % of the period | 18.3 ps | passes (sign-off) | |
 | Outline | 11,197.5 um2 slice, 91,013 um2 top | 11,197 um2 (129.6 x 86.4 um) | 91,013 um2 (438.912 x 207.36 um) | |
-| Cells | estimate 24,000 and 14,000 | 28,954 synthesized (`INTERP_TAPS` 4), 31,131 routed | 14,159 synthesized, 16,793 routed | |
+| Cells | estimate 24,000 and 14,000 | 28,954 synthesized (`INTERP_TAPS` 4), 31,131 routed | 14,159 synthesized, 17,533 routed | |
 | Starting utilization | 50 % | 52.9 % (50.7 % at RTL freeze) | | |
 | Channels between slices | at most 12 um | | 11.664 um | |
 | SLVT share | at most 28 % | 4.0 % routed | 1.2 % routed | |
-| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 % (`check_ir_total.py`); 1.65 % with the top's worst slice-pin crossing (`check_ir_pin_ends.py`) |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | passes (sign-off `ir`; figure in the repeated run) | not run on route-7 (needs the whole sign-off report); 2.38 % and 1.65 % along the pins on route-5 |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) | |
 | Residual-phase loop | at most 14 cycles | 11 cycles | | |
-| Power on the workload | | 31.5 mW at TT (22.2 mW banks) | 195.4 mW at TT (188.9 mW the six slices) | |
-| DRC, LVS | clean | clean (11,159 stock markers) | DRC 0 on 185 of 924 windows, LVS clean | |
+| Power on the workload | | 31.5 mW at TT (22.2 mW banks) | passes (sign-off `power`, six slices at 31.49 mW each) | |
+| DRC, LVS | clean | clean (11,159 stock markers) | DRC not finished at the stop; LVS passes | |
 | Scan chains | shift clean | 8 chains of 497 or 498 flops, clean | 9 chains, 3,690 shift cycles, clean | |
-| Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % (both levels' RTL, function checks at `3430bbb`) | |
-| Coverage | 90 % lines and branches | 97.1 %, 93.5 % | 97.9 %, 95.2 % (function checks at `3430bbb`) | |
+| Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | passes (sign-off `mutants`) | |
+| Coverage | 90 % lines and branches | 97.1 %, 93.5 % | passes (sign-off `coverage`) | |
 
-The flat column is `tools/check_flat_timing.py` as it stands at `add9bf2`,
-run on `route-5` with route-3 of the slice.
+The flat column is `tools/check_flat_timing.py` at `c212fb3` on `route-7`
+with route-3 of the slice. The top's earlier routed run, `route-5`
+(`runs/top_route5.rst`), read -32.8 ps of flat hold out of the slices at
+FF, and 24 pins over the slew limit.
 
 ## Status
 
 The design is not signed off as a whole. Closed: the specification and
 interface, the reference model, the RTL of both levels at full size, both
 testbenches (every run in `design.json` passes, with mutants and coverage in
-CI, and no known miss is left), constraints for both modes, the slice routed
-to GDS and signed off (SIGNOFF PASS), the drop at the slice pins' far ends
-(1.65 % with the slice's own, against 3 %), and the final revision's design
-and model (specification section 6; with its enable bit off, the model's
-soft symbols equal the base's over the sustained workload).
+CI, and no known miss is left), constraints for both modes, the slice
+routed to GDS and signed off (SIGNOFF PASS), the top routed to GDS with
+every timing check of its sign-off passing, flat setup and hold at SS, TT
+and FF in both modes, with at least 6 ps across the slice edge (the slice's
+views now carry early clock-to-output arcs, checked port by port against
+the slice's own timing), the drop at the slice pins' far ends (1.65 % with
+the slice's own, against 3 %), and the final revision's design and model.
 
 Open:
 
-* Hold out of the slices. The slice's views of route-3 and route-5 came
-  from placement estimates and gave one clock-to-output arc per output, at
-  the latest path, so the top's own hold was about 90 ps optimistic there
-  (flat: -43.0 ps at SS, -32.8 ps at FF). The views are now extracted and
-  carry an early twin of each arc, checked port by port against the
-  slice's own timing. The top built on them (`route-6`) needed 958 hold
-  buffers at its clock stage, and global routing then detoured round the
-  mouth of the channel between `u_slice_1` and `u_slice_2` (34 extra
-  iterations, -569.3 ps before repair), and the run stopped. At 15%
-  capacity adjustment (`route-7`) global routing is clean; its detailed
-  routing is to be finished, then signed off and timed flat.
-* Clock slew at every clock network pin. Flat timing of `route-5` reads 41
-  pins over 60 ps at SS: the `clk` port's first buffer, the root buffer and
-  channel gate and leaf-buffer inputs, which need the top's clock stage to
-  hold every clock pin and to relay spans over about 60 um, and one root
-  buffer input inside each slice (66.1 ps), which a Vt swap of its gate
-  mends but which changes the slice's abstract. A clock stage that relays
-  long spans, moves the port's first buffer to the pin and sizes for every
-  clock pin left 26 pins over 52 ps with placement wires on route-7's
-  placement, against 65 (section 3 of its record).
-* Top sign-off (`route-5`): `electrical` fails on 24 pins over the 320 ps
-  slew limit at SS. The flow now repairs slew to 250 ps before routing, and
-  the ECO stage repairs what routing leaves with an incremental route,
-  which took over an hour on a copy of route-5.
+* Clock slew at every clock network pin (flat timing): 47 of 33,933 pins
+  read over 60 ps at SS on `route-7`, worst 112.3 ps at the clock-gate
+  inputs of the aggregator's FIFO entries fed across the channels, and
+  66.1 ps inside each slice behind the correlator's `g_store[2]` gate. The
+  tree builders hold only register clock pins (55.3 ps worst). A clock
+  stage that relays long spans, moves the port's first buffer to the pin
+  and sizes for every clock pin left 26 pins over 52 ps with placement
+  wires, against 65 (section 3 of `runs/top_route7.rst`), and is not yet
+  in the flow. The slice's gate mends with a Vt swap, which changes the
+  slice's abstract and so needs the top built again.
+* Top sign-off: `electrical` fails on 3 pins over the 320 ps slew limit at
+  SS (worst 331.9 ps), down from 24 on `route-5`, under its pending row. The
+  ECO stage's repair put no buffer on them.
 * The final revision: designed, modelled and reviewed (section 4 of
   `doc/design_review.rst`). Ten of the review's eleven findings are
   resolved in the specification, the model, the cases and the RTL; F3, the
