@@ -12,4 +12,4 @@ route-4,ef7b090,dsc_top,global route (stopped),-52.8,,-320.8,0,,,"slice route-2 
 route-3,84f32a0,dsc_slice,GDS and sign-off,23.0,0.0,6.9,0,0,4529.9,"memories mapped before synth (be78e32), hold round to 6 ps with 3 buffers, ECO 0 swaps; SIGNOFF PASS, recorded"
 route-5,84f32a0,dsc_top,GDS and sign-off,39.3,0.0,0.9,0,0,3098.5,"slice route-3 views, GRT adjustment 20% (6 extra iterations), grid ties, hold margin at slice pins, ECO 1 swap; sign-off fails electrical (24 pins over 320 ps slew at SS), IR 1.69%; flat hold -43.0 ps at SS out of the slices; scan shift passes"
 route-6,add9bf2,dsc_top,global route (stopped),-569.3,-7967.8,-398.5,0,,3258.9,"views with early arcs (view check 0.0 ps at SS TT FF), flow slew target 250 ps; 34 extra GRT iterations, congestion at the mouth of the u_slice_1/u_slice_2 channel; after repair -899.0 ps setup, below the -20 ps floor"
-route-7,5d65304,dsc_top,detailed route (not finished),52.6,0.0,-4.1,0,10,3184.1,"GRT at 15% adjustment: 10 extra iterations, -8.1 ps setup and -10.7 ps hold before repair; detailed route 12,024 to 10 markers in six passes, then held at 10 when the session ended"
+route-7,3cfc8a2,dsc_top,GDS (sign-off unfinished),57.9,0.0,5.8,0,0,3184.1,"GRT at 15% (10 extra iterations); DRT 12,024 to 0; ECO 14 clock-driver swaps, 3 pins over 320 ps slew at SS; sign-off stopped in DRC, all else pass but electrical; flat hold +6.9 ps at FF, +15.1 ps out of the slices, clock slew 112.3 ps at 47 clock network pins; scan shift clean"
