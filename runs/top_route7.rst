@@ -54,13 +54,15 @@ ended at +57.9 ps and hold at +5.8 ps.
 3 Sign-off and own checks
 =========================
 
-``signoff run signoff/dsc_top.toml -j 8 --record`` was started on the final
-database. When the session's runs ended its DRC was still running, so it
-gave no verdict and recorded nothing. Every other check had passed but
-``electrical``, which fails on 3 pins over 320 ps at SS (worst 331.9 ps at
-``_13341_/B2``) under its pending row, and ``slack`` passed all 36 items:
-setup +57.9 ps at SS in func and +557.1 ps in shift, hold +6.7 ps at FF in
-both modes and +28.6 ps at SS. The run is to be repeated whole.
+``signoff run signoff/dsc_top.toml -j 8 --record`` gave **SIGNOFF OPEN**:
+28 checks passed, and ``electrical`` fails on 3 pins over 320 ps at SS
+(worst 331.9 ps at ``_13341_/B2``) under its pending row. ``slack`` passed
+all 36 items: setup +57.9 ps at SS in func and +557.1 ps in shift, hold
++6.7 ps at FF in both modes and +28.6 ps at SS. The static drop is 1.69%,
+power on the workload 195.4 mW at TT, DRC 0 on 185 of 924 windows (151,694
+markers in rules that stock blocks break too), LVS clean, mutants 90% of
+all and of control, coverage 97.9% of lines and 95.2% of branches, clock
+slew 48.1 ps at register clock pins and port skew 37.7 ps.
 
 The project's own checks on the same database are given in the following
 table.
@@ -80,8 +82,10 @@ flat timing                        fails on clock slew only. Setup at SS
 scan shift                         passes: 9 chains, 3,690 cycles, no wrong
 (``check_scan_shift.py``)          bit
 SLVT share (``vt_share.py``)       1.2% of 17,533 cells
-IR along the slice pins            not run: it needs the sign-off's report
-(``check_ir_pin_ends.py``)
+combined IR drop                   passes: 2.376% (1.687% top, 0.689% slice),
+(``check_ir_total.py``,            and 1.646% with the top's worst crossing of
+``check_ir_pin_ends.py``)          a slice pin (0.958%, ``u_slice_0``, VSS),
+                                   against 3%
 =================================  ============================================
 
 The worst paths of sign-off and flat timing are in
