@@ -90,6 +90,105 @@ if {[info exists eco_steps]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew: drivers of clock nets over the limit to the fastest flavour
+# ----------------------------------------------------------------------------
+
+# The tree builders meet the 60 ps limit at register clock pins, but not at
+# every pin of a tree: flat timing of route-5 read up to 87.5 ps at SS at
+# root, leaf-buffer and clock-gate inputs of the top, and route-7 66.1 ps
+# inside each slice at the root buffer behind the correlator's g_store[2]
+# gate (an ICGx1 in R). Pins on a net driven by a port are left out: at the
+# slice, the port's driver is the constraints' stand-in for the top's tree,
+# which flat timing reads.
+set eco_clock_slew $clock_slew_limit
+proc clock_slew_misses {limit} {
+  set misses {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend misses [list [get_full_name $pin] $slew]
+    }
+  }
+  return $misses
+}
+
+# A swap stays only if the driver's slew falls and timing holds: setup no
+# worse below 0, and hold no worse below the level's own margin.
+set clock_misses_before [llength [clock_slew_misses $eco_clock_slew]]
+set clock_swaps 0
+set clock_refused {}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set drivers {}
+  foreach miss [clock_slew_misses $eco_clock_slew] {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $miss 0]]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && $driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+  }
+  set changed 0
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    if {[$inst getName] in $clock_refused} {
+      continue
+    }
+    set output [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+    set old [$inst getMaster]
+    set slew [get_property $output slew_max]
+    set setup [worst_slack max]
+    set hold  [worst_slack min]
+    set kept 0
+    foreach vt {SL L} {
+      set target [flavour $inst $vt]
+      if {$target eq "NULL" || $target eq $old} {
+        continue
+      }
+      $inst swapMaster $target
+      if {[get_property $output slew_max] < $slew
+          && ([worst_slack max] >= min($setup, 0.0))
+          && ([worst_slack min] >= min($hold, $eco_hold_target))} {
+        puts $swaps "clock [$inst getName] [$old getName] -> [$target getName]"
+        set kept 1
+        break
+      }
+      $inst swapMaster $old
+    }
+    if {$kept} {
+      incr clock_swaps
+      incr changed
+    } else {
+      lappend clock_refused [$inst getName]
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set clock_misses_after [clock_slew_misses $eco_clock_slew]
+puts "eco: clock pins over $eco_clock_slew ps: $clock_misses_before before, [llength $clock_misses_after] after $clock_swaps swaps"
+foreach miss $clock_misses_after {
+  puts [format "eco: clock slew %.1f ps at %s" [lindex $miss 1] [lindex $miss 0]]
+}
+
+set clock_summary [open $reports/7_eco_clock_slew.txt w]
+puts $clock_summary "clock network pins over $eco_clock_slew ps: $clock_misses_before before, [llength $clock_misses_after] after, $clock_swaps drivers swapped"
+foreach miss $clock_misses_after {
+  puts $clock_summary [format "%8.1f  %s" [lindex $miss 1] [lindex $miss 0]]
+}
+close $clock_summary
+
+# ----------------------------------------------------------------------------
 # Setup: slower cells on failing paths to a faster flavour
 # ----------------------------------------------------------------------------
 

@@ -7,6 +7,8 @@
 # 20 ps lower, since its new wires are known only once routed.
 set eco_signoff_slew 320
 set eco_repair_slew  300
+set eco_slew_buffer  BUFx4_ASAP7_75t_$vt_primary
+set dbu [$block getDbUnitsPerMicron]
 
 proc slew_misses {limit} {
   set_max_transition $limit [current_design]
@@ -44,8 +46,63 @@ if {[tcl::mathop::+ {*}[dict values $slew_before]] > 0} {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
   }
 
+  # The resizer's repair reads its own wire estimates, not the extracted
+  # parasitics: on route-7 it found none (wire load models) and added no
+  # buffer on the three nets over 320 ps at SS, the worst a BUFx3 driving
+  # 104 um to two loads (331.9 ps). Each net with a pin over the repair
+  # limit on the extracted wires gets a buffer halfway from its driver to
+  # its loads' centroid.
   global_route -start_incremental
-  repair_design -slew_margin 0 -cap_margin 0
+  set slew_nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_hierarchical] || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $eco_repair_slew} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $slew_nets} {
+        lappend slew_nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net $slew_nets {
+    set driver_xy {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver_xy [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver_xy [list $x $y]
+      } else {
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {![llength $driver_xy] || !$loads} {
+      error "eco: net [$net getName] over the slew limit has no driver or no load"
+    }
+    lassign $driver_xy x y
+    set buffer_x [expr {($x + $sum_x / double($loads)) / 2.0 / $dbu}]
+    set buffer_y [expr {($y + $sum_y / double($loads)) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $eco_slew_buffer -net [$net getName] -location [list $buffer_x $buffer_y] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts [format "eco: buffer %d on %s at %.1f %.1f" $slew_buffers [$net getName] $buffer_x $buffer_y]
+    incr slew_buffers
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -57,7 +114,9 @@ if {[tcl::mathop::+ {*}[dict values $slew_before]] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set slew_buffers [expr {[llength [$block getInsts]] - $instance_count}]
+  if {[llength [$block getInsts]] - $instance_count != $slew_buffers} {
+    error "eco: $slew_buffers slew buffers inserted, but the block has [expr {[llength [$block getInsts]] - $instance_count}] more cells"
+  }
 
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -131,94 +190,3 @@ close $slew_summary
 
 # The swaps that follow keep sign-off's limit.
 set_max_transition $eco_signoff_slew [current_design]
-
-# ----------------------------------------------------------------------------
-# Clock slew: drivers of clock nets over the limit to the fastest flavour
-# ----------------------------------------------------------------------------
-
-# The tree builder meets the 60 ps limit at register clock pins, but not at
-# every pin of the tree: flat timing of route-5 read up to 87.5 ps at SS at
-# root, leaf-buffer and clock-gate inputs of the top.
-set eco_clock_slew 60
-proc clock_slew_misses {limit} {
-  set misses {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
-      lappend misses [list [get_full_name $pin] $slew]
-    }
-  }
-  return $misses
-}
-
-# A swap stays only if the driver's slew falls and timing holds: setup no
-# worse below 0, and hold no worse below the level's own margin.
-set clock_misses_before [llength [clock_slew_misses $eco_clock_slew]]
-set clock_swaps 0
-set clock_refused {}
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  set drivers {}
-  foreach miss [clock_slew_misses $eco_clock_slew] {
-    set iterm [sta::sta_to_db_pin [get_pins [lindex $miss 0]]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && $driver ni $drivers} {
-        lappend drivers $driver
-      }
-    }
-  }
-  set changed 0
-  foreach driver $drivers {
-    set inst [$driver getInst]
-    if {[$inst getName] in $clock_refused} {
-      continue
-    }
-    set output [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
-    set old [$inst getMaster]
-    set slew [get_property $output slew_max]
-    set setup [worst_slack max]
-    set hold  [worst_slack min]
-    set kept 0
-    foreach vt {SL L} {
-      set target [flavour $inst $vt]
-      if {$target eq "NULL" || $target eq $old} {
-        continue
-      }
-      $inst swapMaster $target
-      if {[get_property $output slew_max] < $slew
-          && ([worst_slack max] >= min($setup, 0.0))
-          && ([worst_slack min] >= min($hold, $eco_hold_target))} {
-        puts $swaps "clock [$inst getName] [$old getName] -> [$target getName]"
-        set kept 1
-        break
-      }
-      $inst swapMaster $old
-    }
-    if {$kept} {
-      incr clock_swaps
-      incr changed
-    } else {
-      lappend clock_refused [$inst getName]
-    }
-  }
-  if {!$changed} {
-    break
-  }
-}
-set clock_misses_after [clock_slew_misses $eco_clock_slew]
-puts "eco: clock pins over $eco_clock_slew ps: $clock_misses_before before, [llength $clock_misses_after] after $clock_swaps swaps"
-foreach miss $clock_misses_after {
-  puts [format "eco: clock slew %.1f ps at %s" [lindex $miss 1] [lindex $miss 0]]
-}
-
-set clock_summary [open $reports/7_eco_clock_slew.txt w]
-puts $clock_summary "clock network pins over $eco_clock_slew ps: $clock_misses_before before, [llength $clock_misses_after] after, $clock_swaps drivers swapped"
-foreach miss $clock_misses_after {
-  puts $clock_summary [format "%8.1f  %s" [lindex $miss 1] [lindex $miss 0]]
-}
-close $clock_summary
