@@ -26,7 +26,9 @@ export RTL_FILES
 
 # The top reads the slice through its abstract and timing models, which
 # sign-off reads from the same place.
-VIEWS_DIR := build/views
+VIEWS_DIR   ?= build/views
+SLICE_BUILD ?= build/dsc_slice
+export SLICE_BUILD
 ifeq ($(LEVEL),dsc_top)
 MACRO_VIEWS := $(addprefix $(VIEWS_DIR)/dsc_slice,.lef _SS.lib _TT.lib _FF.lib)
 endif
@@ -64,7 +66,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM)/lef/fakeram_256x64.lef $(if $(filter dsc_top,$(LEVEL)),$(VIEWS_DIR)/dsc_slice.lef)
-BLOCK_GDS := $(if $(filter dsc_top,$(LEVEL)),build/dsc_slice/7_eco.gds)
+BLOCK_GDS := $(if $(filter dsc_top,$(LEVEL)),$(SLICE_BUILD)/7_eco.gds)
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS)
 GDS_EMPTY_CELLS := fakeram_256x64
 
@@ -163,6 +165,7 @@ $(BUILD_DIR)/6_route.spef: $(STAMPS)/extract.hash
 	$(OPENROAD_RUN) flow/scripts/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_extract.log; exit 1)
 
+ifeq ($(TOP_START),)
 $(STAMPS)/final.hash: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef FORCE
 	@$(HASH) $@ $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef flow/scripts/final.tcl \
 	  flow/scripts/reports.tcl flow/scripts/scan_trace.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)$(FINAL_WRAP_TCL)
@@ -172,6 +175,8 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
 	  || (tail -20 $(LOGS)/6_final.log; exit 1)
 	$(TOP_TRACE_RUN)
 	@cat $(BUILD_DIR)/reports/6_final_summary.txt
+
+endif
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 	@test -f $@
@@ -192,12 +197,29 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/scripts/stream_gds.py
 # The last slew, clock-slew and timing misses are repaired on the final
 # database with its extracted parasitics, and only the changed nets are
 # routed again. Sign-off of both levels reads the result.
+ifeq ($(TOP_START),)
 $(STAMPS)/eco_extract.hash: $(BUILD_DIR)/6_final.odb FORCE
 	@$(HASH) $@ $< flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/6_final.spef: $(STAMPS)/eco_extract.hash
 	$(OPENROAD_RUN) flow/scripts/eco_extract.tcl > $(LOGS)/6_final_extract.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_final_extract.log; exit 1)
+
+else
+# The final revision's top is the base's routed top with the final slices'
+# views: its ECO stage starts from the base's result (TOP_START).
+$(STAMPS)/start.hash: $(TOP_START)/7_eco.odb FORCE
+	@$(HASH) $@ $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.spef $(TOP_START)/1_synth.v
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/start.hash
+	cp $(TOP_START)/7_eco.odb $@
+	cp $(TOP_START)/7_eco.spef $(BUILD_DIR)/6_final.spef
+	cp $(TOP_START)/1_synth.v $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+	@test -f $@
+
+endif
 
 $(STAMPS)/eco.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
 	@$(HASH) $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/scripts/eco.tcl \
@@ -281,7 +303,7 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
 ifeq ($(LEVEL),dsc_top)
 # The top's RTL list is exported, and the slice must read its own.
 $(MACRO_VIEWS): FORCE
-	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
+	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice BUILD_DIR=$(SLICE_BUILD) VIEWS_DIR=$(VIEWS_DIR)
 endif
 
 # ----------------------------------------------------------------------------
@@ -310,9 +332,18 @@ clean-level:
 
 # The final revision's RTL, bench and design description: the base's with
 # the patches of eco/, in build/final.
-.PHONY: final-rtl
+.PHONY: final-rtl final-top
 final-rtl:
 	tools/final_rtl.sh
+
+# The top with six final slices: the base's routed top, its ECO stage run
+# again against the final slices' views, and its layout streamed with the
+# final slice's.
+FINAL_TOP_VARS := LEVEL=dsc_top BUILD_DIR=build/final/dsc_top VIEWS_DIR=build/final/views \
+                  SLICE_BUILD=build/final/dsc_slice TOP_START=build/dsc_top
+
+final-top:
+	env -u RTL_FILES $(MAKE) eco-gds $(FINAL_TOP_VARS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

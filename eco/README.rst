@@ -67,14 +67,18 @@ Patch                              Change
                                    entries for the longest final case
 ``10_dsc_slice.json.patch``        the final design description: patched file list,
                                    bench data ``tests/cases/final`` and its twelve runs
+``11_design.json.patch``           the top's final description: the same top with the
+                                   patched slice files, and the base's top bench and
+                                   cases, which the final slices must pass with
+                                   ``RATE_TRACK`` at 0 after reset
 =================================  ===================================================
 
 3 Applying
 ==========
 
 ``tools/final_rtl.sh`` copies ``rtl/`` and ``tb/`` into ``build/final/``,
-applies the patches there with no fuzz, and writes the design description
-as ``build/final/dsc_slice_final.json``. Its file paths are relative to the
+applies the patches there with no fuzz, and writes the design descriptions
+as ``build/final/dsc_slice_final.json`` and ``build/final/dsc_top_final.json``. Its file paths are relative to the
 project root, like the base description's. The script fails and leaves no
 copy when a hunk does not apply exactly. The files in ``rtl/`` and ``tb/``
 are never changed.

@@ -8,10 +8,11 @@ cd "$(dirname "$0")/.."
 out=build/final
 stage=$out/stage
 
-rm -rf "$stage" "$out"/rtl "$out"/tb "$out"/dsc_slice_final.json
+rm -rf "$stage" "$out"/rtl "$out"/tb "$out"/dsc_slice_final.json "$out"/dsc_top_final.json
 mkdir -p "$stage"
 cp -r rtl tb "$stage"/
 cp designs/dsc_slice.json "$stage"/dsc_slice_final.json
+cp design.json "$stage"/dsc_top_final.json
 
 # The design description is patched under its new name, every other file
 # in place. A hunk that does not apply exactly fails the script.
@@ -19,6 +20,8 @@ for patch in eco/*.patch; do
   target=$(sed -n 's|^+++ b/||p' "$patch" | head -1)
   if [ "$target" = designs/dsc_slice.json ]; then
     place=("$stage"/dsc_slice_final.json)
+  elif [ "$target" = design.json ]; then
+    place=("$stage"/dsc_top_final.json)
   else
     place=(-p1 -d "$stage")
   fi
@@ -31,6 +34,6 @@ for patch in eco/*.patch; do
   echo "applied $patch to $target"
 done
 
-mv "$stage"/rtl "$stage"/tb "$stage"/dsc_slice_final.json "$out"/
+mv "$stage"/rtl "$stage"/tb "$stage"/dsc_slice_final.json "$stage"/dsc_top_final.json "$out"/
 rmdir "$stage"
-echo "final revision in $out, described by $out/dsc_slice_final.json"
+echo "final revision in $out, described by $out/dsc_slice_final.json and $out/dsc_top_final.json"

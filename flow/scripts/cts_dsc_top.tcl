@@ -47,6 +47,37 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder's repair buffers the net from a clock port like any long
+# net: on route-5 its first buffer stood 93 um from the clk pin and read
+# 87.5 ps at SS from the chip's driver. Each port's first buffer is moved to
+# its pin, and the relays below take the span that follows.
+set core [$block getCoreArea]
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "cts: [$inst getName] moved to the $port pin"
+}
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 
@@ -595,6 +626,158 @@ proc clock_buffers {block} {
   return $buffers
 }
 
+# Worst slew at SS over the clock pins that a net drives, every clock pin
+# counted: registers, gates, buffers and the slices
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set worst [expr {max($worst, [sta::get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# A span too long for the largest buffer is shortened, on each tree net
+# whose clock pins read over the target:
+# - loads whose centroid lies further than the relay span from the driver
+#   get a relay halfway (the root delay buffers stood 89 um from the root
+#   buffer on route-5, 86.4 ps at SS);
+# - loads further than the span, beside near ones, get a copy of the driver,
+#   fed from the driver's own input, at their centroid (on route-7's tree
+#   with relays, a BUFx16f drove aggregator FIFO gates 12 um and 88 um
+#   away, 78.8 ps at the far one);
+# - loads all further than the span on both sides of the driver are split
+#   in two along their wider spread, and the far half gets the copy (a
+#   BUFx16f drove 12 leaf buffers 44 to 58 um around it, 59.5 ps).
+# The port's first buffer stands at the pin, and the upsizing that follows
+# takes what is left.
+proc load_centroid {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set relay_master [[ord::get_db] findMaster $cts_slice_buffer]
+set span [expr {$cts_relay_span * $dbu}]
+set relays 0
+set copies 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  foreach inst [clock_buffers $block] {
+    set net [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $input eq "NULL" || [load_slew $net] <= $cts_sink_slew_target} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    set far {}
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        # The slices' taps have relays of their own.
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set block_load 1
+        }
+        lappend loads $iterm
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $span} {
+          lappend far $iterm
+        }
+      }
+    }
+    if {![llength $far] || $block_load} {
+      continue
+    }
+    lassign [load_centroid $loads] centre_x centre_y
+    if {abs($centre_x - $x) + abs($centre_y - $y) >= $span} {
+      set relay [odb::dbInst_create $block $relay_master clock_relay_span_$relays]
+      set relay_net [odb::dbNet_create $block clock_relay_span_net_$relays]
+      $relay_net setSigType CLOCK
+      $relay setLocation [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]
+      $relay setPlacementStatus PLACED
+      move_loads $loads $relay_net
+      [$relay findITerm A] connect $net
+      [$relay findITerm Y] connect $relay_net
+      puts [format "cts: relay %d halfway on %s, %.0f um to its loads" $relays [$net getName] \
+              [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]]
+      incr relays
+      incr changed
+      continue
+    }
+    if {[llength $far] == [llength $loads]} {
+      # Split along the wider spread at the driver: the side with more
+      # wire goes to the copy.
+      set spread_x 0
+      set spread_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr spread_x [expr {abs($load_x - $x)}]
+        incr spread_y [expr {abs($load_y - $y)}]
+      }
+      set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+      set origin [lindex [list $x $y] $axis]
+      set low {}
+      set high {}
+      set low_wire 0
+      set high_wire 0
+      foreach iterm $loads {
+        set loc [[$iterm getInst] getLocation]
+        lassign $loc load_x load_y
+        set wire [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {[lindex $loc $axis] < $origin} {
+          lappend low $iterm
+          incr low_wire $wire
+        } else {
+          lappend high $iterm
+          incr high_wire $wire
+        }
+      }
+      if {![llength $low] || ![llength $high]} {
+        continue
+      }
+      set far [expr {$high_wire >= $low_wire ? $high : $low}]
+    }
+    lassign [load_centroid $far] far_x far_y
+    set master [$inst getMaster]
+    set copy [odb::dbInst_create $block $master clock_copy_$copies]
+    set copy_net [odb::dbNet_create $block clock_copy_net_$copies]
+    $copy_net setSigType CLOCK
+    $copy setLocation $far_x $far_y
+    $copy setPlacementStatus PLACED
+    move_loads $far $copy_net
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    puts [format "cts: copy %d of %s (%s) for %d of its %d loads, %.0f um away" $copies [$inst getName] \
+            [$master getName] [llength $far] [llength $loads] \
+            [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}]]
+    incr copies
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $relays relays and $copies driver copies on long clock spans"
+
 set upsized 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
@@ -603,21 +786,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {![regexp {^BUF(x[0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
       continue
     }
-    set worst 0.0
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
-        continue
-      }
-      set pin [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "NULL" && $pin ne ""} {
-        set worst [expr {max($worst, [sta::get_property $pin slew_max])}]
-      }
-    }
+    set worst [load_slew $net]
     if {$worst <= $cts_sink_slew_target} {
       continue
     }

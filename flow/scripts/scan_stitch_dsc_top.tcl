@@ -297,5 +297,5 @@ puts "scan: chain $top_scan_hclk_chain has [llength $order] hclk flops"
 
 global_connect
 trace_top_chains $top_scan_chains scan_lockup_ $slice_master \
-  build/dsc_slice/scan_chains.txt $build_dir/scan_chains.txt
+  $slice_build/scan_chains.txt $build_dir/scan_chains.txt
 write_db $build_dir/4_gpl.odb

@@ -139,6 +139,6 @@ if {[info exists ::env(SCAN_TRACE_SOURCE)]} {
   source flow/scripts/load.tcl
   read_db $build_dir/$::env(SCAN_TRACE_SOURCE).odb
   trace_top_chains $top_scan_chains scan_lockup_ $slice_master \
-    build/dsc_slice/scan_chains.txt $build_dir/scan_chains.txt
+    $slice_build/scan_chains.txt $build_dir/scan_chains.txt
   puts "scan: [expr {$top_scan_chains + 1}] chains traced in $build_dir/scan_chains.txt"
 }

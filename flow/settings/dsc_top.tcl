@@ -13,7 +13,10 @@ set synth_black_box_parameters {INTERP_TAPS}
 set synth_keep_modules {dsc_sync dsc_reset_sync}
 set synth_delay_ps     900
 
-set views_dir  build/views
+# The final revision's top reads its slices' views and scan chains from
+# their own folders.
+set views_dir   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set slice_build [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/dsc_slice"}]
 set macro_lefs [list $views_dir/dsc_slice.lef]
 set macro_libs [dict create \
   ss [list $views_dir/dsc_slice_SS.lib] \
@@ -161,6 +164,7 @@ set clock_slew_limit          60
 # Target at the clock pins with placement wires, below the limit by the
 # growth seen after routing
 set cts_sink_slew_target      52
+set cts_relay_span            40
 set cts_upsize                [dict create x2 x8 x3 x8 x4 x8 x4f x8 x5 x12f x6f x12f x8 x12f \
                                  x10 x16f x12 x16f x12f x16f x16f {} x24 {}]
 set setup_margin              5
