@@ -12,7 +12,9 @@ BUILD_DIR   ?= build/$(LEVEL)
 LOGS   := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
 HASH   := $(PYTHON) tools/stage_hash.py
-export LEVEL NUM_THREADS BUILD_DIR VIEWS_DIR
+VIEWS_DIR   ?= build/views
+SLICE_BUILD ?= build/dsc_slice
+export LEVEL NUM_THREADS BUILD_DIR VIEWS_DIR SLICE_BUILD
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -26,9 +28,6 @@ export RTL_FILES
 
 # The top reads the slice through its abstract and timing models, which
 # sign-off reads from the same place.
-VIEWS_DIR   ?= build/views
-SLICE_BUILD ?= build/dsc_slice
-export SLICE_BUILD
 ifeq ($(LEVEL),dsc_top)
 MACRO_VIEWS := $(addprefix $(VIEWS_DIR)/dsc_slice,.lef _SS.lib _TT.lib _FF.lib)
 endif
