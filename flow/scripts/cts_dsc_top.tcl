@@ -642,20 +642,15 @@ proc load_slew {net} {
   return $worst
 }
 
-# A span too long for the largest buffer is shortened, on each tree net
-# whose clock pins read over the target:
-# - loads whose centroid lies further than the relay span from the driver
-#   get a relay halfway (the root delay buffers stood 89 um from the root
-#   buffer on route-5, 86.4 ps at SS);
-# - loads further than the span, beside near ones, get a copy of the driver,
-#   fed from the driver's own input, at their centroid (on route-7's tree
-#   with relays, a BUFx16f drove aggregator FIFO gates 12 um and 88 um
-#   away, 78.8 ps at the far one);
-# - loads all further than the span on both sides of the driver are split
-#   in two along their wider spread, and the far half gets the copy (a
-#   BUFx16f drove 12 leaf buffers 44 to 58 um around it, 59.5 ps).
-# The port's first buffer stands at the pin, and the upsizing that follows
-# takes what is left.
+# A span too long for the largest buffer is shortened on each tree net
+# whose clock pins read over the target. Loads whose centroid lies further
+# than the relay span from the driver get a relay halfway (the root delay
+# buffers stood 89 um from the root buffer on route-5, 86.4 ps at SS).
+# Otherwise the loads beyond the span are split at the driver, and each
+# side gets a copy of the driver at its centroid (on route-7's tree with
+# relays, one BUFx16f drove aggregator FIFO gates 12 um and 88 um away,
+# 78.8 ps at the far one, and another 12 leaf buffers 44 to 58 um around
+# it, 59.5 ps). The upsizing that follows takes what is left.
 proc load_centroid {loads} {
   set sum_x 0
   set sum_y 0
@@ -722,53 +717,66 @@ for {set pass 0} {$pass < 3} {incr pass} {
       incr changed
       continue
     }
-    if {[llength $far] == [llength $loads]} {
-      # Split along the wider spread at the driver: the side with more
-      # wire goes to the copy.
-      set spread_x 0
-      set spread_y 0
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr spread_x [expr {abs($load_x - $x)}]
-        incr spread_y [expr {abs($load_y - $y)}]
+    # Far loads are split at the driver along their wider spread. Each side
+    # whose centroid lies over half the span away gets a copy of the driver
+    # there, fed from the driver's input. With no near load left, the driver
+    # itself moves to the last side.
+    set spread_x 0
+    set spread_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr spread_x [expr {abs($load_x - $x)}]
+      incr spread_y [expr {abs($load_y - $y)}]
+    }
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set origin [lindex [list $x $y] $axis]
+    set low {}
+    set high {}
+    foreach iterm $far {
+      if {[lindex [[$iterm getInst] getLocation] $axis] < $origin} {
+        lappend low $iterm
+      } else {
+        lappend high $iterm
       }
-      set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
-      set origin [lindex [list $x $y] $axis]
-      set low {}
-      set high {}
-      set low_wire 0
-      set high_wire 0
-      foreach iterm $loads {
-        set loc [[$iterm getInst] getLocation]
-        lassign $loc load_x load_y
-        set wire [expr {abs($load_x - $x) + abs($load_y - $y)}]
-        if {[lindex $loc $axis] < $origin} {
-          lappend low $iterm
-          incr low_wire $wire
-        } else {
-          lappend high $iterm
-          incr high_wire $wire
-        }
-      }
-      if {![llength $low] || ![llength $high]} {
+    }
+    set sides {}
+    foreach side [list $low $high] {
+      if {![llength $side]} {
         continue
       }
-      set far [expr {$high_wire >= $low_wire ? $high : $low}]
+      lassign [load_centroid $side] far_x far_y
+      if {abs($far_x - $x) + abs($far_y - $y) >= $span / 2} {
+        lappend sides [list $side $far_x $far_y]
+      }
     }
-    lassign [load_centroid $far] far_x far_y
+    if {![llength $sides]} {
+      continue
+    }
     set master [$inst getMaster]
-    set copy [odb::dbInst_create $block $master clock_copy_$copies]
-    set copy_net [odb::dbNet_create $block clock_copy_net_$copies]
-    $copy_net setSigType CLOCK
-    $copy setLocation $far_x $far_y
-    $copy setPlacementStatus PLACED
-    move_loads $far $copy_net
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    puts [format "cts: copy %d of %s (%s) for %d of its %d loads, %.0f um away" $copies [$inst getName] \
-            [$master getName] [llength $far] [llength $loads] \
-            [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}]]
-    incr copies
+    set near_count [expr {[llength $loads] - [llength $far]}]
+    set index 0
+    foreach entry $sides {
+      lassign $entry side far_x far_y
+      incr index
+      if {$near_count == 0 && [llength $sides] == 2 && $index == 2} {
+        $inst setLocation $far_x $far_y
+        puts [format "cts: %s (%s) moved to its last %d loads, %.0f um" [$inst getName] [$master getName] \
+                [llength $side] [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}]]
+        continue
+      }
+      set copy [odb::dbInst_create $block $master clock_copy_$copies]
+      set copy_net [odb::dbNet_create $block clock_copy_net_$copies]
+      $copy_net setSigType CLOCK
+      $copy setLocation $far_x $far_y
+      $copy setPlacementStatus PLACED
+      move_loads $side $copy_net
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $copy_net
+      puts [format "cts: copy %d of %s (%s) for %d of its %d loads, %.0f um away" $copies [$inst getName] \
+              [$master getName] [llength $side] [llength $loads] \
+              [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}]]
+      incr copies
+    }
     incr changed
   }
   if {!$changed} {
@@ -778,38 +786,42 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "cts: $relays relays and $copies driver copies on long clock spans"
 
-set upsized 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set changed 0
-  foreach inst [clock_buffers $block] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^BUF(x[0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
-      continue
+proc upsize_tree {block} {
+  set upsized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach inst [clock_buffers $block] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUF(x[0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set worst [load_slew $net]
+      if {$worst <= $::cts_sink_slew_target} {
+        continue
+      }
+      set next [dict get $::cts_upsize $size]
+      if {$next eq ""} {
+        puts [format "cts: %s (%s) drives clock pins at %.1f ps and has no larger size" [$inst getName] $master $worst]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster BUF${next}_ASAP7_75t_$vt]
+      puts [format "cts: %s from %s to BUF%s, clock pins at %.1f ps" [$inst getName] $master $next $worst]
+      incr changed
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
+    if {!$changed} {
+      break
     }
-    set worst [load_slew $net]
-    if {$worst <= $cts_sink_slew_target} {
-      continue
-    }
-    set next [dict get $cts_upsize $size]
-    if {$next eq ""} {
-      puts [format "cts: %s (%s) drives clock pins at %.1f ps and has no larger size" [$inst getName] $master $worst]
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster BUF${next}_ASAP7_75t_$vt]
-    puts [format "cts: %s from %s to BUF%s, clock pins at %.1f ps" [$inst getName] $master $next $worst]
-    incr changed
+    incr upsized $changed
+    estimate_parasitics -placement
   }
-  if {!$changed} {
-    break
-  }
-  incr upsized $changed
-  estimate_parasitics -placement
+  return $upsized
 }
-puts "cts: $upsized tree buffers upsized for clock pin slew"
+
+puts "cts: [upsize_tree $block] tree buffers upsized for clock pin slew"
 
 # ----------------------------------------------------------------------------
 # Legal placement and constraints on the built tree
@@ -819,6 +831,24 @@ detailed_placement
 set ::clock_tree_built 1
 source flow/scripts/read_sdc.tcl
 estimate_parasitics -placement
+
+# Legalization moves the new relays and copies off their centroids, so the
+# sizing is taken again.
+if {[upsize_tree $block]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set over_target 0
+set over_limit  0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  incr over_target [expr {$slew > $cts_sink_slew_target}]
+  incr over_limit  [expr {$slew > $clock_slew_limit}]
+}
+puts "cts: clock pins over $cts_sink_slew_target ps: $over_target, over $clock_slew_limit ps: $over_limit"
 clock_report $reports/5_cts_clock_before.txt
 
 # ----------------------------------------------------------------------------
