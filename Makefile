@@ -254,12 +254,21 @@ export HANDOFF_DIR HANDOFF_SOURCE
 handoff: $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef .v .sdc .gds _SS.lib _TT.lib _FF.lib)
 
 $(STAMPS)/handoff.hash: $(BUILD_DIR)/$(HANDOFF_SOURCE).odb FORCE
-	@$(HASH) $@ $< flow/scripts/handoff.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< flow/scripts/handoff.tcl flow/scripts/parasitics.tcl tools/view_arcs.py \
+	  $(DESIGN_JSON) $(STAGE_TCL)
 
+# Each model gets early clock-to-output arcs from the top's own timing, per
+# clock, and is then compared with it, early and late, port by port on each
+# clock. The comparison clocks each model at the periods of the level's
+# design description.
 $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(STAMPS)/handoff.hash
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(LOGS) $(BUILD_DIR)/reports
 	CORNERS=$(shell echo $* | tr A-Z a-z) TIMING_MODEL=1 $(OPENROAD_RUN) flow/scripts/handoff.tcl \
-	  > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+	  > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; rm -f $@; exit 1)
+	$(PYTHON) tools/view_arcs.py add $@ $(BUILD_DIR)/$(LEVEL)_$*.ports.tsv --design $(DESIGN_JSON) \
+	  || (rm -f $@; exit 1)
+	$(PYTHON) tools/view_arcs.py check $@ $(BUILD_DIR)/$(LEVEL)_$*.ports.tsv --design $(DESIGN_JSON) \
+	  --report $(BUILD_DIR)/reports/handoff_$*.tsv || (rm -f $@; exit 1)
 
 $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).sdc: $(HANDOFF_DIR)/$(LEVEL)_SS.lib
 	@test -f $@
