@@ -29,11 +29,29 @@ FF
 ``dsc_top.gds``             layout with the slices' layout merged
 ==========================  ==================================================
 
-Each output of the top's timing models has one clock-to-output arc, from
-its latest path, as ``write_timing_model`` writes it. Hold at the chip level
-through these models is therefore optimistic on paths from the top's
-outputs, and must be timed flat or with margin until the models carry early
-arcs as the slice's views do (specification section 8.2).
+Each output of the top's timing models carries two clock-to-output arcs
+from its launching clock, as the slice's views do (specification section
+8.2): one at the top's latest arrival at the port and one, conditioned on
+that clock pin so that the timer keeps both, at its earliest. The arcs of
+``hclk`` outputs hold on ``hclk`` and those of ``clk`` outputs on ``clk``.
+Each corner's model is compared, port by port and clock by clock, with the
+top's own timing when it is written (report in
+``reports/handoff_CORNER.tsv`` of the build folder), and the hand-off stops
+on a difference over 3 ps. On ``route-7`` all 1,329 arcs of each corner
+agree. Without the early arcs the models read every output's earliest
+arrival late, by 29.7 to 38.0 ps on ``clk`` and 10.3 to 14.4 ps on ``hclk``
+at SS, and hold at the chip level would have been optimistic by as much.
+
+``hresetn`` has setup and hold arcs on both clocks. Those on ``clk``, like
+``rst_n``'s setup arc, stand for synchronizers' first stages, which the
+top's SDC bounds with ``set_max_delay -ignore_clock_latency`` and whose hold
+it leaves to the synchronizer; the chip's constraints must treat them
+likewise.
+``scan_in[0]`` to ``scan_in[7]`` carry hold arcs only, as their setup is
+false in ``func``, and ``rst_n`` carries setup only. ``scan_en``,
+``test_mode`` (held at 0 in ``func``), the supply pins and the unused AHB
+inputs ``ahb_addr[31:13]``, ``ahb_burst``, ``ahb_prot`` and
+``ahb_trans[0]`` carry no arcs.
 
 The power pins are the M9 straps, which the chip's bumps meet as
 specification section 7.2 states. Both revisions (base and final) are to

@@ -182,6 +182,14 @@ they are built (``tools/view_arcs.py``). The model as
 comparison by up to 25 ps early and 47 ps late, and the check is seen to
 fail in CI on the hand-written model in ``tests/cases/view_arcs/``.
 
+The top's hand-off models are compared the same way, on each of its two
+clocks (``make handoff``). On ``route-7`` the SS model as written failed on
+all 238 early arrivals, by 10.3 to 38.0 ps, with its late arrivals within
+1.7 ps and its setup and hold requirements equal, and every corner passed
+with the early arcs added. In CI the check is seen to fail on a hand-written
+two-clock model in the same folder, on each clock's early arrivals, and to
+pass once the arcs are added.
+
 Before it could read the top's parasitics, the flat-timing check failed on
 921 references that named nothing (section 3 of the run record). It now
 reads a copy of each SPEF under the divider ``/``, and it fails on a SPEF

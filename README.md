@@ -93,7 +93,6 @@ Open:
   bench, with the bit-off symbols equal to the base RTL's, but it is 3,113
   cells over the base against a budget of about 2,300, and its slice and
   top are not implemented or signed off.
-* The top's hand-off timing models still give one arc per output.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
@@ -111,12 +110,12 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels, the final revision's bench on its patched RTL and its bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share, the timing-view check on a hand-written model and the top's bump pads against its grid |
+| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels, the final revision's bench on its patched RTL and its bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share, the timing-view check on hand-written models and the top's bump pads against its grid |
 | `make place LEVEL=dsc_slice` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make gds LEVEL=dsc_slice` | clock tree, routing, extraction, fill and GDS of one level (`dsc_top` builds the slice first) |
 | `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires, early clock-to-output arcs and their check against the slice's own timing |
 | `make eco-gds LEVEL=dsc_top` | a level's ECO stage and its GDS, which sign-off reads at both levels: Vt swaps for setup and hold on the routed database, and at the top a slew repair with an incremental route and faster drivers on clock nets over 60 ps |
-| `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, and GDS, in `build/handoff/` |
+| `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, with early clock-to-output arcs and their check on both clocks against the top's own timing, and GDS, in `build/handoff/` |
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `make signoff` | both levels to GDS, the `signoff` command at each level, then the project's own checks; hours, outside CI |
