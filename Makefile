@@ -194,8 +194,8 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/scripts/stream_gds.py
 # ----------------------------------------------------------------------------
 
 # The last slew, clock-slew and timing misses are repaired on the final
-# database with its extracted parasitics, and only the changed nets are
-# routed again. Sign-off of both levels reads the result.
+# database with its extracted parasitics, by Vt swaps that leave every wire
+# in place. Sign-off of both levels reads the result.
 ifeq ($(TOP_START),)
 $(STAMPS)/eco_extract.hash: $(BUILD_DIR)/6_final.odb FORCE
 	@$(HASH) $@ $< flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)

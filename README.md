@@ -114,7 +114,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make place LEVEL=dsc_slice` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make gds LEVEL=dsc_slice` | clock tree, routing, extraction, fill and GDS of one level (`dsc_top` builds the slice first) |
 | `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires, early clock-to-output arcs and their check against the slice's own timing |
-| `make eco-gds LEVEL=dsc_top` | a level's ECO stage and its GDS, which sign-off reads at both levels: Vt swaps for setup and hold on the routed database, and at the top a slew repair with an incremental route and faster drivers on clock nets over 60 ps |
+| `make eco-gds LEVEL=dsc_top` | a level's ECO stage and its GDS, which sign-off reads at both levels: Vt swaps on the routed database for setup and hold, for drivers of clock nets over 60 ps at both levels, and at the top for drivers of nets over the 320 ps slew limit, so that no wire changes |
 | `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, with early clock-to-output arcs and their check on both clocks against the top's own timing, and GDS, in `build/handoff/` |
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
