@@ -3,11 +3,12 @@
 # ============================================================================
 
 LEVEL       ?= dsc_slice
+REVISION    ?= base
 NUM_THREADS ?= 4
 PYTHON      ?= python3
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
-BUILD_DIR   ?= build/$(LEVEL)
+BUILD_DIR   ?= build/$(if $(filter final,$(REVISION)),final/)$(LEVEL)
 
 LOGS   := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
@@ -23,7 +24,13 @@ export LEVEL NUM_THREADS BUILD_DIR VIEWS_DIR SLICE_BUILD
 # Synthesis reads the RTL list of the level's design description, the one
 # that sign-off reads.
 DESIGN_JSON := $(if $(filter dsc_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+ifeq ($(REVISION),final)
+DESIGN_JSON := build/final/$(LEVEL)_final.json
+endif
+
+# The final revision's description appears only once final-rtl has run.
+RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && \
+  $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 export RTL_FILES
 
 # The top reads the slice through its abstract and timing models, which
@@ -36,6 +43,7 @@ endif
 # slices' clock pins on its tree by a stage script of its own, and traces
 # its chains through the slices on the final database.
 CTS_TCL   := flow/scripts/cts.tcl
+GRT_TCL   := flow/scripts/grt.tcl
 # Each level's final stage retries the router on a pin without access point.
 FINAL_TCL      := flow/scripts/final_$(LEVEL).tcl
 FINAL_WRAP_TCL  = $(subst :, ,:$(FINAL_TCL) flow/scripts/route_retry.tcl)
@@ -75,7 +83,7 @@ GDS_EMPTY_CELLS := fakeram_256x64
 
 .PHONY: synth floorplan pdn gpl place cts grt route final gds eco eco-gds handoff abstract check-floorplan vt-share image clean-level ci signoff FORCE
 synth:     $(BUILD_DIR)/1_synth.v
-floorplan: $(BUILD_DIR)/2_floorplan.odb
+floorplan: $(BUILD_DIR)/$(if $(filter final,$(REVISION)),3_pdn,2_floorplan).odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 gpl:       $(BUILD_DIR)/4_gpl.odb
 place:     $(BUILD_DIR)/4_place.odb
@@ -97,6 +105,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
 	@grep -A1 "Chip area for module" $(BUILD_DIR)/reports/synth_stat.txt
 	$(PYTHON) tools/vt_share.py $@
 
+ifneq ($(REVISION),final)
 $(STAMPS)/floorplan.hash: $(BUILD_DIR)/1_synth.v $(MACRO_VIEWS) FORCE
 	@$(HASH) $@ $< flow/scripts/floorplan.tcl flow/scripts/floorplan_$(LEVEL).tcl \
 	  flow/scripts/scan_replace.tcl flow/scripts/utilization.tcl $(STAGE_TCL)
@@ -112,6 +121,7 @@ $(STAMPS)/pdn.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(OPENROAD_RUN) flow/scripts/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 \
 	  || (tail -20 $(LOGS)/3_pdn.log; exit 1)
+endif
 
 $(STAMPS)/gpl.hash: $(BUILD_DIR)/3_pdn.odb FORCE
 	@$(HASH) $@ $< flow/scripts/gpl.tcl flow/scripts/checks.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)
@@ -133,7 +143,7 @@ $(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb
 	@test -f $@
 
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb FORCE
-	@$(HASH) $@ $< $(CTS_TCL) flow/scripts/reports.tcl flow/scripts/checks.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< $(CTS_TCL) flow/scripts/reports.tcl flow/scripts/checks.tcl $(STAGE_TCL)$(CTS_WRAP_TCL)
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD_RUN) $(CTS_TCL) > $(LOGS)/5_cts.log 2>&1 \
@@ -141,10 +151,10 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	@cat $(BUILD_DIR)/reports/5_cts_summary.txt
 
 $(STAMPS)/grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
-	@$(HASH) $@ $< flow/scripts/grt.tcl flow/scripts/reports.tcl $(STAGE_TCL)
+	@$(HASH) $@ $< flow/scripts/grt.tcl flow/scripts/reports.tcl $(STAGE_TCL)$(GRT_WRAP_TCL)
 
 $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.hash
-	$(OPENROAD_RUN) flow/scripts/grt.tcl > $(LOGS)/6_grt.log 2>&1 \
+	$(OPENROAD_RUN) $(GRT_TCL) > $(LOGS)/6_grt.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_grt.log; exit 1)
 	@grep -A12 "GRT-0096" $(LOGS)/6_grt.log | tail -4
 	@cat $(BUILD_DIR)/reports/6_grt_repair_summary.txt
@@ -319,7 +329,7 @@ endif
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(BUILD_DIR)/4_place.odb
-	$(PYTHON) tools/check_floorplan.py --level $(LEVEL) --build $(BUILD_DIR)
+	$(PYTHON) tools/check_floorplan.py --level $(LEVEL) --revision $(REVISION) --build $(BUILD_DIR)
 
 vt-share: $(BUILD_DIR)/4_place.odb
 	$(PYTHON) tools/vt_share.py $<
@@ -340,9 +350,49 @@ clean-level:
 
 # The final revision's RTL, bench and design description: the base's with
 # the patches of eco/, in build/final.
-.PHONY: final-rtl final-top
+.PHONY: final-rtl final-slice final-top
 final-rtl:
 	tools/final_rtl.sh
+
+# The final revision's slice to its ECO'd GDS, in build/final/dsc_slice.
+# Make exports the base's RTL list, which the final build must not inherit.
+final-slice: final-rtl
+	env -u RTL_FILES $(MAKE) eco-gds LEVEL=dsc_slice REVISION=final BUILD_DIR=build/final/dsc_slice
+
+ifeq ($(REVISION),final)
+ifneq ($(LEVEL),dsc_slice)
+$(error only dsc_slice has a final revision)
+endif
+
+# Synthesis reads the patched copy, written again on every run. Its stamp
+# hashes content, so the copy's new dates redo nothing.
+$(STAMPS)/synth.hash: final-rtl
+
+# The floorplan stage takes die, core, rows, tracks, pins, banks, taps,
+# blockages and power grid from the base's database, which is brought up to
+# date by the base's own rules first.
+BASE_DIR := build/$(LEVEL)
+
+$(BASE_DIR)/3_pdn.odb: FORCE
+	env -u RTL_FILES $(MAKE) pdn LEVEL=$(LEVEL) REVISION=base BUILD_DIR=$(BASE_DIR)
+
+$(STAMPS)/floorplan.hash: $(BUILD_DIR)/1_synth.v $(BASE_DIR)/3_pdn.odb FORCE
+	@$(HASH) $@ $< $(BASE_DIR)/3_pdn.odb flow/scripts/floorplan_final.tcl \
+	  flow/scripts/scan_replace.tcl flow/scripts/utilization.tcl $(STAGE_TCL)
+
+# Its clock tree stage moves stray leaf buffers to their registers, and its
+# global route stops at a lower setup floor, for the reasons given in the
+# wrappers. The leading space appends each wrapped script to STAGE_TCL.
+CTS_TCL      := flow/scripts/cts_final.tcl
+CTS_WRAP_TCL := $(subst :, ,:flow/scripts/cts.tcl)
+GRT_TCL      := flow/scripts/grt_final.tcl
+GRT_WRAP_TCL := $(subst :, ,:$(GRT_TCL))
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/floorplan.hash
+	BASE_DIR=$(BASE_DIR) $(OPENROAD_RUN) flow/scripts/floorplan_final.tcl > $(LOGS)/3_floorplan.log 2>&1 \
+	  || (tail -20 $(LOGS)/3_floorplan.log; exit 1)
+	@tail -1 $(BUILD_DIR)/reports/floorplan_utilization.txt
+endif
 
 # The top with six final slices: the base's routed top, its ECO stage run
 # again against the final slices' views, and its layout streamed with the
@@ -350,7 +400,7 @@ final-rtl:
 FINAL_TOP_VARS := LEVEL=dsc_top BUILD_DIR=build/final/dsc_top VIEWS_DIR=build/final/views \
                   SLICE_BUILD=build/final/dsc_slice TOP_START=build/dsc_top
 
-final-top:
+final-top: final-slice
 	env -u RTL_FILES $(MAKE) eco-gds $(FINAL_TOP_VARS)
 
 # ----------------------------------------------------------------------------

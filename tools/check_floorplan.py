@@ -28,6 +28,10 @@ SUPPLY_PIN_LAYER = "M6"
 BAND_COUNT = 3
 OUTLINE_STEPS = range(2, 9)
 
+# The final revision keeps the base's outline, and its drop's logic raises
+# the planned utilization there to about 54 %.
+FINAL_UTILIZATION_PLAN = 54.0
+
 SETTINGS = {
     "dsc_slice": [
         "die_width", "die_height", "core_margin", "utilization_plan", "utilization_tolerance",
@@ -153,9 +157,11 @@ def check_outline(check, settings, block, dbu):
                  "outline as in the settings")
 
 
-def check_utilization(check, settings, floorplan, placed, dbu):
+def check_utilization(check, settings, floorplan, placed, dbu, revision):
     margin = float(settings["core_margin"])
     plan = float(settings["utilization_plan"])
+    if revision == "final":
+        plan = FINAL_UTILIZATION_PLAN
     tolerance = float(settings["utilization_tolerance"])
     cells, macros = cell_area(floorplan, dbu)
     core = box_area(floorplan.getCoreArea(), dbu)
@@ -163,18 +169,20 @@ def check_utilization(check, settings, floorplan, placed, dbu):
     check.expect(abs(planned - plan) <= tolerance, "utilization after synthesis and scan",
                  f"{planned:.1f} %, plan {plan:.0f} +- {tolerance:.0f} %")
 
-    # The outline must be the 3:2 candidate nearest the plan.
+    # The outline must be the 3:2 candidate nearest the plan. The final
+    # revision's outline is the base's, held by the settings check alone.
     def candidate(step):
         height = step * 2 * HEIGHT_GRID_UM
         width = height * ASPECT
         return 100.0 * cells / ((width - 2 * margin) * (height - 2 * margin) - macros)
 
-    fitting = [step for step in OUTLINE_STEPS if candidate(step) > 0]
-    nearest = min(fitting, key=lambda step: abs(candidate(step) - plan))
-    chosen_height = nearest * 2 * HEIGHT_GRID_UM
-    check.expect(abs(chosen_height - floorplan.getDieArea().dy() / dbu) < 1e-6,
-                 "outline nearest the planned utilization",
-                 f"{chosen_height * ASPECT:.3f} x {chosen_height:.3f} um would give {candidate(nearest):.1f} %")
+    if revision == "base":
+        fitting = [step for step in OUTLINE_STEPS if candidate(step) > 0]
+        nearest = min(fitting, key=lambda step: abs(candidate(step) - plan))
+        chosen_height = nearest * 2 * HEIGHT_GRID_UM
+        check.expect(abs(chosen_height - floorplan.getDieArea().dy() / dbu) < 1e-6,
+                     "outline nearest the planned utilization",
+                     f"{chosen_height * ASPECT:.3f} x {chosen_height:.3f} um would give {candidate(nearest):.1f} %")
 
     placed_cells, placed_macros = cell_area(placed, dbu)
     final = 100.0 * placed_cells / (box_area(placed.getCoreArea(), dbu) - placed_macros)
@@ -449,8 +457,14 @@ def run(args):
     import odb
 
     settings = read_settings(args.level)
-    build = Path(args.build or f"build/{args.level}")
-    floorplan_path = Path(args.floorplan or build / "2_floorplan.odb")
+    final = args.revision == "final"
+    if final and args.level != "dsc_slice":
+        print(f"check_floorplan: FAIL, {args.level} has no final revision")
+        return 1
+    build = Path(args.build or f"build/{'final/' if final else ''}{args.level}")
+
+    # The final revision's floorplan stage writes the power grid database.
+    floorplan_path = Path(args.floorplan or build / ("3_pdn.odb" if final else "2_floorplan.odb"))
     placed_path = Path(args.placed or build / "4_place.odb")
     for path in (floorplan_path, placed_path):
         if not path.is_file():
@@ -468,11 +482,12 @@ def run(args):
     check = Check()
     if args.level == "dsc_slice":
         check_outline(check, settings, placed, dbu)
-        planned, final = check_utilization(check, settings, floorplan, placed, dbu)
+        planned, repaired = check_utilization(check, settings, floorplan, placed, dbu, args.revision)
         check_banks(check, settings, placed, dbu)
         check_pins(check, settings, placed, dbu)
         check_bands(check, settings, placed, dbu)
-        print(f"check_floorplan: utilization {planned:.1f} % planned, {final:.1f} % placed")
+        print(f"check_floorplan: {args.revision} revision, utilization {planned:.1f} % planned, "
+              f"{repaired:.1f} % placed")
     else:
         check_top_outline(check, settings, placed, dbu)
         upper = check_slices(check, settings, placed, dbu)
@@ -492,8 +507,10 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", default="dsc_slice", choices=sorted(TOP_LAYER))
-    parser.add_argument("--build", help="build folder, default build/LEVEL")
-    parser.add_argument("--floorplan", help="floorplan database, default BUILD/2_floorplan.odb")
+    parser.add_argument("--revision", default="base", choices=["base", "final"])
+    parser.add_argument("--build", help="build folder, default build/LEVEL, or build/final/LEVEL for the final revision")
+    parser.add_argument("--floorplan",
+                        help="floorplan database, default BUILD/2_floorplan.odb, or BUILD/3_pdn.odb for the final revision")
     parser.add_argument("--placed", help="placed database, default BUILD/4_place.odb")
     args = parser.parse_args()
 

@@ -117,8 +117,10 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make eco-gds LEVEL=dsc_top` | a level's ECO stage and its GDS, which sign-off reads at both levels: Vt swaps on the routed database for setup and hold, for drivers of clock nets over 60 ps at both levels, and at the top for drivers of nets over the 320 ps slew limit, so that no wire changes |
 | `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, with early clock-to-output arcs and their check on both clocks against the top's own timing, and GDS, in `build/handoff/` |
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
+| `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
+| `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
-| `make signoff` | both levels to GDS, the `signoff` command at each level, then the project's own checks; hours, outside CI |
+| `make signoff` | both levels and the final revision's slice to GDS, the `signoff` command on each, then the project's own checks; hours, outside CI |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage is redone when the content of its inputs changes.
