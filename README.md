@@ -91,8 +91,13 @@ Open:
   base loop's floor rounding with weak symbols, concerns the frozen base.
   The RTL stands as patches in `eco/` and passes every final case on its
   bench, with the bit-off symbols equal to the base RTL's, but it is 3,113
-  cells over the base against a budget of about 2,300, and its slice and
-  top are not implemented or signed off.
+  cells over the base against a budget of about 2,300. Its slice is routed
+  to GDS in the base slice's floorplan database (`make final-slice`, run
+  `final-route-1`, record `runs/final_route1.rst`) at 57.9 % utilization
+  against the planned 54 %, with +8.7 ps of setup and +5.2 ps of hold at
+  sign-off. Sign-off fails on clock slew (14 pins at 76.0 ps at TT, whose
+  leaf buffer stands about 45 um from them) and on mutants (80 %), both
+  under pending rows. Its top is not built.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
