@@ -220,8 +220,8 @@ the model (``model/gen_final_cases.py``, ``tests/cases/final/``): with the
 bit on, the Doppler ramp keeps all 4,680 symbols inside their decision
 regions, and with the bit off the sustained workload's 3,240 symbols equal
 the base model's (``tools/check_bit_off.py``, which fails on the altered
-copy beside them). The final revision's RTL is not built, so neither has
-run on RTL or netlists.
+copy beside them). Section 7 gives the bit-off comparison on both
+revisions' slice netlists.
 
 5 Mutants that no test reaches
 ==============================
@@ -412,3 +412,51 @@ phase 0``). On a copy with only the overwrite flag put back,
 ``long_stalls`` failed at slice 2 (``slice 2 interval 0 symbol 24: got i
 -641 q -564 w 415, want i -823 q 718 w 415``).
 
+7 Bit-off comparison on netlists
+================================
+
+``tools/check_bit_off_netlist.py`` runs the final revision's slice bench
+(``build/final/tb/dsc_slice_tb.sv``, written by ``make final-rtl``) on the
+base and the final slice netlists in Icarus Verilog, on case
+``workload_off`` of ``tests/cases/final/`` with ``RATE_TRACK`` at 0, with
+``+trace`` and ``+keep_going``. Each netlist is written from its revision's
+``7_eco.odb`` (``build/dsc_slice/`` and ``build/final/dsc_slice/``), or
+given with ``--base-netlist`` and ``--final-netlist``. The cells take the
+models of ``tools/check_scan_shift.py``, and the banks the model of
+``tests/four_state/``. The soft symbols of the ``SYMBOL`` lines are written
+to ``symbols.hex`` in each netlist's folder under
+``build/checks/bit_off_netlist/``. ``tools/check_bit_off.py`` then compares
+the base netlist's symbols with the final netlist's, and each with the base
+model's ``base.hex``.
+
+The bench must pass on both netlists. The base revision reads ``REVISION``
+1 in ``ID`` where the final bench expects 2, and that read is the only
+failure excused on the base netlist. The check fails on a missing file, a
+build error, a simulation that crashes or outlasts ``--timeout``, an
+unparsed line, a run without symbols, and any difference in the symbols or
+their count.
+
+With ``--self-test`` the check must also fail twice: on the base netlist's
+symbols against ``altered.hex``, and on a copy of the base netlist in which
+the output buffer of ``sym_i[0]`` is an AND2 with the input of the
+``sym_weight[0]`` buffer. That fault keeps the idle outputs at 0 and clears
+bit 0 of I wherever the weight's bit 0 is 0.
+
+The check ran with ``--self-test`` on both slices' ``7_eco.odb``, in
+1,241 s. Each of its three simulations covers 18,190 cycles and took 400 to
+425 s on one core. The results are given in the following table.
+
+========================================  ========  ==============================
+Run                                       Symbols   Result
+========================================  ========  ==============================
+base netlist, bench                       3,240     PASS, with the ``ID`` read
+                                                    excused
+final netlist, bench                      3,240     PASS
+base netlist against final netlist        3,240     PASS, all equal
+``base.hex`` against base netlist         3,240     PASS, all equal
+``base.hex`` against final netlist        3,240     PASS, all equal
+base netlist against ``altered.hex``      3,240     FAIL, symbol 1,000 differs
+base netlist against the fault            3,240     FAIL, 780 symbols differ from
+                                                    symbol 1 on, and the bench
+                                                    fails
+========================================  ========  ==============================
