@@ -123,26 +123,6 @@ def compare(checker, first, second):
     return done.returncode == 0, lines[-1] if lines else "no output"
 
 
-def plant_fault(netlist, out):
-    """Copy in which the buffer that drives sym_i[0] becomes an AND with the
-    input of the buffer of sym_weight[0]."""
-    with open(netlist) as handle:
-        text = handle.read()
-    drivers = {}
-    for port in ("sym_i[0]", "sym_weight[0]"):
-        found = list(re.finditer(r"^ *(BUFx\w+_ASAP7_75t_\w+) +(\S+) *\(\.A\(([^()]+)\),\s*\.Y\(%s\)\);\n"
-                                 % re.escape(port), text, re.M))
-        if len(found) != 1:
-            raise CheckError("no single buffer drives %s in %s" % (port, netlist))
-        drivers[port] = found[0]
-    target = drivers["sym_i[0]"]
-    gate = " AND2x2_ASAP7_75t_R %s (.A(%s),\n    .B(%s),\n    .Y(sym_i[0]));\n" % (
-        target.group(2), target.group(3), drivers["sym_weight[0]"].group(3))
-    with open(out, "w") as handle:
-        handle.write(text[:target.start()] + gate + text[target.end():])
-    return out
-
-
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     root = os.path.dirname(here)
@@ -236,10 +216,28 @@ def main():
             if equal:
                 print("FAIL self-test: the comparison passed altered.hex")
                 failed.append("self-test altered")
+
+        # One gate changed at sym_i[0]
+        # The buffer becomes an AND with the weight's bit 0, which keeps the
+        # idle outputs at 0, so that the bench's idle check does not decide.
         try:
             begun = time.time()
+            with open(netlists["base"]) as handle:
+                text = handle.read()
+            drivers = {}
+            for port in ("sym_i[0]", "sym_weight[0]"):
+                found = list(re.finditer(r"^ *(BUFx\w+_ASAP7_75t_\w+) +(\S+) *\(\.A\(([^()]+)\),\s*\.Y\(%s\)\);\n"
+                                         % re.escape(port), text, re.M))
+                if len(found) != 1:
+                    raise CheckError("no single buffer drives %s in %s" % (port, netlists["base"]))
+                drivers[port] = found[0]
+            target = drivers["sym_i[0]"]
+            gate = " AND2x2_ASAP7_75t_R %s (.A(%s),\n    .B(%s),\n    .Y(sym_i[0]));\n" % (
+                target.group(2), target.group(3), drivers["sym_weight[0]"].group(3))
             os.makedirs(os.path.join(work, "fault"), exist_ok=True)
-            faulty = plant_fault(netlists["base"], os.path.join(work, "fault", "dsc_slice.v"))
+            faulty = os.path.join(work, "fault", "dsc_slice.v")
+            with open(faulty, "w") as handle:
+                handle.write(text[:target.start()] + gate + text[target.end():])
             path, count, passed, failures, cycles = simulate("fault", faulty, args.bench, root, work,
                                                              args.timeout)
             reason = bench_verdict("fault", passed, failures)
