@@ -443,8 +443,9 @@ the output buffer of ``sym_i[0]`` is an AND2 with the input of the
 bit 0 of I wherever the weight's bit 0 is 0.
 
 The check ran with ``--self-test`` on both slices' ``7_eco.odb``, in
-1,241 s. Each of its three simulations covers 18,190 cycles and took 400 to
-425 s on one core. The results are given in the following table.
+1,027 s. Each of its three simulations covers 18,190 cycles and took 300 to
+401 s on one core of the shared machine. The results are given in the
+following table.
 
 ========================================  ========  ==============================
 Run                                       Symbols   Result
