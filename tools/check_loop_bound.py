@@ -28,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=os.path.dirname(here), help="repository to check")
     parser.add_argument("--build", default=None, help="build folder")
+    parser.add_argument("--design", default=DESIGN_FILE, help="design description, relative to the root")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for build and run")
     args = parser.parse_args()
 
@@ -43,10 +44,10 @@ def main():
     ]
     # The RTL list is the design's own, so the probe builds what the bench builds.
     try:
-        with open(os.path.join(root, DESIGN_FILE)) as handle:
+        with open(os.path.join(root, args.design)) as handle:
             rtl_files = json.load(handle)["files"]
     except (OSError, ValueError, KeyError) as error:
-        fail("cannot read the RTL list from %s: %s" % (DESIGN_FILE, error))
+        fail("cannot read the RTL list from %s: %s" % (args.design, error))
     sources = [os.path.join(root, f) for f in rtl_files]
     sources.append(os.path.join(root, "tests", "loop_bound", "loop_bound_tb.sv"))
     for path in sources + models:
