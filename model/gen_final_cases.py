@@ -20,7 +20,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dsc_bench_timeline  # noqa: E402
 import gen_slice_cases  # noqa: E402
-from dsc_bench_timeline import (CREDIT_ALWAYS, CREDIT_NONE,  # noqa: E402
+from dsc_bench_timeline import (CREDIT_ALWAYS, CREDIT_NONE, CREDIT_PERIODIC,  # noqa: E402
                                 OP_READ, OP_READ_DROPS, OP_READ_STATUS, OP_WAIT_SYMBOLS,
                                 RATE_FIVE_NINTHS, RATE_FULL)
 from dsc_slice_model import (INTERVAL_CHIPS, REG_CONTROL, REG_DROPS,  # noqa: E402
@@ -56,7 +56,18 @@ ALTERED_SYMBOL = 1000
 FREQ_STEP = 16
 LOSS_TAIL_STALL = 1500
 LOSS_DROP_STALL = 3000
+LOSS_INTERVALS = 24
+# Read 14 starts 23 cycles before E_17 in the RTL. Read 15 waits for its
+# oldest tap for third stalls of 2,670 to 2,720 cycles only.
+LOSS_ROTATION_STALL = 2690
+LOSS_CLEAR_READ = 19
+LOSS_CLEAR_TAIL = 40
+LOSS_CLEAR_PERIOD = 4
 BOUNDARY_STALL = 1700
+TRICKLE_READ = 2
+TRICKLE_FIRST = 100
+TRICKLE_SYMBOLS = 60
+TRICKLE_PERIOD = 11
 BOUNDARY_STALLS = [(1, -20), (3, -16), (5, -6), (7, -1), (9, 2), (10, -18), (12, -16),
                    (14, -1), (16, 2)]
 FADE_INTERVAL = 6
@@ -265,12 +276,17 @@ def case_freq_ramp():
 
 
 # SF 16 at the full chip rate with rate tracking: a stall that loses the
-# tail of interval 2, then one that drops intervals in whole, whose reads of
-# 90 cycles make the next read wait for its rotated taps
+# tail of interval 2, then one that drops intervals in whole. A third stall
+# ends its catch-up with read 14 lost in whole, started just before E_17 is
+# available, so that the angle of E_17 goes ahead of the rotation of read
+# 15's taps and read 15 waits for its oldest rotated tap. A last stall loses
+# the tail of interval 18, and one credit in four cycles then holds the
+# first chip of read 19 while its loop clear is pending.
 def case_losses():
     seeds = [0x1A2B3]
-    formats = [(16, 5)] * 14
-    case = turned(Case("losses", RATE_FULL, 14, 14, seeds, formats, 36, still()), gentle_turns)
+    formats = [(16, 5)] * LOSS_INTERVALS
+    case = turned(Case("losses", RATE_FULL, LOSS_INTERVALS, LOSS_INTERVALS, seeds, formats, 36,
+                       still()), gentle_turns)
     case.rate_reads = {}
     s = case.script
     sfs = sf_list(formats)
@@ -286,7 +302,19 @@ def case_losses():
     s.wait(LOSS_DROP_STALL)
     s.credits_used()
     s.credit(CREDIT_ALWAYS)
-    s.symbols(case.symbols_before(sfs, 1, 12))
+    s.symbols(case.symbols_before(sfs, 1, 13, 10))
+    s.credit(CREDIT_NONE)
+    s.wait(LOSS_ROTATION_STALL)
+    s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, LOSS_CLEAR_READ, -LOSS_CLEAR_TAIL))
+    s.credit(CREDIT_NONE)
+    s.wait(LOSS_TAIL_STALL)
+    s.credits_used()
+    s.credit(CREDIT_PERIODIC, LOSS_CLEAR_PERIOD)
+    s.symbols(case.symbols_before(sfs, 1, LOSS_CLEAR_READ, 4))
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, LOSS_INTERVALS - 2))
     s.wait(50)
     s.read_drops()
     s.read_status()
@@ -314,6 +342,13 @@ def boundary_case(name, stalls):
         if k == 7:
             case.at_chip(9, 700)
             s.write(REG_FORMAT, format_word(16, 3))
+        # At one symbol per 11 cycles and SF 2, each correction is queued in
+        # the cycle in which the correction of five symbols earlier is taken.
+        if k == TRICKLE_READ + 1:
+            s.symbols(case.symbols_before(sfs, 1, TRICKLE_READ, TRICKLE_FIRST))
+            s.credit(CREDIT_PERIODIC, TRICKLE_PERIOD)
+            s.symbols(case.symbols_before(sfs, 1, TRICKLE_READ, TRICKLE_FIRST + TRICKLE_SYMBOLS))
+            s.credit(CREDIT_ALWAYS)
         s.symbols(case.symbols_before(sfs, 1, k + 1, offset))
         s.credit(CREDIT_NONE)
         s.wait(BOUNDARY_STALL)
