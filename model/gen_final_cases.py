@@ -56,13 +56,18 @@ ALTERED_SYMBOL = 1000
 FREQ_STEP = 16
 LOSS_TAIL_STALL = 1500
 LOSS_DROP_STALL = 3000
-LOSS_INTERVALS = 24
+LOSS_INTERVALS = 28
 # Read 14 starts 23 cycles before E_17 in the RTL. Read 15 waits for its
 # oldest tap for third stalls of 2,670 to 2,720 cycles only.
 LOSS_ROTATION_STALL = 2690
 LOSS_CLEAR_READ = 19
 LOSS_CLEAR_TAIL = 40
 LOSS_CLEAR_PERIOD = 4
+LOSS_PENDING_READ = 21
+LOSS_PENDING_TAIL = 19
+# The reader stops at symbol 87 of read 21 and loses it from chip 1,392.
+# Read 22 stays whole for fifth stalls of 460 to 540 cycles only.
+LOSS_PENDING_STALL = 500
 BOUNDARY_STALL = 1700
 TRICKLE_READ = 2
 TRICKLE_FIRST = 100
@@ -275,13 +280,8 @@ def case_freq_ramp():
     return case
 
 
-# SF 16 at the full chip rate with rate tracking: a stall that loses the
-# tail of interval 2, then one that drops intervals in whole. A third stall
-# ends its catch-up with read 14 lost in whole, started just before E_17 is
-# available, so that the angle of E_17 goes ahead of the rotation of read
-# 15's taps and read 15 waits for its oldest rotated tap. A last stall loses
-# the tail of interval 18, and one credit in four cycles then holds the
-# first chip of read 19 while its loop clear is pending.
+# SF 16 at the full chip rate with rate tracking: five stalls, each ending
+# in a loss, and the reads that follow them
 def case_losses():
     seeds = [0x1A2B3]
     formats = [(16, 5)] * LOSS_INTERVALS
@@ -292,21 +292,35 @@ def case_losses():
     sfs = sf_list(formats)
     case.preamble([(REG_FORMAT, format_word(16, 5)), (REG_LOOP, loop_word()),
                    (REG_FREQ, 0), (REG_SEED, seeds[0])], RATE_ON)
+
+    # tail of interval 2 lost
     s.symbols(case.symbols_before(sfs, 1, 2, 50))
     s.credit(CREDIT_NONE)
     s.wait(LOSS_TAIL_STALL)
     s.credits_used()
     s.credit(CREDIT_ALWAYS)
+
+    # intervals dropped in whole
     s.symbols(case.symbols_before(sfs, 1, 5, 10))
     s.credit(CREDIT_NONE)
     s.wait(LOSS_DROP_STALL)
     s.credits_used()
     s.credit(CREDIT_ALWAYS)
+
+    # The catch-up ends with read 14 lost in whole, started just before E_17
+    # is available. The angle of E_17 goes ahead of the rotation of read 15's
+    # taps, so read 15 waits for its oldest rotated tap.
     s.symbols(case.symbols_before(sfs, 1, 13, 10))
     s.credit(CREDIT_NONE)
     s.wait(LOSS_ROTATION_STALL)
     s.credits_used()
     s.credit(CREDIT_ALWAYS)
+
+    # Tail of interval 18 lost, then one credit in four cycles holds the
+    # first chip of read 19 while its loop clear is pending. RATE_TRACK is 0
+    # from interval 17 to 21, so that this clear also decides the phase.
+    case.at_chip(LOSS_CLEAR_READ - 3, 700)
+    s.write(REG_CONTROL, RATE_OFF)
     s.symbols(case.symbols_before(sfs, 1, LOSS_CLEAR_READ, -LOSS_CLEAR_TAIL))
     s.credit(CREDIT_NONE)
     s.wait(LOSS_TAIL_STALL)
@@ -314,6 +328,17 @@ def case_losses():
     s.credit(CREDIT_PERIODIC, LOSS_CLEAR_PERIOD)
     s.symbols(case.symbols_before(sfs, 1, LOSS_CLEAR_READ, 4))
     s.credit(CREDIT_ALWAYS)
+    s.write(REG_CONTROL, RATE_ON)
+
+    # Last three symbols of interval 21 lost, so that the correction of
+    # symbol 86 is still pending at the loop clear of read 22, where its
+    # 5-bit chip tag reads as due.
+    s.symbols(case.symbols_before(sfs, 1, LOSS_PENDING_READ + 1, -LOSS_PENDING_TAIL))
+    s.credit(CREDIT_NONE)
+    s.wait(LOSS_PENDING_STALL)
+    s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+
     s.symbols(case.symbols_before(sfs, 1, LOSS_INTERVALS - 2))
     s.wait(50)
     s.read_drops()
