@@ -220,8 +220,8 @@ the model (``model/gen_final_cases.py``, ``tests/cases/final/``): with the
 bit on, the Doppler ramp keeps all 4,680 symbols inside their decision
 regions, and with the bit off the sustained workload's 3,240 symbols equal
 the base model's (``tools/check_bit_off.py``, which fails on the altered
-copy beside them). Section 7 gives the bit-off comparison on both
-revisions' slice netlists.
+copy beside them). Its bench runs on the patched RTL (section 7), and
+section 8 gives the bit-off comparison on both revisions' slice netlists.
 
 5 Mutants that no test reaches
 ==============================
@@ -235,9 +235,10 @@ Mutant                                 Reason
 carry of tap 3's a2 accumulator        a2 of tap 3 starts at 106,683 and grows
                                        by 5,471 per chip, so it never reaches
                                        the carry
-chip writer mode compare               matters only for chips while waiting,
-                                       which the ring overwrites before any
-                                       read
+chip writer mode compare               bit 0 of the mode stuck at 0 in the
+                                       running compare reads mode 3 as
+                                       running, and no state reaches mode 3
+                                       (section 7.3)
 reset of the loop queue count and of   enabling the slice clears the loop
 the applied correction                 before it is used
 bank reads of lost words               no output uses the data
@@ -412,7 +413,180 @@ phase 0``). On a copy with only the overwrite flag put back,
 ``long_stalls`` failed at slice 2 (``slice 2 interval 0 symbol 24: got i
 -641 q -564 w 415, want i -823 q 718 w 415``).
 
-7 Bit-off comparison on netlists
+
+7 Final revision testbench
+==========================
+
+7.1 Runs
+--------
+
+The final revision's bench is the slice testbench with the patch
+``09_dsc_slice_tb.sv.patch``, which takes its case folder from ``+cases=``.
+It runs the twelve cases of ``tests/cases/final/``, which
+``model/gen_final_cases.py`` writes, with the checks of section 2. The runs
+are listed in the following table.
+
+=====================  ======================================================
+Run                    Content
+=====================  ======================================================
+``workload_off``       the sustained workload with ``RATE_TRACK`` at 0, equal
+                       to the base revision
+``ramp``               Doppler from 0.30 to 0.78 turn per interval, bit at 1
+``ramp_off``           the same chips with the bit at 0
+``rate_change``        Doppler rate of +0.05 then -0.08 turn per interval
+                       squared
+``toggle``             ``RATE_TRACK`` cleared and set between intervals and
+                       within one
+``freq_ramp``          ``FREQ`` stepped in every interval
+``restart``            disable and enable, then a core reset, bit at 1
+``registers``          the base register case against the final register map
+``losses``             SF 16 at 900 Mchip/s, five stalls: a lost tail, whole
+                       intervals dropped, a wait for the oldest rotated tap, a
+                       lost tail with the next read's first chip held for a
+                       credit, and the last three symbols of a read lost
+``boundary_stalls``    500 Mchip/s, stalls across the first chip of reads at
+                       SF 2 and 16, and one credit in 11 cycles for 60
+                       symbols at SF 2, equal to the same chips without
+                       stalls
+``settings_off``       the settings store filled, with a ``RATE`` write as
+                       the only change of one interval, bit at 0
+``fade``               the steep ramp at SF 4 with interval 6 faded
+=====================  ======================================================
+
+The third stall of ``losses`` (2,690 cycles) ends its catch-up with read 14
+lost in whole, started 23 cycles before estimate 17 is available. The angle
+of estimate 17 then goes ahead of the rotation of read 15's taps, so read
+15 waits 18 cycles for its oldest tap, where the rotation alone (80 cycles)
+would end before the 90 cycles of read 14. The wait shows only for stalls
+of 2,670 to 2,720 cycles. The fourth stall loses the tail of interval 18,
+and the credits then come back one in four cycles, so the first chip of
+read 19 waits three cycles with its loop clear pending. ``RATE_TRACK`` is 0
+from interval 17 to 21, so that the clear also decides the NCO phase. The
+fifth stall holds the reader at symbol 87 of read 21 until that symbol is
+lost, and the correction of symbol 86 is still pending at the loop clear of
+read 22. Read 22 stays whole for stalls of 460 to 540 cycles only. These
+lengths depend on the sequencer's and the estimator's cycle timing and must
+be checked again when either changes.
+
+In ``boundary_stalls``, one symbol per 11 cycles at SF 2 queues each
+correction in the cycle in which the correction of five symbols earlier is
+taken, with five waiting. That is the only case in which the queue's fifth
+entry is written while the queue shifts, and it occurs 42 times in the run.
+
+Every run passes on the patched RTL. With ``+trace``, ``losses`` gives 2,250
+symbols, of which 10 differ from the model's ``symbols.hex``, all inside
+the loss windows where either value is correct, and ``boundary_stalls``
+gives 7,200 equal symbols.
+
+7.2 Mutants
+-----------
+
+The mutation check was run as ``signoff run signoff/dsc_slice_final.toml
+--only lock,design,bench,mutants``, with the same draw of 50 mutants before
+and after the new phases. Its figures are given in the following table.
+
+=========================  ==================  ==================
+Cases                      All (bar 85%)       Control (bar 70%)
+=========================  ==================  ==================
+before the new phases      24 of 30 (80%)      15 of 20 (75%)
+with them                  27 of 30 (90%)      16 of 20 (80%)
+=========================  ==================  ==================
+
+The mutants that the new phases catch are listed in the following table.
+Each was also patched by hand into a copy of the RTL, where the named run
+failed and the other eleven passed.
+
+======================================  ======================================
+Mutant (number in the run)              Run that kills it
+======================================  ======================================
+15: ``start`` stuck at 1 for            ``losses``, read 19 symbol 0. The
+``clear_first``                         clear flag follows the new read while
+(``dsc_sequencer.sv:235``)              its first chip waits for a credit, so
+                                        the loop is not cleared.
+16: ``op_tap == 2'd0`` read as          ``losses``, read 15 symbol 0. The
+``op_tap == 2'd1`` for                  rotated taps read as ready after the
+``rotated_ready``                       second tap, the read starts without
+(``dsc_rate.sv:269``)                   waiting and its oldest tap is the
+                                        previous rotation's.
+22: ``pop`` stuck at 0 in the slot      ``boundary_stalls``, read 2 symbol
+of queue entry 4                        127. Entry 4 takes the shifted entry
+(``dsc_phase_loop.sv:161``)             5 instead of the new correction.
+110 (control): ``!clear`` stuck at 1    ``losses``, read 22 symbol 0. The
+in ``due``                              pending correction of symbol 86 is
+(``dsc_phase_loop.sv:131``)             applied at the loop clear.
+======================================  ======================================
+
+7.3 Mutants that no input shows
+-------------------------------
+
+The remaining survivors change no port under any input after a reset, for
+the reasons given in the following table. Each of 6, 9 and 18 also
+survives the base bench.
+
+======================================  ======================================
+Mutant (number in the run)              Reason
+======================================  ======================================
+6: load stuck at 1 for tap 3's a2       The carry is then always 0, and it is
+carry (``dsc_coef_gen.sv:117``)         never 1 in the RTL. A read start
+                                        loads the low 24 bits of a2 with
+                                        106,683, and each advance adds 5,471.
+                                        Advances are issues, one per data
+                                        chip at least, and a read ends at
+                                        chip 1,439, so at most 1,440 come
+                                        before the next load and a2 stays at
+                                        or below 7,984,923, under 2^24.
+9: bit 0 of ``mode`` stuck at 0 in      The compare then also takes mode 3
+the running compare of                  as running. The writer assigns only
+``candidate``                           modes 0, 1 and 2 and resets to 0, so
+(``dsc_chip_writer.sv:48``)             mode 3 is never reached.
+18: queue count without its reset       The reset clears ``CONTROL.ENABLE``
+(``dsc_phase_loop.sv:151``), and        in its first edge, so ``flush``
+102 (control): the applied              clears both registers one edge later
+correction without its reset            and holds them until the slice is
+(``dsc_phase_loop.sv:137``)             enabled. In the cycle between, the
+                                        NCO and filter valid flags are
+                                        already reset, so the queue neither
+                                        shifts nor takes an entry. The stale
+                                        values reach only that cycle's NCO
+                                        phase and ``rot_applied``, which
+                                        nothing reads. The phase moves down
+                                        plain pipeline registers with valid
+                                        at 0, and the despreading sums take
+                                        a chip only with its valid.
+93 (control): ``!word_lost`` stuck      The ring also reads the words of
+at 1 in ``issue_read``                  lost chips. Their data reach no
+(``dsc_sequencer.sv:389``)              output, because a symbol with a lost
+                                        chip leaves as 0 with weight 0 and
+                                        updates no loop. The extra reads come
+                                        in word order, so a bank is read in
+                                        at most two cycles in a row (the
+                                        last lost word of a read and the
+                                        first word of the next), a ring write
+                                        waits at most two cycles, and the
+                                        next write comes four cycles after
+                                        the last. A word is read more than
+                                        2,000 chips after it was written and
+                                        at least 64 chips before it is
+                                        overwritten, so no read changes.
+100 (control): ``!head_load``           Every ring write is written twice,
+inverted in ``tail_load``               with the same data to the same row.
+(``dsc_ring.sv:34``)                    A bank is read at most once in four
+                                        cycles, so both copies are written
+                                        within three cycles, and the next
+                                        write, at least four cycles later,
+                                        finds the buffer empty.
+105 (control):                          The NCO step is loaded at every chip
+``issue_interval_second`` stuck at 1    after the first, instead of at the
+(``dsc_sequencer.sv:395``)              second alone. Its source, ``FREQ``
+                                        plus the read's rate word, is
+                                        registered from the settings that a
+                                        read start latches, so it changes
+                                        only after the previous read's last
+                                        chip has loaded it, and every extra
+                                        load repeats the value held.
+======================================  ======================================
+
+8 Bit-off comparison on netlists
 ================================
 
 ``tools/check_bit_off_netlist.py`` runs the final revision's slice bench

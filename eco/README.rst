@@ -112,8 +112,8 @@ Case                 Bit       Bench   Symbols against the model
                                        two segments early, as the specification
                                        allows)
 ``registers``        on        PASS    450 equal
-``losses``           on        PASS    990, of which 8 differ, all inside the loss
-                                       windows where either value is correct
+``losses``           on        PASS    2,250, of which 10 differ, all inside the
+                                       loss windows where either value is correct
 ``boundary_stalls``  on        PASS    7,200 equal
 ``settings_off``     off       PASS    9,360, of which 10 differ, all inside the
                                        loss windows
@@ -185,12 +185,14 @@ made that product unnecessary.
   The ramp's remaining constant product in the sequencer could still move
   onto the CORDIC engine.
 * The rotation of the taps takes about 80 cycles in this RTL, so the read
-  after an interval dropped in whole at SF 16 (90 cycles) does not wait in
-  ``losses``. The model's scenarios cover a wait up to the specification's
-  128 cycles.
+  after an interval dropped in whole at SF 16 (90 cycles) waits only when
+  an angle job comes between the rotation jobs, as the third stall of
+  ``losses`` arranges. The model's scenarios cover a wait up to the
+  specification's 128 cycles.
 * The third integrator keeps its dead band (specification, section 6.5).
-* Not run: sign-off beyond ``lock``, ``design`` and ``bench``, make,
-  gate-level simulation, coverage and mutants of the final bench, static
-  timing of the new paths, the top-level bench, the loop-bound probe and
-  the four-state reset bench on this revision of the patches, and
-  ``INTERP_TAPS`` of 2 or 3.
+* Not run: sign-off beyond ``lock``, ``design``, ``bench`` and
+  ``mutants`` (the verification document, section 7), make, gate-level
+  simulation, coverage of the final bench, static timing of the new
+  paths, the top-level bench, the loop-bound probe and the four-state
+  reset bench on this revision of the patches, and ``INTERP_TAPS`` of 2
+  or 3.

@@ -96,8 +96,9 @@ Open:
   `final-route-1`, record `runs/final_route1.rst`) at 57.9 % utilization
   against the planned 54 %, with +8.7 ps of setup and +5.2 ps of hold at
   sign-off. Sign-off fails on clock slew (14 pins at 76.0 ps at TT, whose
-  leaf buffer stands about 45 um from them) and on mutants (80 %), both
-  under pending rows. Its top is not built.
+  leaf buffer stands about 45 um from them), under a pending row. Its
+  bench catches 90 % of all mutants and 80 % of control
+  (`doc/verification.rst`, section 7). Its top is not built.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
@@ -125,7 +126,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
-| `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 7 of `doc/verification.rst`) |
+| `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
 | `make signoff` | both levels and the final revision's slice and top to GDS, the `signoff` command on each, then the project's own checks; hours, outside CI |
 
 Build results go to `build/`, which may be a link to a cache folder. Each

@@ -18,8 +18,8 @@ The cases are listed in the following table.
 | `restart`         | disable and enable, then a core reset, with the bit at 1                      |
 | `workload_off`    | the sustained workload with the bit at 0                                      |
 | `registers`       | the base register case against the final register map                        |
-| `losses`          | SF 16 at 900 Mchip/s with the bit at 1: lost words, then intervals dropped in whole, and the wait for rotated taps after them |
-| `boundary_stalls` | output stalls across the first chip of a read at SF 2 and 16, 500 Mchip/s, equal to the same chips without stalls |
+| `losses`          | SF 16 at 900 Mchip/s with the bit at 1: lost words, intervals dropped in whole, a read that waits for its oldest rotated tap, a loop clear held behind a credit wait, and a correction pending at a loop clear |
+| `boundary_stalls` | output stalls across the first chip of a read at SF 2 and 16, and one credit in 11 cycles at SF 2, 500 Mchip/s, equal to the same chips without stalls |
 | `settings_off`    | the settings store filled while a read is stalled, with a `RATE` write as the only change of one interval and the bit at 0, equal to the base revision |
 | `fade`            | the steep ramp at SF 4 with interval 6 faded, every symbol outside intervals 4 to 7 in its region |
 
