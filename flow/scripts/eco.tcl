@@ -238,18 +238,26 @@ for {set round 0} {$round < $eco_rounds && [worst_slack min] < $eco_hold_target}
   foreach inst [path_cells min $eco_paths $eco_hold_target] {
     set name [[$inst getMaster] getName]
     regexp {_(L|R|SL)$} $name -> vt
-    if {![dict exists $slower $vt] || [regexp {^(SDF|DFF|ICG|DLL)} $name]} {
+    # At the top a launching flop may be slowed as well: on route-8 the one
+    # hold miss left ran from a flop through one inverter already in R.
+    if {![dict exists $slower $vt] || [regexp {^(ICG|DLL)} $name]
+        || ($level ne "dsc_top" && [regexp {^(SDF|DFF)} $name])} {
       continue
     }
     set target [flavour $inst [dict get $slower $vt]]
     if {$target eq "NULL"} {
       continue
     }
-    set setup [worst_slack max]
-    set hold  [worst_slack min]
+    set setup      [worst_slack max]
+    set hold       [worst_slack min]
+    set hold_total [sta::total_negative_slack -min]
     set old [$inst getMaster]
     $inst swapMaster $target
-    if {[worst_slack min] <= $hold || ([worst_slack max] < $setup && [worst_slack max] < 0)} {
+    # A swap on a path other than the worst leaves the worst slack as it
+    # was, and counts when the total negative slack rises.
+    set better [expr {[worst_slack min] > $hold
+                      || ([worst_slack min] == $hold && [sta::total_negative_slack -min] > $hold_total)}]
+    if {!$better || ([worst_slack max] < $setup && [worst_slack max] < 0)} {
       $inst swapMaster $old
       continue
     }
