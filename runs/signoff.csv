@@ -6,25 +6,25 @@ dsc_slice,core_area_um2,10735.5
 dsc_slice,die_area_um2,11197.4
 dsc_slice,excepted_endpoints,0
 dsc_slice,exceptions,2
-dsc_slice,hold_slack_ns,0.006855
+dsc_slice,hold_slack_ns,0.0064
 dsc_slice,period_ns,1.111
-dsc_slice,power_mw,31.4874
+dsc_slice,power_mw,31.4875
 dsc_slice,setup_slack_ns,0.023007
 dsc_slice,synth_cells,28954
 dsc_slice,timed_endpoints,16754
 dsc_slice,wire_length_um,126441
 dsc_top,bench_chips_per_cycle,1
 dsc_top,bench_cycles,11835
-dsc_top,cell_area_um2,3184.11
+dsc_top,cell_area_um2,3204.92
 dsc_top,core_area_um2,89621.5
 dsc_top,die_area_um2,91012.8
 dsc_top,excepted_endpoints,491
 dsc_top,exceptions,12
-dsc_top,hold_slack_ns,0.006694
+dsc_top,hold_slack_ns,0.002284
 dsc_top,max_delays_ns,3.347
 dsc_top,period_ns,1.111
-dsc_top,power_mw,195.442
-dsc_top,setup_slack_ns,0.057946
+dsc_top,power_mw,195.554
+dsc_top,setup_slack_ns,0.016525
 dsc_top,synth_cells,14159
 dsc_top,timed_endpoints,21116
-dsc_top,wire_length_um,249651
+dsc_top,wire_length_um,249761

@@ -86,3 +86,59 @@ slice clock pins over 60 ps    1 per slice     0
 setup WNS at SS (ECO)          +57.9 ps        +16.5 ps
 hold WNS at FF (ECO)           +5.8 ps         -3.9 ps
 =============================  ==============  ==============
+
+3 Sign-off and own checks
+=========================
+
+The first sign-off run of route-8 failed ``electrical`` only because
+nothing was left under its pending row, which was then removed.
+``signoff run signoff/dsc_slice.toml -j 3 --record`` on the slice with its
+new ECO stage and ``signoff run signoff/dsc_top.toml -j 8 --record`` on
+route-8 both gave **SIGNOFF PASS** (28 and 29 checks). At the top,
+``slack`` passed all 36 items: setup +16.5 ps at SS in func and +550.1 ps in
+shift, hold +2.3 ps at FF in both modes (``crossbar_chip_q[11]`` into
+``crossbar_chip_i[33]/SI``) and +17.1 ps at SS. ``electrical`` found no pin
+over the slew limit. The static drop is 1.69% (VSS, over ``u_slice_0``),
+power on the workload 195.6 mW at TT, DRC 0 on 185 of 924 windows (151,671
+markers in rules that stock blocks break too), LVS clean, clock slew 46.0 ps
+at register clock pins and port skew 20.2 ps.
+
+The project's own checks on the same database are given in the following
+table.
+
+=================================  ============================================
+Check                              Result
+=================================  ============================================
+flat timing                        fails on clock slew only. Setup at SS
+(``check_flat_timing.py``)         +16.5 ps; hold +17.1 ps at SS, +9.6 ps at
+                                   TT, +2.3 ps at FF. Across the slice edge
+                                   +18.1 ps at FF out of the slices and
+                                   +39.7 ps into them. 13 of 33,952 clock
+                                   network pins over 60 ps at SS (worst
+                                   96.2 ps, ``clock_copy_5/A``), 8 at TT and
+                                   FF, 53.9 ps at register clock pins
+scan shift                         passes at both levels: the slice's 8
+(``check_scan_shift.py``)          chains in 563 cycles, the top's 9 chains in
+                                   3,690 cycles
+SLVT share (``vt_share.py``)       1.1% of 17,705 cells at the top, 4.0% of
+                                   31,131 at the slice
+combined IR drop                   passes: 2.376% (1.687% top, 0.689% slice),
+(``check_ir_total.py``,            and 1.646% with the top's worst crossing of
+``check_ir_pin_ends.py``)          a slice pin (0.958%, ``u_slice_0``, VSS),
+                                   against 3%
+=================================  ============================================
+
+The worst paths of sign-off and flat timing are in
+``runs/top_route8_paths.txt`` (``tools/path_excerpts.py``).
+
+4 Open
+======
+
+The clock pins left over 60 ps are the inputs of the copies that the clock
+stage made for single far gates of the aggregator's FIFO entries (copies 2
+to 5, 44 to 88 um from the buffers whose loads they took), the inputs of
+those two buffers, and three gates. The stage's sizing, which ran on its
+own placement estimates, read them under its 52 ps target, while its
+closing clock report read 85.1 ps at ``clock_copy_2/A``. This run is the
+third attempt at the clock pins that the tree builder leaves, and the miss
+stands in ``signoff/pending`` with these figures.

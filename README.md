@@ -17,74 +17,78 @@ and tracks the residual phase in a decision-directed loop.
 ## Targets and results
 
 The slice was built with memories mapped before `synth` (run `route-3` of
-the slice, record `runs/slice_route3.rst`), and its ECO stage ran again on
-the flow at `add9bf2` without a change. `signoff run
-signoff/dsc_slice.toml --record` gives **SIGNOFF PASS** on it at `d741ed2`
-(28 checks passed, the locked outline goal among them, and the figures
-written to `runs/signoff.csv`). The top was built on the slice's views with
-early clock-to-output arcs, at 15% global-route adjustment (run `route-7`,
-flow at `5d65304` with the ECO stage of `3cfc8a2`, record
-`runs/top_route7.rst`). `signoff run signoff/dsc_top.toml --record` gives SIGNOFF OPEN: 28 checks
-pass, and `electrical` (3 pins over the slew limit at SS) is open under its
-pending row. Worst paths of both sign-off and flat runs are in
-`runs/top_route7_paths.txt`. Figures that involve the banks rest on their
+the slice, record `runs/slice_route3.rst`); its ECO stage now also swaps
+drivers of clock nets over 60 ps (one clock gate, commit `98cf8c8`).
+`signoff run signoff/dsc_slice.toml --record` gives **SIGNOFF PASS** on it
+(28 checks passed, the locked outline goal among them, figures in
+`runs/signoff.csv`). The top was built again from its floorplan on the
+slice's views, with relays and driver copies on long clock spans and an ECO
+stage that mends slew and hold by Vt swaps (run `route-8`, flow at
+`be53ed7` with the ECO stage of `5078642`, record `runs/top_route8.rst`).
+`signoff run signoff/dsc_top.toml --record` gives **SIGNOFF PASS** on it
+(29 checks passed). Both levels pass on one build at commit `9f3af27`. The
+project's flat timing fails on clock slew alone (13 of 33,952 clock network
+pins over 60 ps). Worst paths of the sign-off and flat runs are in
+`runs/top_route8_paths.txt`. Figures that involve the banks rest on their
 typical-only view and are estimates.
 
-| Target | Limit | Slice (`route-3`) | Top (sign-off, `route-7`) | Flat (`route-7`) |
+| Target | Limit | Slice (`route-3`) | Top (sign-off, `route-8`) | Flat (`route-8`) |
 |---|---|---|---|---|
-| Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps (func), +1,768 ps (shift) | +57.9 ps (func), +557.1 ps (shift) | +23.0 ps (func), +557.1 ps (shift) |
-| Hold at FF | slack >= 0 | +6.9 ps (func and shift) | +6.7 ps (func and shift) | +6.9 ps (func and shift) |
-| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +15.1 ps at FF out of the slices, +38.4 ps into them; +46.4 and +94.2 ps at SS |
-| Clock slew | at most 60 ps | 41.9 ps at register clock pins (sign-off) | 48.1 ps at register clock pins (sign-off) | 55.3 ps at register clock pins; 112.3 ps at SS at the worst of 33,933 clock network pins, 47 over |
-| Signal slew | at most 320 ps | within (sign-off) | 331.9 ps at SS on `_13341_/B2`, 3 pins over (pending) | |
-| Port-register skew | 5 % of the period | 18.3 ps | 37.7 ps | |
+| Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps (func), +1,768 ps (shift) | +16.5 ps (func), +550.1 ps (shift) | +16.5 ps (func), +550.1 ps (shift) |
+| Hold at FF | slack >= 0 | +6.4 ps (func and shift) | +2.3 ps (func and shift) | +2.3 ps (func and shift) |
+| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +18.1 ps at FF out of the slices, +39.7 ps into them; +40.4 and +92.2 ps at SS |
+| Clock slew | at most 60 ps | 41.9 ps at register clock pins (sign-off), no clock network pin over 60 ps | 46.0 ps at register clock pins (sign-off) | 53.9 ps at register clock pins; 96.2 ps at SS at the worst of 33,952 clock network pins, 13 over (8 at TT and FF) |
+| Signal slew | at most 320 ps | within (sign-off) | within (sign-off) | |
+| Port-register skew | 5 % of the period | 18.3 ps | 20.2 ps | |
 | Outline | 11,197.5 um2 slice, 91,013 um2 top | 11,197 um2 (129.6 x 86.4 um) | 91,013 um2 (438.912 x 207.36 um) | |
-| Cells | estimate 24,000 and 14,000 | 28,954 synthesized (`INTERP_TAPS` 4), 31,131 routed | 14,159 synthesized, 17,533 routed | |
+| Cells | estimate 24,000 and 14,000 | 28,954 synthesized (`INTERP_TAPS` 4), 31,131 routed | 14,159 synthesized, 17,705 routed | |
 | Starting utilization | 50 % | 52.9 % (50.7 % at RTL freeze) | | |
 | Channels between slices | at most 12 um | | 11.664 um | |
-| SLVT share | at most 28 % | 4.0 % routed | 1.2 % routed | |
+| SLVT share | at most 28 % | 4.0 % routed | 1.1 % routed | |
 | Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 % (`check_ir_total.py`), 1.65 % with the top's worst slice-pin crossing (`check_ir_pin_ends.py`) |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 (bench) | |
 | Residual-phase loop | at most 14 cycles | 11 cycles | | |
-| Power on the workload | | 31.5 mW at TT (22.2 mW banks) | 195.4 mW at TT (six slices at 31.49 mW each) | |
-| DRC, LVS | clean | clean (11,159 stock markers) | DRC 0 on 185 of 924 windows (151,694 stock markers), LVS clean | |
+| Power on the workload | | 31.5 mW at TT (22.2 mW banks) | 195.6 mW at TT (six slices at 31.49 mW each) | |
+| DRC, LVS | clean | clean (11,159 stock markers) | DRC 0 on 185 of 924 windows (151,671 stock markers), LVS clean | |
 | Scan chains | shift clean | 8 chains of 497 or 498 flops, clean | 9 chains, 3,690 shift cycles, clean | |
 | Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % | |
 | Coverage | 90 % lines and branches | 97.1 %, 93.5 % | 97.9 %, 95.2 % | |
 
-The flat column is `tools/check_flat_timing.py` at `c212fb3` on `route-7`
-with route-3 of the slice. The top's earlier routed run, `route-5`
-(`runs/top_route5.rst`), read -32.8 ps of flat hold out of the slices at
-FF, and 24 pins over the slew limit.
+The flat column is `tools/check_flat_timing.py` on `route-8` with route-3
+of the slice. The top's earlier runs are recorded in `runs/`: `route-7`
+(`runs/top_route7.rst`) signed off open with 3 pins over the slew limit and
+47 clock network pins over 60 ps, and `route-5` read -32.8 ps of flat hold
+out of the slices at FF.
 
 ## Status
 
-The design is not signed off as a whole. Closed: the specification and
-interface, the reference model, the RTL of both levels at full size, both
-testbenches (every run in `design.json` passes, with mutants and coverage in
-CI, and no known miss is left), constraints for both modes, the slice
-routed to GDS and signed off (SIGNOFF PASS), the top routed to GDS and
-signed off open on `electrical` alone (SIGNOFF OPEN, 28 checks passed), flat setup and hold at SS, TT
-and FF in both modes, with at least 6 ps across the slice edge (the slice's
-views now carry early clock-to-output arcs, checked port by port against
-the slice's own timing), the drop at the slice pins' far ends (1.65 % with
-the slice's own, against 3 %), and the final revision's design and model.
+Both levels of the base revision pass sign-off on one build (SIGNOFF PASS
+at the slice and at the top), but the design is not signed off as a whole,
+because the project's flat timing fails on clock slew. Closed: the
+specification and interface, the reference model, the RTL of both levels at
+full size, both testbenches (every run in `design.json` passes, with
+mutants and coverage in CI, and no known miss is left), constraints for both
+modes, the slice and the top routed to GDS and signed off, flat setup and
+hold at SS, TT and FF in both modes, with at least 6 ps across the slice
+edge (the slice's views carry early clock-to-output arcs, checked port by
+port against the slice's own timing), slew under 320 ps at every pin, scan
+shift through every chain, the drop at the slice pins' far ends (1.65 % with
+the slice's own, against 3 %), the top's hand-off models with early arcs on
+both clocks, and the final revision's design and model.
 
 Open:
 
-* Clock slew at every clock network pin (flat timing): 47 of 33,933 pins
-  read over 60 ps at SS on `route-7`, worst 112.3 ps at the clock-gate
-  inputs of the aggregator's FIFO entries fed across the channels, and
-  66.1 ps inside each slice behind the correlator's `g_store[2]` gate. The
-  tree builders hold only register clock pins (55.3 ps worst). A clock
-  stage that relays long spans, moves the port's first buffer to the pin
-  and sizes for every clock pin left 26 pins over 52 ps with placement
-  wires, against 65 (section 3 of `runs/top_route7.rst`), and is not yet
-  in the flow. The slice's gate mends with a Vt swap, which changes the
-  slice's abstract and so needs the top built again.
-* Top sign-off: `electrical` fails on 3 pins over the 320 ps slew limit at
-  SS (worst 331.9 ps), down from 24 on `route-5`, under its pending row. The
-  ECO stage's repair put no buffer on them.
+* Clock slew at every clock network pin (flat timing): 13 of 33,952 pins
+  read over 60 ps at SS on `route-8` (8 at TT and FF), worst 96.2 ps at
+  `clock_copy_5/A`. Three attempts have each left some: the ECO stage's
+  swaps of clock drivers (route-7: 54 pins to 41, worst 112.3 ps), relays
+  on long spans with sizing for every clock pin (26 pins over 52 ps at
+  placement on route-7's placement), and on route-8 driver copies beside
+  the relays, with the slice's gate swapped (13 pins). The pins left are
+  the inputs of copies made for single far clock gates, 85 to 88 um from
+  their parent's net, the two buffers whose loads they took, and three
+  aggregator gates; the clock stage's own sizing read them under 52 ps
+  with placement wires (section 2 of `runs/top_route8.rst`).
 * The final revision: designed, modelled and reviewed (section 4 of
   `doc/design_review.rst`). Ten of the review's eleven findings are
   resolved in the specification, the model, the cases and the RTL; F3, the
