@@ -15,6 +15,7 @@ STAMPS := $(BUILD_DIR)/stamps
 HASH   := $(PYTHON) tools/stage_hash.py
 VIEWS_DIR   ?= build/views
 SLICE_BUILD ?= build/dsc_slice
+SLICE_REVISION ?= base
 export LEVEL NUM_THREADS BUILD_DIR VIEWS_DIR SLICE_BUILD
 
 # ----------------------------------------------------------------------------
@@ -217,7 +218,7 @@ $(BUILD_DIR)/6_final.spef: $(STAMPS)/eco_extract.hash
 else
 # The final revision's top is the base's routed top with the final slices'
 # views: its ECO stage starts from the base's result (TOP_START).
-$(STAMPS)/start.hash: $(TOP_START)/7_eco.odb FORCE
+$(STAMPS)/start.hash: $(TOP_START)/7_eco.odb $(MACRO_VIEWS) FORCE
 	@$(HASH) $@ $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.spef $(TOP_START)/1_synth.v
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/start.hash
@@ -321,7 +322,8 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
 ifeq ($(LEVEL),dsc_top)
 # The top's RTL list is exported, and the slice must read its own.
 $(MACRO_VIEWS): FORCE
-	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice BUILD_DIR=$(SLICE_BUILD) VIEWS_DIR=$(VIEWS_DIR)
+	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice REVISION=$(SLICE_REVISION) BUILD_DIR=$(SLICE_BUILD) \
+	  VIEWS_DIR=$(VIEWS_DIR) TOP_START=
 endif
 
 # ----------------------------------------------------------------------------
@@ -398,7 +400,7 @@ endif
 # again against the final slices' views, and its layout streamed with the
 # final slice's.
 FINAL_TOP_VARS := LEVEL=dsc_top BUILD_DIR=build/final/dsc_top VIEWS_DIR=build/final/views \
-                  SLICE_BUILD=build/final/dsc_slice TOP_START=build/dsc_top
+                  SLICE_BUILD=build/final/dsc_slice SLICE_REVISION=final TOP_START=build/dsc_top
 
 final-top: final-slice
 	env -u RTL_FILES $(MAKE) eco-gds $(FINAL_TOP_VARS)
