@@ -110,3 +110,41 @@ slice, ``u_slice_0`` first, and then the top's own segment. Chain 8 holds
 the ``hclk`` flops. Each chain ends on a lockup latch, so ``scan_out`` is
 timed in shift only.
 ``scan_en`` and ``test_mode`` are both 1 in shift.
+
+3 Revisions
+===========
+
+Two revisions of the block are delivered in one top floorplan. The final
+revision adds Doppler-rate tracking to each slice (specification section
+6). It is enabled per slice by ``CONTROL.RATE_TRACK`` (bit 8), which is 0
+after reset, and ``ID.REVISION`` reads 2 where the base reads 1. With the
+bit at 0 the final revision's soft symbols equal the base's.
+
+The final slice keeps the base slice's outline, pins, pin order, banks,
+power grid and M6 reservation, and is placed and routed in the base slice's
+floorplan database (``make final-slice``). The top with six final slices is
+the base top's routed database, with the same netlist, placement and
+routing, whose ECO stage is run again against the final slice's views
+(``make final-top``, in ``build/final/dsc_top``). The final slice's views
+are written to ``build/final/views`` as the base's are, with early
+clock-to-output arcs checked against its own timing. The two revisions'
+slice abstracts have the same outline and pins and differ in their
+obstructions, and the final top's layout is streamed with the final slice's
+layout, on which its DRC and LVS run.
+
+The revisions are compared in the following table.
+
+==========================  ==========================  ==========================
+Item                        Base                        Final
+==========================  ==========================  ==========================
+slice RTL                   ``rtl/``                    ``rtl/`` with ``eco/``
+slice build                 ``build/dsc_slice``         ``build/final/dsc_slice``
+slice views                 ``build/views``             ``build/final/views``
+top build                   ``build/dsc_top``           ``build/final/dsc_top``
+sign-off configurations     ``dsc_slice``, ``dsc_top``  ``dsc_slice_final``,
+                                                        ``dsc_top_final``
+==========================  ==========================  ==========================
+
+Power and IR-drop figures rest on the banks' typical-only view and are
+estimates, as are timing figures of paths through the banks at SS and FF.
+``make handoff`` has been run on the base top only.

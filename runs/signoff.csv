@@ -13,6 +13,20 @@ dsc_slice,setup_slack_ns,0.023007
 dsc_slice,synth_cells,28954
 dsc_slice,timed_endpoints,16754
 dsc_slice,wire_length_um,126441
+dsc_slice_final,bench_chips_per_cycle,1
+dsc_slice_final,bench_cycles,18190
+dsc_slice_final,cell_area_um2,5011.32
+dsc_slice_final,core_area_um2,10735.5
+dsc_slice_final,die_area_um2,11197.4
+dsc_slice_final,excepted_endpoints,0
+dsc_slice_final,exceptions,2
+dsc_slice_final,hold_slack_ns,0.00632
+dsc_slice_final,period_ns,1.111
+dsc_slice_final,power_mw,31.9784
+dsc_slice_final,setup_slack_ns,0.001695
+dsc_slice_final,synth_cells,32106
+dsc_slice_final,timed_endpoints,18312
+dsc_slice_final,wire_length_um,149650
 dsc_top,bench_chips_per_cycle,1
 dsc_top,bench_cycles,11835
 dsc_top,cell_area_um2,3204.92

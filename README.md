@@ -74,7 +74,7 @@ edge (the slice's views carry early clock-to-output arcs, checked port by
 port against the slice's own timing), slew under 320 ps at every pin, scan
 shift through every chain, the drop at the slice pins' far ends (1.65 % with
 the slice's own, against 3 %), the top's hand-off models with early arcs on
-both clocks, and the final revision's design and model.
+both clocks, and the final revision's design, model and slice (SIGNOFF PASS).
 
 Open:
 
@@ -90,19 +90,24 @@ Open:
   aggregator gates; the clock stage's own sizing read them under 52 ps
   with placement wires (section 2 of `runs/top_route8.rst`).
 * The final revision: designed, modelled and reviewed (section 4 of
-  `doc/design_review.rst`). Ten of the review's eleven findings are
-  resolved in the specification, the model, the cases and the RTL; F3, the
-  base loop's floor rounding with weak symbols, concerns the frozen base.
-  The RTL stands as patches in `eco/` and passes every final case on its
-  bench, with the bit-off symbols equal to the base RTL's, but it is 3,113
-  cells over the base against a budget of about 2,300. Its slice is routed
-  to GDS in the base slice's floorplan database (`make final-slice`, run
-  `final-route-1`, record `runs/final_route1.rst`) at 57.9 % utilization
-  against the planned 54 %, with +8.7 ps of setup and +5.2 ps of hold at
-  sign-off. Sign-off fails on clock slew (14 pins at 76.0 ps at TT, whose
-  leaf buffer stands about 45 um from them), under a pending row. Its
-  bench catches 90 % of all mutants and 80 % of control
-  (`doc/verification.rst`, section 7). Its top is not built.
+  `doc/design_review.rst`; F3, the base loop's floor rounding with weak
+  symbols, concerns the frozen base). Its RTL stands as patches in `eco/`,
+  3,152 cells over the base against a budget of about 2,300. Its slice is
+  placed and routed in the base slice's floorplan database at 57.9 %
+  utilization against the planned 54 % (`make final-slice`, run
+  `final-route-2`, record `runs/final_route2.rst`), and `signoff run
+  signoff/dsc_slice_final.toml --record` gives **SIGNOFF PASS** on it (29
+  checks, the `[frozen]` outline, pins and pin order among them): setup
+  +1.7 ps, hold +6.3 ps at FF, no clock pin over 60 ps. Its bench catches
+  90 % of all mutants and 80 % of control (`doc/verification.rst`, section
+  7), and with `RATE_TRACK` at 0 its netlist's soft symbols equal the base
+  netlist's (section 8). The top with six final slices is the base top's
+  routed database with its ECO stage run again on the final slice's views
+  (`make final-top`). Its sign-off fails `bench` and `gatesim`, because the
+  top's bench and cases are the base revision's: each slice's `ID`
+  register reads `REVISION` 2 where the top cases expect 1 (0x204 against
+  0x104). The top cases need a final-revision set from the model. The
+  hand-off views of the final revision and release 1.0 are not done.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
