@@ -219,10 +219,13 @@ else
 # The final revision's top is the base's routed top with the final slices'
 # views: its ECO stage starts from the base's result (TOP_START).
 $(STAMPS)/start.hash: $(TOP_START)/7_eco.odb $(MACRO_VIEWS) FORCE
-	@$(HASH) $@ $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.spef $(TOP_START)/1_synth.v
+	@$(HASH) $@ $(TOP_START)/7_eco.def $(TOP_START)/7_eco.spef $(TOP_START)/1_synth.v \
+	  flow/scripts/start_final_top.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/start.hash
-	cp $(TOP_START)/7_eco.odb $@
+	@mkdir -p $(LOGS)
+	$(OPENROAD_RUN) flow/scripts/start_final_top.tcl > $(LOGS)/6_start.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_start.log; exit 1)
 	cp $(TOP_START)/7_eco.spef $(BUILD_DIR)/6_final.spef
 	cp $(TOP_START)/1_synth.v $(BUILD_DIR)/1_synth.v
 

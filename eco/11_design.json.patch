@@ -57,7 +57,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -54,7 +56,7 @@
+@@ -54,11 +56,11 @@
    "bench": {
      "top": "dsc_top_tb",
      "files": [
@@ -66,3 +66,8 @@
      ],
      "inc": [],
      "data": [
+-      "tests/cases/top"
++      "tests/cases/top_final"
+     ],
+     "seconds": 8,
+     "plusargs": [

@@ -68,9 +68,12 @@ Patch                              Change
 ``10_dsc_slice.json.patch``        the final design description: patched file list,
                                    bench data ``tests/cases/final`` and its twelve runs
 ``11_design.json.patch``           the top's final description: the same top with the
-                                   patched slice files, and the base's top bench and
-                                   cases, which the final slices must pass with
-                                   ``RATE_TRACK`` at 0 after reset
+                                   patched slice files, and the top bench on the cases
+                                   of ``tests/cases/top_final``
+``12_dsc_top_tb.sv.patch``         the top bench reads ``tests/cases/top_final``, which
+                                   ``model/gen_top_cases.py --revision final`` writes:
+                                   the base's stimulus and soft symbols, with each
+                                   slice's ``ID`` at ``REVISION`` 2 and ``RATE`` mapped
 =================================  ===================================================
 
 3 Applying

@@ -88,9 +88,11 @@ class RegisterMap:
     shows ENABLED alone and the counters stay at 0.
     """
 
+    slice_registers = SliceRegisters
+
     def __init__(self, taps=4):
         self.crossbar = Crossbar()
-        self.slices = [SliceRegisters(taps) for _ in range(SLICES)]
+        self.slices = [self.slice_registers(taps) for _ in range(SLICES)]
         self.enable_copy = [0] * SLICES
         self.fifo_empty = [True] * SLICES
         self.core_up = True
@@ -235,9 +237,11 @@ def port_fits(rate, sf_list):
 class TopModel:
     """Soft symbols that each slice sends through the top."""
 
+    slice_class = SliceModel
+
     def __init__(self, taps=4):
         self.taps = taps
-        self.slice_model = SliceModel(taps)
+        self.slice_model = self.slice_class(taps)
 
     def acquire(self, stream, enable, limit, settings_at):
         """Chips and interval settings of the acquisition that a slice enabled

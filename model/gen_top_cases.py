@@ -2,7 +2,9 @@
 # ============================================================================
 # gen_top_cases.py : stimulus and expected results for the top testbench
 # ============================================================================
-"""Writes tests/cases/top/ for tb/dsc_top_tb.sv.
+"""Writes tests/cases/top/ for tb/dsc_top_tb.sv, or with --revision final
+tests/cases/top_final/ for the top with six final slices, whose ID reads
+REVISION 2 and whose RATE register is mapped.
 
 chips.hex holds the eight channelizer streams. Each run has a
 configuration file (NAME.cfg.hex) and the expected soft symbols of its
@@ -23,7 +25,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 from dsc_slice_model import (DATA_CHIPS, INTERVAL_CHIPS, PILOT_CHIPS,  # noqa: E402
-                             SETTINGS_ENTRIES, IntervalSettings)
+                             SETTINGS_ENTRIES, FinalRegisters, FinalSliceModel, IntervalSettings)
 from dsc_stimulus import Channel, carrier  # noqa: E402
 from dsc_top_model import (AHB_STATUS_ADDRESS, PORTS, SLICE_WINDOW, SLICES, TOP_BASE,  # noqa: E402
                            Crossbar, FecMerge, RegisterMap, TopModel, default_route,
@@ -757,11 +759,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=None,
                         help="INTERP_TAPS of the slice, default from the RTL")
-    parser.add_argument("--out", default=OUT)
+    parser.add_argument("--out", default=None, help="default tests/cases/top, or top_final")
+    parser.add_argument("--revision", choices=["base", "final"], default="base")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --out")
     args = parser.parse_args()
     taps = args.taps or rtl_taps()
+    if args.revision == "final":
+        RegisterMap.slice_registers = FinalRegisters
+        TopModel.slice_class = FinalSliceModel
+    args.out = args.out or (OUT + "_final" if args.revision == "final" else OUT)
     if not args.check:
         write_cases(args.out, taps)
         return
