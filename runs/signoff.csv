@@ -42,3 +42,18 @@ dsc_top,setup_slack_ns,0.016525
 dsc_top,synth_cells,14159
 dsc_top,timed_endpoints,21116
 dsc_top,wire_length_um,249761
+dsc_top_final,bench_chips_per_cycle,1
+dsc_top_final,bench_cycles,11835
+dsc_top_final,cell_area_um2,3204.92
+dsc_top_final,core_area_um2,89621.5
+dsc_top_final,die_area_um2,91012.8
+dsc_top_final,excepted_endpoints,491
+dsc_top_final,exceptions,12
+dsc_top_final,hold_slack_ns,0.002288
+dsc_top_final,max_delays_ns,3.347
+dsc_top_final,period_ns,1.111
+dsc_top_final,power_mw,198.5
+dsc_top_final,setup_slack_ns,0.016525
+dsc_top_final,synth_cells,14159
+dsc_top_final,timed_endpoints,21116
+dsc_top_final,wire_length_um,249761

@@ -71,7 +71,7 @@ step final-flat-timing python3 tools/check_flat_timing.py --top-out build/signof
   --slice-out build/signoff/dsc_slice_final --build build/checks/flat_timing_final
 step final-ir-pin-ends python3 tools/check_ir_pin_ends.py --top-out build/signoff/dsc_top_final \
   --odb build/signoff/dsc_top_final/layout/final.odb --slice-out build/signoff/dsc_slice_final \
-  --run build/checks/ir_pin_ends_final
+  --run "$PWD"/build/checks/ir_pin_ends_final
 step final-ir-total python3 tools/check_ir_total.py --top-report build/signoff/dsc_top_final/report.json \
   --slice-report build/signoff/dsc_slice_final/report.json --pin-ends build/checks/ir_pin_ends_final/pin_ends.json
 step final-bit-off-netlist python3 tools/check_bit_off_netlist.py --self-test

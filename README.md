@@ -102,12 +102,18 @@ Open:
   90 % of all mutants and 80 % of control (`doc/verification.rst`, section
   7), and with `RATE_TRACK` at 0 its netlist's soft symbols equal the base
   netlist's (section 8). The top with six final slices is the base top's
-  routed database with its ECO stage run again on the final slice's views
-  (`make final-top`). Its sign-off fails `bench` and `gatesim`, because the
-  top's bench and cases are the base revision's: each slice's `ID`
-  register reads `REVISION` 2 where the top cases expect 1 (0x204 against
-  0x104). The top cases need a final-revision set from the model. The
-  hand-off views of the final revision and release 1.0 are not done.
+  routed database, read from its DEF with the final slice's abstract, with
+  its ECO stage run again on the final slice's views (`make final-top`,
+  run `final-top-1`, record `runs/final_top1.rst`). Its sign-off gives
+  SIGNOFF FAIL on `mutants` alone, with 29 checks passed: setup +16.5 ps, hold +2.3 ps at FF, the
+  `[frozen]` outline, pins and placement of the six slices against the
+  base top, bench and gate-level runs on its own top cases
+  (`tests/cases/top_final`). Its bench catches 80 % of all mutants against
+  85 %, because the top runs never enable rate tracking, so a top case
+  with `RATE_TRACK` at 1 is to be written (pending row). Its flat timing
+  passes setup and hold (+1.7 ps, +2.3 ps at FF, +7.9 ps out of the slices)
+  and fails on the top's clock slew as the base does (12 of 37,084 pins).
+  The hand-off views of the final revision and release 1.0 are not done.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
@@ -133,6 +139,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make handoff LEVEL=dsc_top` | the top's abstract, netlist, func SDC, SPEF and timing model per corner, with early clock-to-output arcs and their check on both clocks against the top's own timing, and GDS, in `build/handoff/` |
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
+| `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`) |
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
