@@ -76,6 +76,9 @@ flat timing                        fails on clock slew only. Setup +1.7 ps at
                                    base top
 scan shift                         passes: 9 chains, 3,978 cycles
 SLVT share                         1.1% of 17,705 cells
+combined IR drop                   passes: 2.415%, and 1.738% with the top's
+(``check_ir_total.py``,            worst crossing of a slice pin (1.037%,
+``check_ir_pin_ends.py``)          ``u_slice_0``, VSS), against 3%
 bit-off on netlists                passes: the base and final slice netlists
 (``check_bit_off_netlist.py``)     give the same 3,240 symbols as the base
                                    model, and the self-test fails on both bad
