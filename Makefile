@@ -4,11 +4,19 @@
 
 LEVEL       ?= dsc_slice
 REVISION    ?= base
-NUM_THREADS ?= 4
 PYTHON      ?= python3
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 BUILD_DIR   ?= build/$(if $(filter final,$(REVISION)),final/)$(LEVEL)
+
+# Detailed routing gives a different result on another thread count, so
+# each build pins the count that its signed-off run used: 4 for the final
+# revision's slice, 8 for everything else.
+ifeq ($(LEVEL)-$(REVISION),dsc_slice-final)
+override NUM_THREADS := 4
+else
+override NUM_THREADS := 8
+endif
 
 LOGS   := $(BUILD_DIR)/logs
 STAMPS := $(BUILD_DIR)/stamps
@@ -82,7 +90,7 @@ GDS_EMPTY_CELLS := fakeram_256x64
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds eco eco-gds handoff abstract check-floorplan vt-share image clean-level ci signoff FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route final gds eco eco-gds handoff handoff-level abstract check-floorplan vt-share image clean-level ci signoff FORCE
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/$(if $(filter final,$(REVISION)),3_pdn,2_floorplan).odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
@@ -259,17 +267,46 @@ $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/7_eco.def flow/scripts/stream_gds.py $(BLOC
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The top's abstract, netlist, constraints in func, and one timing model and
-# SPEF per corner, each corner in a session of its own, with the GDS.
-HANDOFF_DIR    ?= build/handoff
+# One level's abstract, netlist, constraints in func, and one timing model
+# and SPEF per corner, each corner in a session of its own, with the GDS
+# (make handoff-level LEVEL=...). make handoff writes both levels of both
+# revisions: build/handoff/base and build/handoff/final.
+HANDOFF_DIR    ?= build/handoff/$(REVISION)
 HANDOFF_SOURCE ?= 7_eco
 export HANDOFF_DIR HANDOFF_SOURCE
 
-handoff: $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef .v .sdc .gds _SS.lib _TT.lib _FF.lib)
+handoff-level: $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef .v .sdc .gds _SS.lib _TT.lib _FF.lib)
+
+handoff:
+	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_slice HANDOFF_DIR=build/handoff/base
+	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_top HANDOFF_DIR=build/handoff/base
+	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_slice REVISION=final \
+	  BUILD_DIR=build/final/dsc_slice HANDOFF_DIR=build/handoff/final
+	env -u RTL_FILES $(MAKE) handoff-level $(FINAL_TOP_VARS) HANDOFF_DIR=build/handoff/final
 
 $(STAMPS)/handoff.hash: $(BUILD_DIR)/$(HANDOFF_SOURCE).odb FORCE
 	@$(HASH) $@ $< flow/scripts/handoff.tcl flow/scripts/parasitics.tcl tools/view_arcs.py \
 	  $(DESIGN_JSON) $(STAGE_TCL)
+
+ifeq ($(LEVEL),dsc_slice)
+# The slice's abstract and timing models are its partition views, the same
+# files that the top was built and signed off with. handoff.tcl writes its
+# SPEF per corner, and its netlist and func constraints with the SS corner.
+$(HANDOFF_DIR)/$(LEVEL)_%.spef: $(STAMPS)/handoff.hash
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	CORNERS=$(shell echo $* | tr A-Z a-z) HANDOFF_MODELS=0 $(OPENROAD_RUN) flow/scripts/handoff.tcl \
+	  > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; rm -f $@; exit 1)
+
+$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(VIEWS_DIR)/$(LEVEL)_%.lib $(HANDOFF_DIR)/$(LEVEL)_%.spef
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL).lef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).sdc: $(HANDOFF_DIR)/$(LEVEL)_SS.spef
+	@test -f $@
+else
 
 # Each model gets early clock-to-output arcs from the top's own timing, per
 # clock, and is then compared with it, early and late, port by port on each
@@ -286,6 +323,7 @@ $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(STAMPS)/handoff.hash
 
 $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).sdc: $(HANDOFF_DIR)/$(LEVEL)_SS.lib
 	@test -f $@
+endif
 
 $(HANDOFF_DIR)/$(LEVEL).gds: $(BUILD_DIR)/$(HANDOFF_SOURCE).gds
 	@mkdir -p $(HANDOFF_DIR)

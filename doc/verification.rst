@@ -635,3 +635,103 @@ base netlist against the fault            3,240     FAIL, 780 symbols differ fro
                                                     symbol 1 on, and the bench
                                                     fails
 ========================================  ========  ==============================
+
+9 Top with final slices
+=======================
+
+9.1 Runs
+--------
+
+The top bench of the final revision (``build/final/tb/dsc_top_tb.sv``,
+patch ``eco/12_dsc_top_tb.sv.patch``) runs the twelve runs of section 3 on
+``tests/cases/top_final/``, which ``model/gen_top_cases.py --revision
+final`` writes from the base's stimulus. Every slice reads ``REVISION`` 2
+in ``ID`` and maps ``RATE``. ``RATE_TRACK`` is set at the enable write in
+the slots of the generator's table ``RATE_TRACKED``, and is 0 everywhere
+else, so that those runs give the base revision's symbols, as the
+following table shows.
+
+==================  ==========================================================
+Run                 ``RATE_TRACK`` at 1
+==================  ==========================================================
+``workload``        all six slices, through the mid-traffic settings change
+``resets``          all slices of both phases, through each reset in
+                    mid-traffic
+``reassign``        slices 3, 4 and 5 when enabled again, after an
+                    acquisition with the bit at 0
+``short_stalls``    slice 5, through its stall past the ring margin and the
+                    restart after it
+others              none: the base's symbols
+==================  ==========================================================
+
+Before these runs the top bench never set ``RATE_TRACK``, and the top's
+mutant check caught 24 of 30 mutants (80%, bar 85%) on run
+``final-top-1``. The check (``signoff run signoff/dsc_top_final.toml --only
+design,bench,coverage,mutants``) ran again with the new runs in the bench
+and the same draw: every run passes on the RTL, coverage passes, and it
+caught 26 of 30 mutants (87%) and 19 of 20 control mutants (95%). The new
+runs caught mutants 2 (the enable of a rotated tap's clock gate stuck at 0,
+``workload``: slice 2's first symbol differs), 7 (the CORDIC engine's done
+flag stuck at 0, ``workload``: slice 1 stops at its first symbol), 91, 105
+and 107 (the CORDIC's z enable, its gain step and its busy flag,
+``workload``).
+
+CI writes the top cases of both revisions again and compares them with
+the committed ones (``gen_top_cases.py --check`` and ``--revision final
+--check``); on a copy of ``tests/cases/top_final`` with one digit changed in
+``workload.exp.hex`` the comparison failed, naming that file. CI also runs
+the final top's function checks (``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants``).
+
+The top's streams are written for bit-exact comparison through the top,
+not for reception: a probe that decoded each port's stream with the model
+at the slot settings of ``workload`` found the decisions right in about a
+quarter of the symbols after the second interval on ports 0 to 5 with
+``RATE_TRACK`` at 0, and on ports 0 to 3 with it at 1 (ports 4 to 7 with it
+at 1, and port 7 at 0, decide every symbol right). The top bench judges no
+decision; reception, with every symbol inside its decision region, is
+checked by the slice benches of both revisions (section 7 and
+``tests/cases/final``).
+
+9.2 Survivors
+-------------
+
+The survivors are listed in the following table. Four are the base top's,
+with the same reasons (section 5).
+
+======================================  ======================================
+Mutant (number in the run)              Reason
+======================================  ======================================
+10: ``!word_lost`` stuck at 1 in        base survivor 8: the added bank
+``issue_read`` of ``u_slice_3``         reads are of lost words, whose
+(``dsc_sequencer.sv:389``)              symbols leave as zero
+22: reset pipe output stuck at 0 for    base survivor 20: the busy window
+the busy count of ``g_link[1]``         ends long before the next AHB
+(``dsc_slice_link.sv:124``)             transfer reaches the register master
+29: ``!store_empty`` stuck at 0 in      base survivor 27: no top run changes
+the store-full flag of ``u_slice_2``    a slice's settings more than once;
+(``dsc_sequencer.sv:94``)               the slice bench's ``stalls`` fails
+                                        on it
+101 (control): reset value of           base survivor 101: the extra ring
+``write_valid`` inverted in             write is written again before the
+``u_slice_0``                           first read
+(``dsc_chip_writer.sv:213``)
+14: ``rst_n`` stuck at 1 in the reset   The reset clears ``CONTROL.ENABLE``
+of ``rotation_due`` and                 at its first edge, so ``flush``
+``rotation_pending`` of ``u_slice_4``   (``!enable || acquire``) loads both
+(``dsc_rate.sv:83``)                    registers with their reset values at
+                                        the second edge and holds them until
+                                        the slice is enabled. In the cycle
+                                        between, ``abandon`` is 1, so no
+                                        rotation begins, and the engine's
+                                        own registers are in reset, so
+                                        ``engine_load`` starts nothing that
+                                        outlasts the reset. Every reset of
+                                        the slice lasts more than two
+                                        cycles (section 2.4 of the
+                                        integration notes: 40 ns).
+======================================  ======================================
+
+The mutant check ran all twelve runs with each survivor in place, and
+they passed. Mutant 14's reason was worked through from the RTL of
+``dsc_rate.sv`` as written above, and no proof of it was run.

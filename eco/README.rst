@@ -72,8 +72,13 @@ Patch                              Change
                                    of ``tests/cases/top_final``
 ``12_dsc_top_tb.sv.patch``         the top bench reads ``tests/cases/top_final``, which
                                    ``model/gen_top_cases.py --revision final`` writes:
-                                   the base's stimulus and soft symbols, with each
-                                   slice's ``ID`` at ``REVISION`` 2 and ``RATE`` mapped
+                                   the base's stimulus, with each slice's ``ID`` at
+                                   ``REVISION`` 2 and ``RATE`` mapped, and
+                                   ``RATE_TRACK`` at 1 in every slice of ``workload``
+                                   and ``resets``, in the three slices enabled again
+                                   in ``reassign`` and in slice 5 of
+                                   ``short_stalls``; the other runs give the base's
+                                   symbols
 =================================  ===================================================
 
 3 Applying

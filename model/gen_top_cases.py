@@ -4,7 +4,8 @@
 # ============================================================================
 """Writes tests/cases/top/ for tb/dsc_top_tb.sv, or with --revision final
 tests/cases/top_final/ for the top with six final slices, whose ID reads
-REVISION 2 and whose RATE register is mapped.
+REVISION 2 and whose RATE register is mapped. The final runs are the base
+runs with RATE_TRACK at 1 in the slots of RATE_TRACKED.
 
 chips.hex holds the eight channelizer streams. Each run has a
 configuration file (NAME.cfg.hex) and the expected soft symbols of its
@@ -25,7 +26,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 from dsc_slice_model import (DATA_CHIPS, INTERVAL_CHIPS, PILOT_CHIPS,  # noqa: E402
-                             SETTINGS_ENTRIES, FinalRegisters, FinalSliceModel, IntervalSettings)
+                             RATE_TRACK_BIT, SETTINGS_ENTRIES, FinalRegisters, FinalSliceModel,
+                             IntervalSettings)
 from dsc_stimulus import Channel, carrier  # noqa: E402
 from dsc_top_model import (AHB_STATUS_ADDRESS, PORTS, SLICE_WINDOW, SLICES, TOP_BASE,  # noqa: E402
                            Crossbar, FecMerge, RegisterMap, TopModel, default_route,
@@ -131,7 +133,7 @@ class Slot:
 
     def __init__(self, port, fec, sf=None, code=None, freq=0, kp=8, ki=12, loop_open=0,
                  mode=MODE_USED, acquire_frame=0, seed=None, out_shift=None, w_shift=None,
-                 change=None, restart_from=0):
+                 change=None, restart_from=0, rate_track=0):
         self.port = port
         carrier_sf, carrier_code, carrier_seed, _ = PORT_CARRIERS[self.port]
         self.fec = fec
@@ -149,6 +151,7 @@ class Slot:
         self.w_shift = 12 + sf_sel if w_shift is None else w_shift
         self.change = change
         self.restart_from = restart_from
+        self.rate_track = rate_track
 
     @property
     def route(self):
@@ -162,9 +165,15 @@ class Slot:
     def loop_word(self):
         return self.kp | (self.ki << 8) | (self.loop_open << 16)
 
+    @property
+    def control_word(self):
+        return 1 | (self.rate_track << RATE_TRACK_BIT)
+
     def settings(self):
-        return IntervalSettings.from_registers(self.format_word, self.loop_word, self.freq,
-                                               self.seed)
+        settings = IntervalSettings.from_registers(self.format_word, self.loop_word, self.freq,
+                                                   self.seed)
+        settings.rate_track = self.rate_track
+        return settings
 
     def changed(self):
         """The slot after its mid-traffic write of FORMAT, LOOP and FREQ."""
@@ -328,6 +337,31 @@ RUNS = {
 }
 
 
+# Slots that run with RATE_TRACK at 1 in the final revision, by run: the
+# phase index and the slices of that phase. Every other slot keeps
+# RATE_TRACK at 0, so those runs give the base revision's symbols. In
+# reassign, slices 3, 4 and 5 are enabled again with the bit set after an
+# acquisition without it.
+RATE_TRACKED = {
+    "workload": [(0, range(SLICES))],
+    "resets": [(0, range(SLICES)), (1, range(SLICES))],
+    "reassign": [(1, (3, 4, 5))],
+    "short_stalls": [(0, (5,))],
+}
+
+
+def final_runs(runs):
+    """The runs of the final revision: RUNS with RATE_TRACKED applied."""
+    runs = copy.deepcopy(runs)
+    for name, places in RATE_TRACKED.items():
+        for phase_index, slices in places:
+            phase = runs[name]["phases"][phase_index]
+            for s in slices:
+                if s in phase:
+                    phase[s].rate_track = 1
+    return runs
+
+
 # ----------------------------------------------------------------------------
 # Run configuration and expected symbols
 # ----------------------------------------------------------------------------
@@ -459,7 +493,7 @@ def build_run(name, run, streams, model, taps):
             for first in starts:
                 key = (slot.port, run.get("faults", {}).get(slot.port),
                        slot.acquire, slot.format_word, slot.loop_word, slot.freq, slot.seed,
-                       repr(slot.change), first)
+                       slot.rate_track, repr(slot.change), first)
                 if key not in blocks:
                     symbols = model.symbols(chips, per_interval, first)
                     if any(sym.i == 0 and sym.q == 0 and sym.weight == 0 for sym in symbols):
@@ -470,7 +504,7 @@ def build_run(name, run, streams, model, taps):
                 cfg[restart + first] = blocks[key]
             cfg[record + REC_USED] = slot.mode
             cfg[record + REC_ROUTE] = slot.route
-            cfg[record + REC_CONTROL] = 1
+            cfg[record + REC_CONTROL] = slot.control_word
             cfg[record + REC_FORMAT] = slot.format_word
             cfg[record + REC_LOOP] = slot.loop_word
             cfg[record + REC_FREQ] = slot.freq
@@ -723,7 +757,7 @@ def rtl_taps():
     return int(match.group(1)) if match else 4
 
 
-def write_cases(out, taps):
+def write_cases(out, taps, runs):
     os.makedirs(out, exist_ok=True)
     streams = make_streams()
     chunks = []
@@ -734,7 +768,7 @@ def write_cases(out, taps):
     write_hex(os.path.join(out, "chips.hex"), None, 5, chunks)
 
     model = TopModel(taps)
-    for name, run in RUNS.items():
+    for name, run in runs.items():
         check_ports(name, run)
         check_merge(name, run, model)
         cfg, expect = build_run(name, run, streams, model, taps)
@@ -765,15 +799,17 @@ def main():
                         help="regenerate into a scratch folder and compare with --out")
     args = parser.parse_args()
     taps = args.taps or rtl_taps()
+    runs = RUNS
     if args.revision == "final":
         RegisterMap.slice_registers = FinalRegisters
         TopModel.slice_class = FinalSliceModel
+        runs = final_runs(RUNS)
     args.out = args.out or (OUT + "_final" if args.revision == "final" else OUT)
     if not args.check:
-        write_cases(args.out, taps)
+        write_cases(args.out, taps, runs)
         return
     with tempfile.TemporaryDirectory() as scratch:
-        write_cases(scratch, taps)
+        write_cases(scratch, taps, runs)
         names = sorted(os.listdir(scratch))
         match, mismatch, errors = filecmp.cmpfiles(scratch, args.out, names, shallow=False)
         stale = sorted(set(os.listdir(args.out)) - set(names)) if os.path.isdir(args.out) else []

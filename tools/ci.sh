@@ -49,6 +49,13 @@ final_bit_off() {
 step final-rtl tools/final_rtl.sh
 step final-function signoff run signoff/dsc_slice_final.toml --only lock,design,bench -j "$jobs" --out $out/final_function
 step final-bit-off final_bit_off
+step final-top-function signoff run signoff/dsc_top_final.toml --only lock,design,bench,coverage,mutants \
+  -j "$jobs" --out $out/final_top_function
+
+# Top cases of both revisions written again by the generator and compared
+# with the committed ones
+step top-cases python3 model/gen_top_cases.py --check
+step final-top-cases python3 model/gen_top_cases.py --revision final --check
 
 # Slice through placement, floorplan and scan targets. The global placement
 # stage fails on unconstrained endpoints, unmatched constraints, illegal

@@ -6,10 +6,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/final
-stage=$out/stage
-
-rm -rf "$stage" "$out"/rtl "$out"/tb "$out"/dsc_slice_final.json "$out"/dsc_top_final.json
-mkdir -p "$stage"
+mkdir -p "$out"
+# A stage folder of its own, so that runs side by side never share one.
+stage=$(mktemp -d "$out"/stage.XXXXXX)
 cp -r rtl tb "$stage"/
 cp designs/dsc_slice.json "$stage"/dsc_slice_final.json
 cp design.json "$stage"/dsc_top_final.json
@@ -34,6 +33,23 @@ for patch in eco/*.patch; do
   echo "applied $patch to $target"
 done
 
-mv "$stage"/rtl "$stage"/tb "$stage"/dsc_slice_final.json "$stage"/dsc_top_final.json "$out"/
-rmdir "$stage"
+# A copy equal to the one in place is dropped, so that a run that reads
+# the copy (a sign-off, say) never sees it removed and written again.
+items=(rtl tb dsc_slice_final.json dsc_top_final.json)
+same=1
+for item in "${items[@]}"; do
+  if ! diff -r -q "$stage/$item" "$out/$item" > /dev/null 2>&1; then
+    same=0
+  fi
+done
+if [ "$same" = 1 ]; then
+  rm -rf "$stage"
+  echo "final revision in $out is up to date"
+else
+  for item in "${items[@]}"; do
+    rm -rf "${out:?}/$item"
+    mv "$stage/$item" "$out/"
+  done
+  rmdir "$stage"
+fi
 echo "final revision in $out, described by $out/dsc_slice_final.json and $out/dsc_top_final.json"

@@ -1,83 +1,124 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : both levels to GDS, sign-off and own checks
+# signoff_all.sh : both levels of both revisions to GDS, sign-off and own checks
 # ============================================================================
+# Three branches run side by side after the base slice and its views:
+#   base top     the top to GDS, its sign-off once the slice's has passed,
+#                then its own checks
+#   final slice  the final slice to GDS, the sign-off of both slices, then
+#                the checks of the slice level and of the final RTL
+#   final top    once the base top and the final slice are built: the top
+#                with final slices to GDS, its sign-off and its own checks,
+#                then the hand-off views of both revisions
+# Each step writes its log to build/signoff_all/NAME.log and its result to
+# build/signoff_all/results. A step runs even where one before it failed,
+# and fails in turn on what is missing. The script fails when a step fails.
 set -u
 cd "$(dirname "$0")/.."
 
-# Make exports its level settings; each step names its own.
-unset LEVEL BUILD_DIR RTL_FILES ABSTRACT_SOURCE
+# Make exports its level settings; each step names its own. The Makefile
+# pins each build's thread count.
+unset LEVEL BUILD_DIR RTL_FILES ABSTRACT_SOURCE NUM_THREADS
 
-passed=0
-failed=0
-failures=()
+dir=build/signoff_all
+rm -rf "$dir"
+mkdir -p "$dir/done"
+: > "$dir/results"
 
 step() {
   local name=$1
   shift
-  echo "==== $name"
-  if "$@"; then
-    passed=$((passed + 1))
+  echo "==== $(date -u +%H:%M:%S) $name: $*"
+  if "$@" > "$dir/$name.log" 2>&1; then
+    echo "pass $name" >> "$dir/results"
+    echo "==== $(date -u +%H:%M:%S) $name passed"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "fail $name" >> "$dir/results"
+    echo "==== $(date -u +%H:%M:%S) $name FAILED (tail of $dir/$name.log)"
+    tail -5 "$dir/$name.log"
   fi
+  touch "$dir/done/$name"
 }
 
-jobs=${SIGNOFF_JOBS:-8}
+after() {
+  local name
+  for name in "$@"; do
+    while [ ! -f "$dir/done/$name" ]; do
+      sleep 20
+    done
+  done
+}
 
-# Slice to GDS through its ECO stage, its views, then the top on them
-step slice-gds make eco-gds LEVEL=dsc_slice BUILD_DIR=build/dsc_slice NUM_THREADS="$jobs"
+# Sign-off parallelism per run, two or three runs side by side
+top_jobs=${SIGNOFF_JOBS:-6}
+slice_jobs=4
+
+# Slice to GDS through its ECO stage, and its views
+step slice-gds make eco-gds LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
 step slice-views make abstract LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
-step top-gds make eco-gds LEVEL=dsc_top BUILD_DIR=build/dsc_top NUM_THREADS="$jobs"
 
-# Final revision: its slice placed and routed in the base slice's floorplan,
-# then the base's routed top with the final slices' views
-step final-slice-gds make final-slice NUM_THREADS="$jobs"
-step final-top-gds make final-top NUM_THREADS="$jobs"
+base_top() {
+  step top-gds make eco-gds LEVEL=dsc_top BUILD_DIR=build/dsc_top
+  # the slice's sign-off first, so that the top's levels check finds it
+  after slice-signoff
+  step top-signoff signoff run signoff/dsc_top.toml -j "$top_jobs" --out build/signoff/dsc_top
+  step top-scan-shift python3 tools/check_scan_shift.py --level dsc_top
+  step top-vt-share python3 tools/vt_share.py build/dsc_top/7_eco.odb
+  step flat-timing python3 tools/check_flat_timing.py
+  step ir-pin-ends python3 tools/check_ir_pin_ends.py
+  step ir-total python3 tools/check_ir_total.py
+}
 
-# Sign-off command, slice first so that the top's levels check finds it
-step slice-signoff signoff run signoff/dsc_slice.toml -j "$jobs" --out build/signoff/dsc_slice
-step top-signoff signoff run signoff/dsc_top.toml -j "$jobs" --out build/signoff/dsc_top
-step final-slice-signoff signoff run signoff/dsc_slice_final.toml -j "$jobs" --out build/signoff/dsc_slice_final
-step final-top-signoff signoff run signoff/dsc_top_final.toml -j "$jobs" --out build/signoff/dsc_top_final
+final_slice() {
+  local final=build/final
+  step final-slice-gds make final-slice
+  step slice-signoff signoff run signoff/dsc_slice.toml -j "$slice_jobs" --out build/signoff/dsc_slice
+  step final-slice-signoff signoff run signoff/dsc_slice_final.toml -j "$slice_jobs" \
+    --out build/signoff/dsc_slice_final
+  step loop-bound python3 tools/check_loop_bound.py
+  step four-state python3 tools/check_four_state.py
+  step slice-scan-shift python3 tools/check_scan_shift.py --level dsc_slice
+  step slice-vt-share python3 tools/vt_share.py build/dsc_slice/7_eco.odb
+  step final-slice-floorplan python3 tools/check_floorplan.py --level dsc_slice --revision final
+  step final-slice-vt-share python3 tools/vt_share.py $final/dsc_slice/7_eco.odb
+  step final-loop-bound python3 tools/check_loop_bound.py --design $final/dsc_slice_final.json \
+    --build build/checks/loop_bound_final
+  step final-slice-scan-shift python3 tools/check_scan_shift.py --level dsc_slice \
+    --odb $final/dsc_slice/7_eco.odb --chains $final/dsc_slice/scan_chains.txt \
+    --build build/checks/scan_shift/dsc_slice_final
+  step final-bit-off-netlist python3 tools/check_bit_off_netlist.py --self-test
+}
 
-# Own checks
-step loop-bound python3 tools/check_loop_bound.py
-step four-state python3 tools/check_four_state.py
-step slice-scan-shift python3 tools/check_scan_shift.py --level dsc_slice
-step top-scan-shift python3 tools/check_scan_shift.py --level dsc_top
-step slice-vt-share python3 tools/vt_share.py build/dsc_slice/7_eco.odb
-step top-vt-share python3 tools/vt_share.py build/dsc_top/7_eco.odb
-step final-slice-floorplan python3 tools/check_floorplan.py --level dsc_slice --revision final
-step final-slice-vt-share python3 tools/vt_share.py build/final/dsc_slice/7_eco.odb
-step flat-timing python3 tools/check_flat_timing.py
-step ir-pin-ends python3 tools/check_ir_pin_ends.py
-step ir-total python3 tools/check_ir_total.py
+final_top() {
+  local final=build/final
+  after top-gds final-slice-gds
+  step final-top-gds make final-top
+  after final-slice-signoff
+  step final-top-signoff signoff run signoff/dsc_top_final.toml -j "$top_jobs" \
+    --out build/signoff/dsc_top_final
+  step final-top-scan-shift python3 tools/check_scan_shift.py --level dsc_top \
+    --odb $final/dsc_top/7_eco.odb --chains $final/dsc_top/scan_chains.txt \
+    --slice-odb $final/dsc_slice/7_eco.odb --slice-chains $final/dsc_slice/scan_chains.txt \
+    --build build/checks/scan_shift/dsc_top_final
+  step final-top-vt-share python3 tools/vt_share.py $final/dsc_top/7_eco.odb
+  step final-flat-timing python3 tools/check_flat_timing.py --top-out build/signoff/dsc_top_final \
+    --slice-out build/signoff/dsc_slice_final --build build/checks/flat_timing_final
+  step final-ir-pin-ends python3 tools/check_ir_pin_ends.py --top-out build/signoff/dsc_top_final \
+    --odb build/signoff/dsc_top_final/layout/final.odb --slice-out build/signoff/dsc_slice_final \
+    --run "$PWD"/build/checks/ir_pin_ends_final
+  step final-ir-total python3 tools/check_ir_total.py --top-report build/signoff/dsc_top_final/report.json \
+    --slice-report build/signoff/dsc_slice_final/report.json --pin-ends build/checks/ir_pin_ends_final/pin_ends.json
+  # hand-off views of both levels of both revisions, once all four are built
+  step handoff make handoff
+}
 
-# Own checks of the final revision
-final=build/final
-step final-loop-bound python3 tools/check_loop_bound.py --design $final/dsc_slice_final.json \
-  --build build/checks/loop_bound_final
-step final-slice-scan-shift python3 tools/check_scan_shift.py --level dsc_slice \
-  --odb $final/dsc_slice/7_eco.odb --chains $final/dsc_slice/scan_chains.txt \
-  --build build/checks/scan_shift/dsc_slice_final
-step final-top-scan-shift python3 tools/check_scan_shift.py --level dsc_top \
-  --odb $final/dsc_top/7_eco.odb --chains $final/dsc_top/scan_chains.txt \
-  --slice-odb $final/dsc_slice/7_eco.odb --slice-chains $final/dsc_slice/scan_chains.txt \
-  --build build/checks/scan_shift/dsc_top_final
-step final-top-vt-share python3 tools/vt_share.py $final/dsc_top/7_eco.odb
-step final-flat-timing python3 tools/check_flat_timing.py --top-out build/signoff/dsc_top_final \
-  --slice-out build/signoff/dsc_slice_final --build build/checks/flat_timing_final
-step final-ir-pin-ends python3 tools/check_ir_pin_ends.py --top-out build/signoff/dsc_top_final \
-  --odb build/signoff/dsc_top_final/layout/final.odb --slice-out build/signoff/dsc_slice_final \
-  --run "$PWD"/build/checks/ir_pin_ends_final
-step final-ir-total python3 tools/check_ir_total.py --top-report build/signoff/dsc_top_final/report.json \
-  --slice-report build/signoff/dsc_slice_final/report.json --pin-ends build/checks/ir_pin_ends_final/pin_ends.json
-step final-bit-off-netlist python3 tools/check_bit_off_netlist.py --self-test
+base_top &
+final_slice &
+final_top &
+wait
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
+passed=$(grep -c '^pass ' "$dir/results")
+failed=$(grep -c '^fail ' "$dir/results")
+grep '^fail ' "$dir/results" | sed 's/^fail /failed: /'
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]

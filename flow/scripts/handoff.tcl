@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl : the top's views for integration, one corner
+# handoff.tcl : a level's views for integration, one corner
 # ============================================================================
 
 source flow/scripts/load.tcl
@@ -19,6 +19,25 @@ set corner_tag [string toupper $corner]
 extract_routed
 write_spef $out_dir/${level}_$corner_tag.spef
 read_spef $out_dir/${level}_$corner_tag.spef
+
+# Clock insertion per clock, from the clock port to every clock pin of a
+# register, latch or bank, with the extracted wires of this corner.
+sta::redirect_file_begin $out_dir/${level}_$corner_tag.latency.rpt
+puts "clock insertion of $level at $corner_tag, ps, from $source (handoff.tcl)"
+report_clock_latency -include_internal_latency -digits 1
+sta::redirect_file_end
+
+# The slice's abstract and models are its partition views (Makefile), so
+# only its SPEF, clock insertion, netlist and constraints are written here.
+if {[info exists ::env(HANDOFF_MODELS)] && !$::env(HANDOFF_MODELS)} {
+  if {$corner eq "ss"} {
+    write_verilog $out_dir/$level.v
+    write_sdc -no_timestamp $out_dir/$level.sdc
+    puts "handoff: $level.v and $level.sdc written"
+  }
+  puts "handoff: $corner_tag SPEF and clock insertion written"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Timing model
