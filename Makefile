@@ -275,7 +275,8 @@ HANDOFF_DIR    ?= build/handoff/$(REVISION)
 HANDOFF_SOURCE ?= 7_eco
 export HANDOFF_DIR HANDOFF_SOURCE
 
-handoff-level: $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef .v .sdc .gds _SS.lib _TT.lib _FF.lib)
+handoff-level: $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef .v .sdc .gds _SS.lib _TT.lib _FF.lib \
+               $(if $(filter dsc_slice,$(LEVEL)),_SS.spef _TT.spef _FF.spef))
 
 handoff:
 	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_slice HANDOFF_DIR=build/handoff/base

@@ -9,25 +9,43 @@ Lousada-DSC integration notes
 1 Block
 =======
 
-``dsc_top`` is delivered as a hard macro with six ``dsc_slice`` instances.
-``make handoff LEVEL=dsc_top`` writes its views into ``build/handoff/`` from
-the final database, each timing corner in a session of its own. They are
-listed in the following table.
+``dsc_top`` is delivered as a hard macro with six ``dsc_slice`` instances,
+in two revisions that share one top floorplan (section 3). ``make handoff``
+writes the views of both levels of both revisions from their final
+databases (``7_eco``), each timing corner in a session of its own, into
+``build/handoff/base/`` and ``build/handoff/final/``. The files of each
+revision are listed in the following table.
 
-==========================  ==================================================
-File                        Content
-==========================  ==================================================
-``dsc_top.lef``             abstract, every occupied layer blocked, pins on
-                            the edges, supply pins on the M9 straps
-``dsc_top_SS.lib``, TT, FF  timing model per corner, written without a
-                            driving cell, with the kit's 320 ps slew limit
-                            on inputs
-``dsc_top_SS.spef``, TT,    extracted wires per corner
-FF
-``dsc_top.v``               gate-level netlist, slices as instances
-``dsc_top.sdc``             constraints of ``func`` as the timer holds them
-``dsc_top.gds``             layout with the slices' layout merged
-==========================  ==================================================
+===================================  ===========================================
+File                                 Content
+===================================  ===========================================
+``dsc_top.lef``                      abstract, every occupied layer blocked,
+                                     pins on the edges, supply pins on the M9
+                                     straps
+``dsc_top_SS.lib``, TT, FF           timing model per corner, written without
+                                     a driving cell, with the kit's 320 ps slew
+                                     limit on inputs
+``dsc_top_SS.spef``, TT, FF          extracted wires per corner
+``dsc_top.v``                        gate-level netlist, slices as instances
+``dsc_top.sdc``                      constraints of ``func`` as the timer holds
+                                     them
+``dsc_top.gds``                      layout with the slices' layout merged
+``dsc_slice.lef``                    the slice's abstract, the one the top was
+                                     built and signed off with: M1 to M5
+                                     blocked, M6 open in the reserved bands,
+                                     M7 open
+``dsc_slice_SS.lib``, TT, FF         the slice's timing models, the top's
+                                     partition views, with early
+                                     clock-to-output arcs
+``dsc_slice_SS.spef``, TT, FF        the slice's extracted wires per corner
+``dsc_slice.v``, ``dsc_slice.sdc``   the slice's netlist and ``func``
+                                     constraints
+``dsc_slice.gds``                    the slice's layout
+``LEVEL_SS.latency.rpt``, TT, FF     clock insertion of each level per clock
+                                     and corner, from the clock port to every
+                                     clock pin of a register or bank, with
+                                     that corner's wires
+===================================  ===========================================
 
 Each output of the top's timing models carries two clock-to-output arcs
 from its launching clock, as the slice's views do (specification section
@@ -110,6 +128,33 @@ slice, ``u_slice_0`` first, and then the top's own segment. Chain 8 holds
 the ``hclk`` flops. Each chain ends on a lockup latch, so ``scan_out`` is
 timed in shift only.
 ``scan_en`` and ``test_mode`` are both 1 in shift.
+
+2.6 Port budgets
+----------------
+
+The top's constraints (``flow/sdc/dsc_top.sdc``) give the chip the parts of
+each period in the following table, in ``func``. Each is an input or output
+delay referenced to the clock at the register nearest the clock's mean
+arrival inside the top (the sign-off command's ``at_mean_arrival``), so the
+chip's own insertion to the neighbouring registers must match the top's
+(section 1.1). Every minimum delay is 0.
+
+=====================================  =======  ====================================
+Ports                                  Clock    Outside the block
+=====================================  =======  ====================================
+``ch_i``, ``ch_q``, ``ch_valid``,      ``clk``  444 ps of 1,111 ps before the edge
+``ch_pilot``, ``ch_slot`` (inputs)
+``fec_ready`` (inputs)                 ``clk``  556 ps
+``fec_i``, ``fec_q``, ``fec_weight``,  ``clk``  556 ps after the block's output
+``fec_slice``, ``fec_valid``
+(outputs)
+AHB inputs, ``hresetn`` among them     ``hclk`` 1,125 ps of 2,500 ps
+``ahb_readyout``, ``ahb_rdata``,       ``hclk`` 1,125 ps
+``ahb_resp`` (outputs)
+``scan_en``, ``test_mode``             ``clk``  444 ps
+``scan_in``, ``scan_out``              both     444 ps in ``func``; 3,000 ps of
+                                                10,000 ps in ``shift``
+=====================================  =======  ====================================
 
 3 Revisions
 ===========
