@@ -278,11 +278,14 @@ export HANDOFF_DIR HANDOFF_SOURCE
 handoff-level: $(addprefix $(HANDOFF_DIR)/$(LEVEL),.lef .v .sdc .gds _SS.lib _TT.lib _FF.lib \
                $(if $(filter dsc_slice,$(LEVEL)),_SS.spef _TT.spef _FF.spef))
 
+# Make exports BUILD_DIR and VIEWS_DIR, so each level names its own.
 handoff:
-	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_slice HANDOFF_DIR=build/handoff/base
-	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_top HANDOFF_DIR=build/handoff/base
+	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_slice BUILD_DIR=build/dsc_slice \
+	  VIEWS_DIR=build/views HANDOFF_DIR=build/handoff/base
+	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_top BUILD_DIR=build/dsc_top \
+	  VIEWS_DIR=build/views SLICE_BUILD=build/dsc_slice HANDOFF_DIR=build/handoff/base
 	env -u RTL_FILES $(MAKE) handoff-level LEVEL=dsc_slice REVISION=final \
-	  BUILD_DIR=build/final/dsc_slice HANDOFF_DIR=build/handoff/final
+	  BUILD_DIR=build/final/dsc_slice VIEWS_DIR=build/final/views HANDOFF_DIR=build/handoff/final
 	env -u RTL_FILES $(MAKE) handoff-level $(FINAL_TOP_VARS) HANDOFF_DIR=build/handoff/final
 
 $(STAMPS)/handoff.hash: $(BUILD_DIR)/$(HANDOFF_SOURCE).odb FORCE
