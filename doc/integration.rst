@@ -47,6 +47,40 @@ File                                 Content
                                      that corner's wires
 ===================================  ===========================================
 
+1.1 Clock insertion
+-------------------
+
+The insertion of each clock from its port to the clock pins of the
+registers and banks at each level, from the hand-off reports
+(``LEVEL_CORNER.latency.rpt``, rising edges, the extracted wires of each
+corner), is given in the following table in ps, least to greatest. The
+top's figures cover its own registers; a slice's registers sit behind its
+``clk`` pin, which the top's tree reaches at about 265 ps at SS (the clock
+stage's target for the six slice pins, within 11 ps), so that the slices'
+own insertion adds to it. The greatest of the slice's own figures is at a
+bank's clock pin.
+
+====================  ===============  ===============  ===============
+Level, clock          SS               TT               FF
+====================  ===============  ===============  ===============
+base slice, ``clk``   195.3 to 274.2   141.5 to 205.0   112.4 to 166.9
+final slice, ``clk``  200.4 to 276.6   145.5 to 208.1   115.5 to 170.6
+base top, ``clk``     401.9 to 567.8   304.4 to 436.6   250.5 to 363.1
+final top, ``clk``    401.9 to 561.9   304.4 to 433.1   250.5 to 361.2
+base top, ``hclk``    94.7 to 119.7    69.4 to 86.7     55.4 to 69.1
+final top, ``hclk``   94.2 to 119.7    69.4 to 86.7     55.4 to 69.1
+====================  ===============  ===============  ===============
+
+The top's ``clk`` registers spread over 166 ps at SS by design: the
+registers that meet the slices are delayed to the slices' insertion, and
+those that meet the ports stay early. The two tops share their netlist,
+placement and routing, and differ only through the slices' views. The
+figures come from ``make handoff`` on ``route-8`` and ``final-route-2``
+with the final top of run ``final-top-2``.
+
+1.2 Timing models
+-----------------
+
 Each output of the top's timing models carries two clock-to-output arcs
 from its launching clock, as the slice's views do (specification section
 8.2): one at the top's latest arrival at the port and one, conditioned on
@@ -55,8 +89,9 @@ that clock pin so that the timer keeps both, at its earliest. The arcs of
 Each corner's model is compared, port by port and clock by clock, with the
 top's own timing when it is written (report in
 ``reports/handoff_CORNER.tsv`` of the build folder), and the hand-off stops
-on a difference over 3 ps. On ``route-7`` all 1,329 arcs of each corner
-agree. Without the early arcs the models read every output's earliest
+on a difference over 3 ps. All 1,329 arcs of each corner agree within
+0.0 ps, on ``route-8`` and on the final top of ``final-top-2``, as on
+``route-7``. Without the early arcs the models read every output's earliest
 arrival late, by 29.7 to 38.0 ps on ``clk`` and 10.3 to 14.4 ps on ``hclk``
 at SS, and hold at the chip level would have been optimistic by as much.
 
@@ -191,5 +226,8 @@ sign-off configurations     ``dsc_slice``, ``dsc_top``  ``dsc_slice_final``,
 ==========================  ==========================  ==========================
 
 Power and IR-drop figures rest on the banks' typical-only view and are
-estimates, as are timing figures of paths through the banks at SS and FF.
-``make handoff`` has been run on the base top only.
+estimates, as are timing figures of paths through the banks at SS and FF,
+and the clock insertion at the banks' clock pins. The slice's power in the
+top's figures is what its timing models state (the sign-off command's
+note), so the top's power is an estimate too. ``make handoff`` writes the
+views of both revisions; section 1 lists them.

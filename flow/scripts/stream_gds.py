@@ -63,7 +63,12 @@ def main(def_file, gds_file, design, lefs, cell_gds, empty_cells):
     if errors:
         return 1
 
-    output.write(gds_file)
+    # Without the library's dates the stream of one layout is the same file
+    # every time, so that a sign-off run of a level still names the GDS
+    # that make writes again.
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    output.write(gds_file, options)
     cells = sum(1 for _ in output.each_cell())
     print(f"stream: {gds_file} written, {cells} cells")
     return 0
