@@ -674,7 +674,9 @@ runs caught mutants 2 (the enable of a rotated tap's clock gate stuck at 0,
 ``workload``: slice 2's first symbol differs), 7 (the CORDIC engine's done
 flag stuck at 0, ``workload``: slice 1 stops at its first symbol), 91, 105
 and 107 (the CORDIC's z enable, its gain step and its busy flag,
-``workload``).
+``workload``). The sign-off run ``final-top-2`` (``runs/final_top2.rst``)
+gave the same figures on the same draw, with coverage at 97.4% of lines
+and 94.9% of branches.
 
 CI writes the top cases of both revisions again and compares them with
 the committed ones (``gen_top_cases.py --check`` and ``--revision final

@@ -17,3 +17,4 @@ final-route-1,e584bde,dsc_slice_final,GDS and sign-off,8.7,0.0,5.2,0,0,5010.4,"f
 route-8,5078642,dsc_top,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"slice ECO with clock-driver swaps (g_store[2] gate to L); top CTS with 10 relays and 10 driver copies; GRT 12 extra iterations; DRT 12,675 to 0 in 2 h 14 min; ECO slew by Vt swaps (0 pins over 320 ps), 6 clock-driver swaps, hold swaps on flops; SIGNOFF PASS at both levels; flat fails on clock slew only (13 of 33,952 pins, 96.2 ps); scan shift clean"
 final-route-2,b679034,dsc_slice_final,GDS and sign-off,1.7,0.0,6.3,0,0,5011.3,"clock stage wrapped by cts_final.tcl, 10 leaf buffers moved 27.6 to 45.0 um to their registers; GRT -25.6 ps after repair (floor -30); DRT 8,450 to 0 in 57 min; hold round 72 nets; ECO 1 swap, no clock pin over 60 ps; SIGNOFF PASS (29 checks, frozen outline, pins and pin order); scan shift clean; 4 threads"
 final-top-1,4a6c6dd,dsc_top_final,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"route-8 top read from its DEF with the final slice abstract; ECO against final views (1 clock swap); final top cases; sign-off fails mutants alone (80%, 24 of 30; rate tracking never enabled at the top), 29 checks pass; flat setup +1.7 ps, hold +2.3 ps, +7.9 ps out of the slices, clock slew 12 of 37,084 pins over 60 ps; scan shift clean"
+final-top-2,984f35a,dsc_top_final,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"make final-top rebuilt final-route-2 and final-top-1 byte for byte; top cases with RATE_TRACK at 1 (workload, resets, reassign, short_stalls); first sign-off failed levels on a re-streamed slice GDS, GDS now streamed without dates; SIGNOFF PASS (30 checks), mutants 87 %/95 %; base slice, final slice and base top signed off again on the new GDS (PASS); flat fails on clock slew only (12 of 37,084 pins); scan shift clean"

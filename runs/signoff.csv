@@ -52,7 +52,7 @@ dsc_top_final,exceptions,12
 dsc_top_final,hold_slack_ns,0.002288
 dsc_top_final,max_delays_ns,3.347
 dsc_top_final,period_ns,1.111
-dsc_top_final,power_mw,6.63076
+dsc_top_final,power_mw,198.501
 dsc_top_final,setup_slack_ns,0.016525
 dsc_top_final,synth_cells,14159
 dsc_top_final,timed_endpoints,21116

@@ -26,14 +26,16 @@ machine's `signoff` command. Base revision: the slice of run `route-3`
 (record `runs/slice_route3.rst`, with the ECO stage's clock swap of commit
 `98cf8c8`) and the top of run `route-8` (flow at `be53ed7` with the ECO
 stage of `5078642`, record `runs/top_route8.rst`) give **SIGNOFF PASS** at
-both levels on one build (commit `9f3af27`). Final revision: the slice of
+both levels on one build (commit `9f3af27`, and again at commit `984f35a`
+on the same databases, with every GDS streamed again without dates). Final revision: the slice of
 run `final-route-2` (commit `b679034`, record `runs/final_route2.rst`) and
-the top with six final slices of run `final-top-2` (commit `FINALTOP2`,
+the top with six final slices of run `final-top-2` (commit `984f35a`,
 record `runs/final_top2.rst`) give **SIGNOFF PASS** at both levels. The
 final top is the base top's routed database with the final slices' views
 (`make final-top`), so it shares the base top's netlist, placement and
-routing. `make` rebuilds `final-route-2` and `final-top-1`'s databases
-byte for byte (section 1 of `runs/final_top2.rst`). The project's flat
+routing. `make` rebuilt `final-route-2`'s and `final-top-1`'s databases
+byte for byte (section 1 of `runs/final_top2.rst`). The final slice was
+signed off again at commit `984f35a` on its GDS streamed without dates. The project's flat
 timing fails on clock slew alone at both revisions. Figures that involve
 the banks rest on their typical-only view and are estimates. Sign-off
 figures are in `runs/signoff.csv`, and worst paths in
@@ -43,22 +45,22 @@ figures are in `runs/signoff.csv`, and worst paths in
 |---|---|---|---|---|---|---|---|
 | Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps | +16.5 ps | +16.5 ps | +1.7 ps | +16.5 ps | +1.7 ps |
 | Hold at FF | slack >= 0 | +6.4 ps | +2.3 ps | +2.3 ps | +6.3 ps | +2.3 ps | +2.3 ps |
-| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +18.1 ps out of the slices, +39.7 ps into them, at FF | | | FLATOUT |
-| Clock slew | at most 60 ps | 41.9 ps (register pins), no clock network pin over | 46.0 ps (register pins) | 96.2 ps at SS, 13 of 33,952 clock network pins over | 27.7 ps (register pins) | FTCLK | FLATCLK |
+| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +18.1 ps out of the slices, +39.7 ps into them, at FF | | | +7.9 ps out of the slices, +23.8 ps into them, at FF |
+| Clock slew | at most 60 ps | 41.9 ps (register pins), no clock network pin over | 46.0 ps (register pins) | 96.2 ps at SS, 13 of 33,952 clock network pins over | 27.7 ps (register pins) | 46.0 ps (register pins) | 96.2 ps at SS, 12 of 37,084 clock network pins over |
 | Signal slew | at most 320 ps | within | within | | within (281.4 ps) | within | |
-| Port-register skew | 5 % of the period | 18.3 ps | 20.2 ps | | 20.0 ps | FTSKEW | |
+| Port-register skew | 5 % of the period | 18.3 ps | 20.2 ps | | 20.0 ps | 24.3 ps | |
 | Outline | 11,197.5 um2 slice, 91,013 um2 top | 129.6 x 86.4 um | 438.912 x 207.36 um | | the base's (frozen) | the base's (frozen, with the slices' places) | |
 | Cells | estimate 24,000 and 14,000; about 2,300 more per final slice | 28,954 synthesized, 31,131 routed | 14,159 synthesized, 17,705 routed | | 32,106 synthesized, 35,025 routed | the base's | |
 | Utilization | 50 % base, about 54 % final | 52.9 % | | | 57.9 % planned, 58.8 % placed | | |
 | SLVT share | at most 28 % | 4.0 % | 1.1 % | | 6.6 % | 1.1 % | |
-| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 %; 1.65 % at the slice pins' far ends | 0.70 % | FTIR | FLATIR |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 %; 1.65 % at the slice pins' far ends | 0.70 % | 1.71 % | 2.42 %; 1.74 % at the slice pins' far ends |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 | | 1.000 | 1.000 | |
 | Residual-phase loop | at most 14 cycles | 11 cycles | | | 11 cycles | | |
-| Power on the workload at TT | | 31.5 mW (22.2 mW banks) | 195.6 mW | | 32.0 mW (22.2 mW banks, `RATE_TRACK` at 0) | FTPOWER | |
-| DRC, LVS | clean | clean | DRC 0 on 185 of 924 windows, LVS clean | | clean | FTDRC | |
-| Scan chains | shift clean | 8 chains, clean | 9 chains, 3,690 cycles, clean | | 8 chains, 611 cycles, clean | FTSCAN | |
+| Power on the workload at TT | | 31.5 mW (22.2 mW banks) | 195.6 mW | | 32.0 mW (22.2 mW banks, `RATE_TRACK` at 0) | 198.5 mW (`RATE_TRACK` at 1 in all six slices) | |
+| DRC, LVS | clean | clean | DRC 0 on 185 of 924 windows, LVS clean | | clean | DRC 0 on 185 of 924 windows, LVS clean | |
+| Scan chains | shift clean | 8 chains, clean | 9 chains, 3,690 cycles, clean | | 8 chains, 611 cycles, clean | 9 chains, 3,978 cycles, clean | |
 | Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % | | 90 %, 80 % | 87 %, 95 % | |
-| Coverage | 90 % lines and branches | 97.1 %, 93.5 % | 97.9 %, 95.2 % | | 95.7 %, 92.9 % | FTCOV | |
+| Coverage | 90 % lines and branches | 97.1 %, 93.5 % | 97.9 %, 95.2 % | | 95.7 %, 92.9 % | 97.4 %, 94.9 % | |
 | Bit-off symbols | equal to the base's | | | | 3,240 of 3,240 equal on the netlists | | |
 
 The flat columns are `tools/check_flat_timing.py` on the top with its own
