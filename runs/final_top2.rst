@@ -58,8 +58,9 @@ the pins and the placement of the six slices against route-8's database,
 branches, ``mutants`` 26 of 30 (87%, bar 85%) and 19 of 20 control
 mutants (95%), DRC 0 on 185 of 924 windows (153,163 markers in rules that
 stock blocks break too), LVS clean, static drop 1.71% (VSS, ``u_slice_0``),
-power 198.5 mW at TT on ``workload`` (all six slices with ``RATE_TRACK``
-at 1), clock slew 46.0 ps at register clock pins and port skew 24.3 ps at
+power 198.5 mW at TT (the top's own 6.63 mW on its ``workload`` and, for
+each slice copy, the final slice's own sign-off figure of 32.0 mW, on its
+case with ``RATE_TRACK`` at 0), clock slew 46.0 ps at register clock pins and port skew 24.3 ps at
 SS. The mutants' survivors are given in ``doc/verification.rst`` section
 9.2. The base top was signed off again on the same day on its own GDS,
 streamed again without dates (``signoff run signoff/dsc_top.toml -j 5

@@ -56,7 +56,7 @@ figures are in `runs/signoff.csv`, and worst paths in
 | Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 %; 1.65 % at the slice pins' far ends | 0.70 % | 1.71 % | 2.42 %; 1.74 % at the slice pins' far ends |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 | | 1.000 | 1.000 | |
 | Residual-phase loop | at most 14 cycles | 11 cycles | | | 11 cycles | | |
-| Power on the workload at TT | | 31.5 mW (22.2 mW banks) | 195.6 mW | | 32.0 mW (22.2 mW banks, `RATE_TRACK` at 0) | 198.5 mW (`RATE_TRACK` at 1 in all six slices) | |
+| Power on the workload at TT | | 31.5 mW (22.2 mW banks) | 195.6 mW (the top's own 6.6 mW and six times the slice's) | | 32.0 mW (22.2 mW banks, `RATE_TRACK` at 0) | 198.5 mW (the top's own 6.6 mW and six times the final slice's) | |
 | DRC, LVS | clean | clean | DRC 0 on 185 of 924 windows, LVS clean | | clean | DRC 0 on 185 of 924 windows, LVS clean | |
 | Scan chains | shift clean | 8 chains, clean | 9 chains, 3,690 cycles, clean | | 8 chains, 611 cycles, clean | 9 chains, 3,978 cycles, clean | |
 | Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % | | 90 %, 80 % | 87 %, 95 % | |
