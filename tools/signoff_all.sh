@@ -9,7 +9,7 @@
 #                the checks of the slice level and of the final RTL
 #   final top    once the base top and the final slice are built: the top
 #                with final slices to GDS, its sign-off and its own checks,
-#                then the hand-off views of both revisions
+#                and the hand-off views of both revisions beside them
 # Each step writes its log to build/signoff_all/NAME.log and its result to
 # build/signoff_all/results. A step runs even where one before it failed,
 # and fails in turn on what is missing. The script fails when a step fails.
@@ -59,14 +59,18 @@ step slice-views make abstract LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
 
 base_top() {
   step top-gds make eco-gds LEVEL=dsc_top BUILD_DIR=build/dsc_top
+  # checks of the database alone, beside the sign-off
+  {
+    step top-scan-shift python3 tools/check_scan_shift.py --level dsc_top
+    step top-vt-share python3 tools/vt_share.py build/dsc_top/7_eco.odb
+  } &
   # the slice's sign-off first, so that the top's levels check finds it
   after slice-signoff
   step top-signoff signoff run signoff/dsc_top.toml -j "$top_jobs" --out build/signoff/dsc_top
-  step top-scan-shift python3 tools/check_scan_shift.py --level dsc_top
-  step top-vt-share python3 tools/vt_share.py build/dsc_top/7_eco.odb
   step flat-timing python3 tools/check_flat_timing.py
   step ir-pin-ends python3 tools/check_ir_pin_ends.py
   step ir-total python3 tools/check_ir_total.py
+  wait
 }
 
 final_slice() {
@@ -93,14 +97,19 @@ final_top() {
   local final=build/final
   after top-gds final-slice-gds
   step final-top-gds make final-top
+  # checks of the database alone and the hand-off views of both revisions,
+  # all four levels being built by now, beside the sign-off
+  {
+    step final-top-scan-shift python3 tools/check_scan_shift.py --level dsc_top \
+      --odb $final/dsc_top/7_eco.odb --chains $final/dsc_top/scan_chains.txt \
+      --slice-odb $final/dsc_slice/7_eco.odb --slice-chains $final/dsc_slice/scan_chains.txt \
+      --build build/checks/scan_shift/dsc_top_final
+    step final-top-vt-share python3 tools/vt_share.py $final/dsc_top/7_eco.odb
+  } &
+  step handoff make handoff &
   after final-slice-signoff
   step final-top-signoff signoff run signoff/dsc_top_final.toml -j "$top_jobs" \
     --out build/signoff/dsc_top_final
-  step final-top-scan-shift python3 tools/check_scan_shift.py --level dsc_top \
-    --odb $final/dsc_top/7_eco.odb --chains $final/dsc_top/scan_chains.txt \
-    --slice-odb $final/dsc_slice/7_eco.odb --slice-chains $final/dsc_slice/scan_chains.txt \
-    --build build/checks/scan_shift/dsc_top_final
-  step final-top-vt-share python3 tools/vt_share.py $final/dsc_top/7_eco.odb
   step final-flat-timing python3 tools/check_flat_timing.py --top-out build/signoff/dsc_top_final \
     --slice-out build/signoff/dsc_slice_final --build build/checks/flat_timing_final
   step final-ir-pin-ends python3 tools/check_ir_pin_ends.py --top-out build/signoff/dsc_top_final \
@@ -108,8 +117,7 @@ final_top() {
     --run "$PWD"/build/checks/ir_pin_ends_final
   step final-ir-total python3 tools/check_ir_total.py --top-report build/signoff/dsc_top_final/report.json \
     --slice-report build/signoff/dsc_slice_final/report.json --pin-ends build/checks/ir_pin_ends_final/pin_ends.json
-  # hand-off views of both levels of both revisions, once all four are built
-  step handoff make handoff
+  wait
 }
 
 base_top &

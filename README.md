@@ -100,7 +100,12 @@ Open:
   copies made for single far clock gates, 85 to 88 um from their parent's
   net, the two buffers whose loads they took, and three aggregator gates;
   the clock stage's own sizing read them under 52 ps with placement wires
-  (section 2 of `runs/top_route8.rst`). WTNOTE
+  (section 2 of `runs/top_route8.rst`). A fourth attempt ran as a trial
+  that is not in this commit's flow (run `route-9`, record
+  `runs/top_route9.rst`, change in `runs/top_route9_cts.diff`): copies
+  beside their drivers, with relays on far sides, left 3 pins over 60 ps
+  (67.5 ps), each the far load of a relay; a distance rule for every clock
+  load would take those too.
 * The final revision's cell count: 3,152 cells over the base slice against
   a budget of about 2,300, and 57.9 % utilization against the planned 54 %
   (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
