@@ -686,12 +686,15 @@ the final top's function checks (``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants``).
 
 The top's streams are written for bit-exact comparison through the top,
-not for reception: a probe that decoded each port's stream with the model
-at the slot settings of ``workload`` found the decisions right in about a
-quarter of the symbols after the second interval on ports 0 to 5 with
-``RATE_TRACK`` at 0, and on ports 0 to 3 with it at 1 (ports 4 to 7 with it
-at 1, and port 7 at 0, decide every symbol right). The top bench judges no
-decision; reception, with every symbol inside its decision region, is
+not for reception. A probe decoded each port's stream over ten intervals
+with the final model at a slot's default settings (``LOOP`` gains 8 and
+12, ``FREQ`` 0) and compared the decisions with the sent symbols. With
+``RATE_TRACK`` at 0, ports 0 to 5 decided at most 29% of each interval's
+symbols right from interval 2 on, port 6 from interval 4 on, and port 7
+every symbol; with it at 1, ports 4 to 7 decided every symbol right, and
+ports 0 to 3 between 19% and 68% of each interval's symbols from interval
+3, 4 or 5 on. The probe was a script run
+once and is not kept. The top bench judges no decision; reception, with every symbol inside its decision region, is
 checked by the slice benches of both revisions (section 7 and
 ``tests/cases/final``).
 

@@ -75,7 +75,11 @@ tracking.
 
 Release 1.0 has not been made: it needs `make signoff` from a clean
 checkout with an empty `build/` at the release commit, which rebuilds both
-levels of both revisions and signs them off in one run.
+levels of both revisions and signs them off in one run. On this machine
+that run is estimated at about 7 hours of wall time from the stage times
+of the runs above (base slice about 1 h 15 min, base top about 4 h with
+2 h 14 min of detailed routing, final top 35 min, its sign-off about 50
+min, flat and IR checks 15 min); it has not been started.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size and of the final revision (as patches in `eco/`),
@@ -111,6 +115,11 @@ Open:
   (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
   with weak symbols, concerns the frozen base).
 * Release 1.0 (above).
+* The top's channelizer streams are written for bit-exact comparison
+  through the top, and a probe found most of their symbols outside their
+  decision regions at the slots' settings after the second interval
+  (`doc/verification.rst` section 9.1); reception is checked by the slice
+  benches only.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
