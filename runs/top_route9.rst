@@ -84,4 +84,27 @@ split these three too.
 4 Sign-off
 ==========
 
-SIGNOFF_R9
+``signoff run signoff/dsc_top.toml -j 8`` ran in the worktree on this
+database, with the base slice's sign-off run of commit ``984f35a`` beside
+it, and gave SIGNOFF FAIL on ``record`` alone, with 28 checks passed:
+setup +60.2 ps at SS against the recorded +16.5 ps of route-8, which is
+the build that the record holds (``record`` compares the figures with
+``runs/signoff.csv`` within its tolerance). ``lock`` was not applicable
+there, since the worktree has no locked limits beside it; its copies in
+``signoff/`` are those of the landing commit. Hold +0.7 ps at FF, DRC 0 on
+185 of 924 windows, LVS clean, 195.65 mW, clock slew and port skew within
+their limits at the register pins.
+
+Flat timing (``check_flat_timing.py``) on the same database failed on
+clock slew alone: 3 of 33,963 clock network pins over 60 ps at SS
+(67.5 ps), 1 at TT (64.5 ps) and 1 at FF (64.6 ps): the gate of
+``g_fifo[0].g_entry[6]`` at every corner, and at SS also the two gates of
+``g_fifo[4]`` named in section 3. Setup +23.0 ps
+at SS (the slice's own), hold +0.7 ps at FF; across the slice edge
++42.5 ps into the slices and +15.2 ps out of them at FF, against 6 ps.
+
+Against route-8 the trial cuts the pins over 60 ps from 13 to 3 at SS and
+the worst from 96.2 to 67.5 ps, keeps setup (+60.2 against +16.5 ps) and
+every sign-off check, and leaves 1.6 ps less hold at FF (+0.7 against
++2.3 ps). It does not close the item. A build of the flow with it, and
+with the distance rule of section 3, would be a fifth attempt.

@@ -108,8 +108,10 @@ Open:
   that is not in this commit's flow (run `route-9`, record
   `runs/top_route9.rst`, change in `runs/top_route9_cts.diff`): copies
   beside their drivers, with relays on far sides, left 3 pins over 60 ps
-  (67.5 ps), each the far load of a relay; a distance rule for every clock
-  load would take those too.
+  at SS (67.5 ps) and 1 at TT and FF, each the far load of a relay, with
+  every sign-off check passing but `record` (its figures are not route-8's)
+  and hold at +0.7 ps; a distance rule for every clock load would take
+  those too.
 * The final revision's cell count: 3,152 cells over the base slice against
   a budget of about 2,300, and 57.9 % utilization against the planned 54 %
   (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
