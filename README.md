@@ -76,10 +76,15 @@ tracking.
 Release 1.0 has not been made: it needs `make signoff` from a clean
 checkout with an empty `build/` at the release commit, which rebuilds both
 levels of both revisions and signs them off in one run. On this machine
-that run is estimated at about 7 hours of wall time from the stage times
-of the runs above (base slice about 1 h 15 min, base top about 4 h with
+that run is estimated at about 6.5 hours of wall time from the stage times
+of the runs above (base slice 45 min with its views, base top about 4 h with
 2 h 14 min of detailed routing, final top 35 min, its sign-off about 50
-min, flat and IR checks 15 min); it has not been started.
+min, flat and IR checks 15 min). A rehearsal from a clean clone of
+commit `9fa0385` with an empty `build/` rebuilt the base slice through its
+ECO stage and GDS in 41 minutes, byte for byte equal to route-3's
+(`6_route.odb`, `7_eco.odb`, `7_eco.def` and `7_eco.gds`), wrote its views
+and started the base top and the final slice, and was then stopped; the
+release run itself has not been made.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size and of the final revision (as patches in `eco/`),
