@@ -195,5 +195,7 @@ set fill_cells         [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$v
 # ECO
 # ----------------------------------------------------------------------------
 
-# Slew on the routed top is repaired with buffers before the Vt swaps.
+# Slew misses on the routed top are repaired first, each by moving its driver
+# to a faster flavour of the same footprint (no wire changes), before the
+# setup and hold swaps.
 set eco_steps          [list flow/scripts/eco_slew.tcl]
