@@ -231,7 +231,7 @@ $(STAMPS)/start.hash: $(TOP_START)/7_eco.odb $(MACRO_VIEWS) FORCE
 	  flow/scripts/start_final_top.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/start.hash
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD_RUN) flow/scripts/start_final_top.tcl > $(LOGS)/6_start.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_start.log; exit 1)
 	cp $(TOP_START)/7_eco.spef $(BUILD_DIR)/6_final.spef
