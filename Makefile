@@ -231,7 +231,7 @@ $(STAMPS)/start.hash: $(TOP_START)/7_eco.odb $(MACRO_VIEWS) FORCE
 	  flow/scripts/start_final_top.tcl $(STAGE_TCL)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/start.hash
-	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) flow/scripts/start_final_top.tcl > $(LOGS)/6_start.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_start.log; exit 1)
 	cp $(TOP_START)/7_eco.spef $(BUILD_DIR)/6_final.spef
@@ -247,6 +247,7 @@ $(STAMPS)/eco.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
 	  flow/scripts/route_retry.tcl flow/scripts/reports.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)$(ECO_STEPS_TCL)
 
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(OPENROAD_RUN) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1 \
 	  || (tail -20 $(LOGS)/7_eco.log; exit 1)
 	$(ECO_TRACE_RUN)
