@@ -18,4 +18,6 @@ route-8,5078642,dsc_top,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"slice ECO with
 final-route-2,b679034,dsc_slice_final,GDS and sign-off,1.7,0.0,6.3,0,0,5011.3,"clock stage wrapped by cts_final.tcl, 10 leaf buffers moved 27.6 to 45.0 um to their registers; GRT -25.6 ps after repair (floor -30); DRT 8,450 to 0 in 57 min; hold round 72 nets; ECO 1 swap, no clock pin over 60 ps; SIGNOFF PASS (29 checks, frozen outline, pins and pin order); scan shift clean; 4 threads"
 final-top-1,4a6c6dd,dsc_top_final,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"route-8 top read from its DEF with the final slice abstract; ECO against final views (1 clock swap); final top cases; sign-off fails mutants alone (80%, 24 of 30; rate tracking never enabled at the top), 29 checks pass; flat setup +1.7 ps, hold +2.3 ps, +7.9 ps out of the slices, clock slew 12 of 37,084 pins over 60 ps; scan shift clean"
 final-top-2,984f35a,dsc_top_final,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"make final-top rebuilt final-route-2 and final-top-1 byte for byte; top cases with RATE_TRACK at 1 (workload, resets, reassign, short_stalls); first sign-off failed levels on a re-streamed slice GDS, GDS now streamed without dates; SIGNOFF PASS (30 checks), mutants 87 %/95 %; base slice, final slice and base top signed off again on the new GDS (PASS); flat fails on clock slew only (12 of 37,084 pins); scan shift clean"
-route-9,22c8f8b,dsc_top,GDS (trial, not in the flow),60.2,0.0,0.7,0,0,3197.5,"worktree of 22c8f8b with runs/top_route9_cts.diff: driver copies beside their drivers, relays on far sides (21 relays, 10 copies); 10 threads; GRT 16 extra iterations; DRT 12,551 to 0 in 9 iterations, 2 h 30 min; ECO 2 swaps; top clock network pins over 60 ps at SS 13 to 3 (worst 67.5 ps, far loads of two relays); sign-off fails record alone (figures differ from route-8's recorded ones), 28 pass; flat fails on clock slew alone (3 of 33,963 at SS, 1 at TT and FF), hold +0.7 ps at FF, edge +15.2/+42.5 ps"
+route-9,22c8f8b,dsc_top,"GDS (trial, not in the flow)",60.2,0.0,0.7,0,0,3197.5,"worktree of 22c8f8b with runs/top_route9_cts.diff: driver copies beside their drivers, relays on far sides (21 relays, 10 copies); 10 threads; GRT 16 extra iterations; DRT 12,551 to 0 in 9 iterations, 2 h 30 min; ECO 2 swaps; top clock network pins over 60 ps at SS 13 to 3 (worst 67.5 ps, far loads of two relays); sign-off fails record alone (figures differ from route-8's recorded ones), 28 pass; flat fails on clock slew alone (3 of 33,963 at SS, 1 at TT and FF), hold +0.7 ps at FF, edge +15.2/+42.5 ps"
+signoff-all-1,2667cd3,all,make signoff from an empty build folder,16.5,0.0,2.3,0,0,3204.9,"fresh clone, empty build/: part 1 at db32818 built base slice, base top and final slice and signed off both slices, stopped at the final top's ECO (no reports folder); part 2 at 2667cd3 in the same build: 27 of 29 steps pass, flat timing fails on clock slew at both revisions; SIGNOFF PASS at all four levels; all four databases byte-equal to route-3, route-8, final-route-2 and final-top-2; about 3 h 50 min from empty"
+route-10,c0a7f41,dsc_top,"GDS (trial, not in the flow)",60.0,0.0,3.7,0,0,3232.4,"worktree of c0a7f41 with runs/top_route10_cts.diff from route-8's placement: distance rule at one span, tree sized on global routes, largest buffers split (68 relays, 38 copies); CTS and GRT 4 threads (CTS equal on 6), DRT 12,439 to 0 in 9 iterations, 1 h 47 min on 6 threads; ECO 0 swaps; sign-off fails record alone (28 pass); flat timing PASSES (clock network pins at most 58.2 ps at SS, hold +3.7 ps, edge +17.9/+11.1 ps at FF); final top on it fails slack (hold -1.7 ps at FF, one endpoint)"

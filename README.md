@@ -35,7 +35,11 @@ final top is the base top's routed database with the final slices' views
 (`make final-top`), so it shares the base top's netlist, placement and
 routing. `make` rebuilt `final-route-2`'s and `final-top-1`'s databases
 byte for byte (section 1 of `runs/final_top2.rst`). The final slice was
-signed off again at commit `984f35a` on its GDS streamed without dates. The project's flat
+signed off again at commit `984f35a` on its GDS streamed without dates.
+`make signoff` from an empty build folder (run `signoff-all-1`, commits
+`db32818` and `2667cd3`, record `runs/signoff_all_1.rst`) rebuilt all four
+databases byte for byte equal to these and gave SIGNOFF PASS at all four
+levels again, with every own check passing but flat timing. The project's flat
 timing fails on clock slew alone at both revisions. Figures that involve
 the banks rest on their typical-only view and are estimates. Sign-off
 figures are in `runs/signoff.csv`, and worst paths in
@@ -75,16 +79,16 @@ tracking.
 
 Release 1.0 has not been made: it needs `make signoff` from a clean
 checkout with an empty `build/` at the release commit, which rebuilds both
-levels of both revisions and signs them off in one run. On this machine
-that run is estimated at about 6.5 hours of wall time from the stage times
-of the runs above (base slice 45 min with its views, base top about 4 h with
-2 h 14 min of detailed routing, final top 35 min, its sign-off about 50
-min, flat and IR checks 15 min). A rehearsal from a clean clone of
-commit `9fa0385` with an empty `build/` rebuilt the base slice through its
-ECO stage and GDS in 41 minutes, byte for byte equal to route-3's
-(`6_route.odb`, `7_eco.odb`, `7_eco.def` and `7_eco.gds`), wrote its views
-and started the base top and the final slice, and was then stopped; the
-release run itself has not been made.
+levels of both revisions and signs them off in one run. Its rehearsal, run
+`signoff-all-1` (`runs/signoff_all_1.rst`), began in a fresh clone of
+commit `db32818` with an empty build folder, built the base slice, the base
+top and the final slice and signed off both slices, and stopped at the
+final top's ECO stage on a reports folder that no rule made. With that
+fixed (commit `2667cd3`) it ran again in the same clone and build folder:
+27 of 29 steps passed, the two failures being flat timing on clock slew
+(below), all four databases were byte for byte those of the signed-off
+build, and every level gave SIGNOFF PASS. A whole run from an empty folder
+takes about 3 h 50 min on this machine.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size and of the final revision (as patches in `eco/`),
@@ -115,8 +119,18 @@ Open:
   beside their drivers, with relays on far sides, left 3 pins over 60 ps
   at SS (67.5 ps) and 1 at TT and FF, each the far load of a relay, with
   every sign-off check passing but `record` (its figures are not route-8's)
-  and hold at +0.7 ps; a distance rule for every clock load would take
-  those too.
+  and hold at +0.7 ps. A fifth attempt, trial run `route-10` (record
+  `runs/top_route10.rst`, change in `runs/top_route10_cts.diff`, not in
+  this commit's flow either), splits every clock net with a load over
+  40 um from its driver, routes the tree globally inside the clock stage
+  and sizes it on those routes, and splits the largest buffers still
+  over 52 ps: on the base revision flat timing passes (no clock network
+  pin over 60 ps, worst 58.2 ps at SS; hold +3.7 ps, +17.9 ps into and
+  +11.1 ps out of the slices at FF) and the top signs off but for
+  `record`, whose figures are route-8's. The final revision's top on it
+  misses hold by 1.7 ps at FF on one path out of a final slice, since the
+  top's hold repair sees the base slice's views only; that is to be
+  mended before the change enters the flow.
 * The final revision's cell count: 3,152 cells over the base slice against
   a budget of about 2,300, and 57.9 % utilization against the planned 54 %
   (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
@@ -156,7 +170,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
-| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in three branches side by side (base top, final slice, final top; logs and results in `build/signoff_all/`); hours, outside CI |
+| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in three branches side by side (base top, final slice, final top; logs and results in `build/signoff_all/`); about 4 hours from an empty build folder, outside CI |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage is redone when the content of its inputs changes. Each build runs on
