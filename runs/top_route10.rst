@@ -121,7 +121,11 @@ repair is run against the base slice's views only, while the same top
 layout must serve both revisions.
 
 A second build of the clock stage on 6 threads instead of 4 gave the
-same ``5_cts.odb`` byte for byte.
+same ``5_cts.odb`` byte for byte. Its global route stage on 6 threads
+wrote the same log but for the thread count (the same 32 extra
+iterations, +73.0 ps and +4.4 ps after repair), and a ``6_grt.odb`` of the
+same size whose bytes differ; whether detailed routing from it gives
+route-10's database was not run.
 
 5 What it leaves
 ================
