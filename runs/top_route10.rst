@@ -101,7 +101,7 @@ setup (+60.0 ps against +16.5 ps) and wire length (255,639 um against
 196.1 mW, DRC 0, LVS clean.
 
 Flat timing (``tools/check_flat_timing.py``) on the same database
-**passes** in all six sessions: setup +23.0 ps at SS (the slice's own),
+**passes** in all six mode and corner runs: setup +23.0 ps at SS (the slice's own),
 hold +3.7 ps at FF, across the slice edge +17.9 ps into the slices and
 +11.1 ps out of them at FF (6 ps asked); clock network pins at most
 58.2 ps at SS (inside ``u_slice_0``, at a correlator store gate's buffer),
