@@ -110,8 +110,9 @@ hold +3.7 ps at FF, across the slice edge +17.9 ps into the slices and
 The final revision's top on route-10 (``make final-top`` in the
 worktree, the reports folder made by hand as commit ``2667cd3`` now does)
 does not pass: its ECO stage left hold at -2.1 ps at FF after 5 swaps
-(-10.2 ps before), and ``signoff run signoff/dsc_top_final.toml`` failed
-``slack`` on one endpoint, -1.7 ps at FF in both modes, from
+(-10.2 ps before), and ``signoff run signoff/dsc_top_final.toml`` gave
+SIGNOFF FAIL with 28 checks passed, on ``record`` (route-8's figures) and
+``slack``: one endpoint, -1.7 ps at FF in both modes, from
 ``u_slice_1/sym_i[2]`` to ``g_link[1].u_link.u_symbol_pipe.stage_q[24]``.
 The final slice holds its ``chip_i`` inputs 89 to 91 ps after its clock
 pin at FF against 35 to 41 ps for the base slice (its Liberty views), and
