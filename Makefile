@@ -86,6 +86,16 @@ BLOCK_GDS := $(if $(filter dsc_top,$(LEVEL)),$(SLICE_BUILD)/7_eco.gds)
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS)
 GDS_EMPTY_CELLS := fakeram_256x64
 
+# One top layout serves both revisions: the final revision's top is the
+# base's routed top with the final slices' views. The base top's clock tree,
+# global route and ECO stages therefore time it with the final slices'
+# views as well, in corners ss_final and ff_final (flow/settings/dsc_top.tcl),
+# and wait for those views.
+ifeq ($(LEVEL)-$(TOP_START),dsc_top-)
+FINAL_VIEWS    := $(addprefix build/final/views/dsc_slice,_SS.lib _FF.lib)
+REPAIR_CORNERS := CORNERS="ss ff ss_final ff_final"
+endif
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -151,19 +161,19 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 $(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb
 	@test -f $@
 
-$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb FORCE
-	@$(HASH) $@ $< $(CTS_TCL) flow/scripts/reports.tcl flow/scripts/checks.tcl $(STAGE_TCL)$(CTS_WRAP_TCL)
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb $(FINAL_VIEWS) FORCE
+	@$(HASH) $@ $< $(CTS_TCL) flow/scripts/reports.tcl flow/scripts/checks.tcl $(STAGE_TCL)$(CTS_WRAP_TCL) $(FINAL_VIEWS)
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
-	$(OPENROAD_RUN) $(CTS_TCL) > $(LOGS)/5_cts.log 2>&1 \
+	$(REPAIR_CORNERS) $(OPENROAD_RUN) $(CTS_TCL) > $(LOGS)/5_cts.log 2>&1 \
 	  || (tail -20 $(LOGS)/5_cts.log; exit 1)
 	@cat $(BUILD_DIR)/reports/5_cts_summary.txt
 
-$(STAMPS)/grt.hash: $(BUILD_DIR)/5_cts.odb FORCE
-	@$(HASH) $@ $< flow/scripts/grt.tcl flow/scripts/reports.tcl $(STAGE_TCL)$(GRT_WRAP_TCL)
+$(STAMPS)/grt.hash: $(BUILD_DIR)/5_cts.odb $(FINAL_VIEWS) FORCE
+	@$(HASH) $@ $< flow/scripts/grt.tcl flow/scripts/reports.tcl $(STAGE_TCL)$(GRT_WRAP_TCL) $(FINAL_VIEWS)
 
 $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.hash
-	$(OPENROAD_RUN) $(GRT_TCL) > $(LOGS)/6_grt.log 2>&1 \
+	$(REPAIR_CORNERS) $(OPENROAD_RUN) $(GRT_TCL) > $(LOGS)/6_grt.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_grt.log; exit 1)
 	@grep -A12 "GRT-0096" $(LOGS)/6_grt.log | tail -4
 	@cat $(BUILD_DIR)/reports/6_grt_repair_summary.txt
@@ -242,13 +252,14 @@ $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
 endif
 
-$(STAMPS)/eco.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
+$(STAMPS)/eco.hash: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(FINAL_VIEWS) FORCE
 	@$(HASH) $@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/scripts/eco.tcl \
-	  flow/scripts/route_retry.tcl flow/scripts/reports.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)$(ECO_STEPS_TCL)
+	  flow/scripts/route_retry.tcl flow/scripts/reports.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)$(TOP_SCAN_TCL)$(ECO_STEPS_TCL) \
+	  $(FINAL_VIEWS)
 
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
-	$(OPENROAD_RUN) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1 \
+	$(REPAIR_CORNERS) $(OPENROAD_RUN) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1 \
 	  || (tail -20 $(LOGS)/7_eco.log; exit 1)
 	$(ECO_TRACE_RUN)
 	@cat $(BUILD_DIR)/reports/7_eco_changes.txt
@@ -370,6 +381,15 @@ ifeq ($(LEVEL),dsc_top)
 $(MACRO_VIEWS): FORCE
 	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice REVISION=$(SLICE_REVISION) BUILD_DIR=$(SLICE_BUILD) \
 	  VIEWS_DIR=$(VIEWS_DIR) TOP_START=
+endif
+
+# The final slice's views for the base top's repair corners, built once for
+# both files.
+ifneq ($(FINAL_VIEWS),)
+$(FINAL_VIEWS) &: FORCE
+	tools/final_rtl.sh
+	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice REVISION=final BUILD_DIR=build/final/dsc_slice \
+	  VIEWS_DIR=build/final/views TOP_START=
 endif
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,16 @@
 # ============================================================================
 # signoff_all.sh : both levels of both revisions to GDS, sign-off and own checks
 # ============================================================================
-# Three branches run side by side after the base slice and its views:
-#   base top     the top to GDS, its sign-off once the slice's has passed,
-#                then its own checks
-#   final slice  the final slice to GDS, the sign-off of both slices, then
-#                the checks of the slice level and of the final RTL
+# Four branches run side by side after the base slice's floorplan and power
+# grid, which the final slice starts from:
+#   base slice   the base slice to GDS and its views
+#   final slice  the final slice to GDS and its views, the sign-off of both
+#                slices, then the checks of the slice level and of the final
+#                RTL
+#   base top     the top placed once the base slice's views are written,
+#                then to GDS once the final slice's are too (its repair
+#                stages time it with both revisions' slices), its sign-off
+#                once the slice's has passed, then its own checks
 #   final top    once the base top and the final slice are built: the top
 #                with final slices to GDS, its sign-off and its own checks,
 #                and the hand-off views of both revisions beside them
@@ -53,11 +58,20 @@ after() {
 top_jobs=${SIGNOFF_JOBS:-6}
 slice_jobs=4
 
+# The base slice's power grid first: the final slice's floorplan reads it,
+# and two makes must not build it side by side.
+step slice-pdn make pdn LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
+
 # Slice to GDS through its ECO stage, and its views
-step slice-gds make eco-gds LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
-step slice-views make abstract LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
+base_slice() {
+  step slice-gds make eco-gds LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
+  step slice-views make abstract LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
+}
 
 base_top() {
+  after slice-views
+  step top-place make place LEVEL=dsc_top BUILD_DIR=build/dsc_top
+  after final-slice-views
   step top-gds make eco-gds LEVEL=dsc_top BUILD_DIR=build/dsc_top
   # checks of the database alone, beside the sign-off
   {
@@ -76,6 +90,9 @@ base_top() {
 final_slice() {
   local final=build/final
   step final-slice-gds make final-slice
+  step final-slice-views make abstract LEVEL=dsc_slice REVISION=final BUILD_DIR=$final/dsc_slice \
+    VIEWS_DIR=$final/views
+  after slice-gds
   step slice-signoff signoff run signoff/dsc_slice.toml -j "$slice_jobs" --out build/signoff/dsc_slice
   step final-slice-signoff signoff run signoff/dsc_slice_final.toml -j "$slice_jobs" \
     --out build/signoff/dsc_slice_final
@@ -120,6 +137,7 @@ final_top() {
   wait
 }
 
+base_slice &
 base_top &
 final_slice &
 final_top &
@@ -129,4 +147,4 @@ passed=$(grep -c '^pass ' "$dir/results")
 failed=$(grep -c '^fail ' "$dir/results")
 grep '^fail ' "$dir/results" | sed 's/^fail /failed: /'
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 32 ]

@@ -647,10 +647,14 @@ proc load_slew {net} {
 # than the relay span from the driver get a relay halfway (the root delay
 # buffers stood 89 um from the root buffer on route-5, 86.4 ps at SS).
 # Otherwise the loads beyond the span are split at the driver, and each
-# side gets a copy of the driver at its centroid (on route-7's tree with
-# relays, one BUFx16f drove aggregator FIFO gates 12 um and 88 um away,
-# 78.8 ps at the far one, and another 12 leaf buffers 44 to 58 um around
-# it, 59.5 ps). The upsizing that follows takes what is left.
+# side gets a copy of the driver beside it (on route-7's tree with relays,
+# one BUFx16f drove aggregator FIFO gates 12 um and 88 um away, 78.8 ps at
+# the far one, and another 12 leaf buffers 44 to 58 um around it, 59.5 ps).
+# A side whose centroid lies a span or more away is fed through a relay
+# halfway. Route-8 placed each copy at its side's centroid, on the driver's
+# input net: that net then ran 85 to 88 um to the copy, and the routed
+# copies' inputs read up to 96.2 ps at SS, where the placement wires had
+# read under 52 ps. The upsizing that follows takes what is left.
 proc load_centroid {loads} {
   set sum_x 0
   set sum_y 0
@@ -669,8 +673,50 @@ proc move_loads {loads net} {
   }
 }
 
+# Loads of one side moved to a source net at x, y, through a relay halfway
+# when their centroid lies a span or more away.
+proc feed_side {block side far_x far_y source x y} {
+  set distance [expr {abs($far_x - $x) + abs($far_y - $y)}]
+  if {$distance < $::span} {
+    move_loads $side $source
+    return ""
+  }
+  set relay [odb::dbInst_create $block $::relay_master clock_relay_span_$::relays]
+  set relay_net [odb::dbNet_create $block clock_relay_span_net_$::relays]
+  $relay_net setSigType CLOCK
+  $relay setLocation [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]
+  $relay setPlacementStatus PLACED
+  move_loads $side $relay_net
+  [$relay findITerm A] connect $source
+  [$relay findITerm Y] connect $relay_net
+  incr ::relays
+  return [format ", through relay %d halfway" [expr {$::relays - 1}]]
+}
+
+# Distance from a driver to its furthest clock load other than a slice's tap
+proc load_reach {net x y} {
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $reach
+}
+
 set relay_master [[ord::get_db] findMaster $cts_slice_buffer]
 set span [expr {$cts_relay_span * $dbu}]
+# Distance rule: a net is split when any clock load lies further than the
+# span from its driver, whatever the placement wires' slew reads. On
+# route-9 the three clock pins left over 60 ps at SS after routing (63.9 to
+# 67.5 ps) were far loads of relays, 68 to 72 um away, with the nets' other
+# loads at 16 to 31 um; the placement wires read them under 52 ps, and the
+# global routes of the same build read 60.5 to 79.5 ps. With a rule at one
+# and a half spans (trial route-10), the global routes still read 56 to
+# 60 ps at the loads of two nets reaching 55 to 56 um.
+set reach_limit $span
 set relays 0
 set copies 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -678,10 +724,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst [clock_buffers $block] {
     set net [[$inst findITerm Y] getNet]
     set input [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || $input eq "NULL" || [load_slew $net] <= $cts_sink_slew_target} {
+    if {$net eq "NULL" || $input eq "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
+    if {[load_slew $net] <= $cts_sink_slew_target && [load_reach $net $x $y] <= $reach_limit} {
+      continue
+    }
     set loads {}
     set far {}
     set block_load 0
@@ -719,8 +768,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     # Far loads are split at the driver along their wider spread. Each side
     # whose centroid lies over half the span away gets a copy of the driver
-    # there, fed from the driver's input. With no near load left, the driver
-    # itself moves to the last side.
+    # beside it, fed from the driver's input. With no near load left, the
+    # driver itself keeps the last side.
     set spread_x 0
     set spread_y 0
     foreach iterm $far {
@@ -758,23 +807,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach entry $sides {
       lassign $entry side far_x far_y
       incr index
-      if {$near_count == 0 && [llength $sides] == 2 && $index == 2} {
-        $inst setLocation $far_x $far_y
-        puts [format "cts: %s (%s) moved to its last %d loads, %.0f um" [$inst getName] [$master getName] \
-                [llength $side] [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}]]
+      if {$near_count == 0 && $index == [llength $sides]} {
+        set how [feed_side $block $side $far_x $far_y $net $x $y]
+        puts [format "cts: %s (%s) keeps its last %d loads, %.0f um away%s" [$inst getName] \
+                [$master getName] [llength $side] \
+                [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}] $how]
         continue
       }
       set copy [odb::dbInst_create $block $master clock_copy_$copies]
       set copy_net [odb::dbNet_create $block clock_copy_net_$copies]
       $copy_net setSigType CLOCK
-      $copy setLocation $far_x $far_y
+      $copy setLocation $x $y
       $copy setPlacementStatus PLACED
-      move_loads $side $copy_net
       [$copy findITerm A] connect $input
       [$copy findITerm Y] connect $copy_net
-      puts [format "cts: copy %d of %s (%s) for %d of its %d loads, %.0f um away" $copies [$inst getName] \
-              [$master getName] [llength $side] [llength $loads] \
-              [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}]]
+      set how [feed_side $block $side $far_x $far_y $copy_net $x $y]
+      puts [format "cts: copy %d of %s (%s) for %d of its %d loads, %.0f um away%s" $copies \
+              [$inst getName] [$master getName] [llength $side] [llength $loads] \
+              [expr {(abs($far_x - $x) + abs($far_y - $y)) / double($dbu)}] $how]
       incr copies
     }
     incr changed
@@ -786,7 +836,64 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "cts: $relays relays and $copies driver copies on long clock spans"
 
-proc upsize_tree {block} {
+# A buffer at its largest size that still drives its clock pins over the
+# target hands half its loads, split at the median of their wider spread,
+# to a copy beside it on its input net. On route-10 (trial) a BUFx16f drove
+# eight loads within 36 um, four of them copies of its loads' drivers, at
+# 57.5 ps on global routes.
+proc split_loads {block inst net worst} {
+  set input [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set loads {}
+        break
+      }
+      lappend loads $iterm
+    }
+  }
+  set master [$inst getMaster]
+  if {$input eq "NULL" || [llength $loads] < 2} {
+    puts [format "cts: %s (%s) drives clock pins at %.1f ps and has no larger size" [$inst getName] \
+            [$master getName] $worst]
+    return 0
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half {}
+  foreach entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {
+    lappend half [lindex $entry 1]
+  }
+  lassign [$inst getLocation] x y
+  set copy [odb::dbInst_create $block $master clock_copy_$::copies]
+  set copy_net [odb::dbNet_create $block clock_copy_net_$::copies]
+  $copy_net setSigType CLOCK
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  move_loads $half $copy_net
+  puts [format "cts: %s (%s) drives clock pins at %.1f ps at its largest size; copy %d beside it takes %d of its %d loads" \
+          [$inst getName] [$master getName] $worst $::copies [llength $half] [llength $loads]]
+  incr ::copies
+  return 1
+}
+
+proc upsize_tree {block {wires -placement}} {
   set upsized 0
   for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0
@@ -805,7 +912,9 @@ proc upsize_tree {block} {
       }
       set next [dict get $::cts_upsize $size]
       if {$next eq ""} {
-        puts [format "cts: %s (%s) drives clock pins at %.1f ps and has no larger size" [$inst getName] $master $worst]
+        if {[split_loads $block $inst $net $worst]} {
+          incr changed
+        }
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster BUF${next}_ASAP7_75t_$vt]
@@ -816,12 +925,12 @@ proc upsize_tree {block} {
       break
     }
     incr upsized $changed
-    estimate_parasitics -placement
+    estimate_parasitics $wires
   }
   return $upsized
 }
 
-puts "cts: [upsize_tree $block] tree buffers upsized for clock pin slew"
+puts "cts: [upsize_tree $block] tree buffers upsized or split for clock pin slew"
 
 # ----------------------------------------------------------------------------
 # Legal placement and constraints on the built tree
@@ -838,6 +947,24 @@ if {[upsize_tree $block]} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The placement wires take every clock net on M5, but the global router
+# puts them on M4 to M7 and round obstacles: on route-10 (trial) the global
+# routes read 56 to 60 ps at the inputs of the copies and level buffers on
+# one net of 8 loads within 36 um, which the placement wires read under
+# 52 ps. The tree is therefore routed globally here and its buffers sized
+# once more on those routes; the routes themselves are made again by the
+# global route stage.
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+set routed_upsized [upsize_tree $block -global_routing]
+puts "cts: $routed_upsized tree buffers upsized or split on global routes"
+if {$routed_upsized} {
+  detailed_placement
+}
+estimate_parasitics -placement
 set over_target 0
 set over_limit  0
 foreach pin [get_pins -hierarchical *] {

@@ -23,6 +23,26 @@ set macro_libs [dict create \
   tt [list $views_dir/dsc_slice_TT.lib] \
   ff [list $views_dir/dsc_slice_FF.lib]]
 
+# One top layout serves both revisions: the final revision's top is the
+# base's routed top with the final slices' views. The base top's repair
+# stages therefore time it with either revision's slices, in corners
+# ss_final and ff_final (the kit's SS and FF cells with the final slice's
+# views), named by CORNERS. On trial route-10, repaired against the base
+# views alone, the final slices' inputs asked for 85 to 91 ps of hold at
+# FF where the base's chip_q and reg_wdata inputs asked for 35 to 51 ps,
+# and the final top's ECO stage left hold at -2.1 ps.
+set final_views_dir [expr {[info exists ::env(FINAL_VIEWS_DIR)] ? $::env(FINAL_VIEWS_DIR) : "build/final/views"}]
+dict set macro_libs ss_final [list $final_views_dir/dsc_slice_SS.lib]
+dict set macro_libs tt_final [list $final_views_dir/dsc_slice_TT.lib]
+dict set macro_libs ff_final [list $final_views_dir/dsc_slice_FF.lib]
+# Such a corner (KIT_REVISION) takes the kit's cells of corner KIT.
+if {[info commands kit_corner_libs] eq ""} {
+  rename corner_libs kit_corner_libs
+  proc corner_libs {corner} {
+    return [kit_corner_libs [lindex [split $corner _] 0]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
