@@ -112,7 +112,7 @@ The findings are listed in the following table.
      - Views written per corner from an SDC without
        ``set_driving_cell``, the top's tree balanced against them, 6 ps of
        hold margin kept in the slice.
-     - Open. The slice's models of route-1 had been written without its
+     - The slice's models of route-1 had been written without its
        wires, 33 to 52 ps short in insertion at FF, which explained the
        -9.0 ps of flat hold on route-2. Flat timing of ``route-3``
        (``tools/check_flat_timing.py``) read -5.2 ps of hold at FF into
@@ -129,7 +129,11 @@ The findings are listed in the following table.
        port by port against the slice's own timing (specification section
        8.2). With them the top's own timing of route-5 reads -43.8 ps of
        hold at SS, as flat timing does. The top built on them (route-6)
-       stopped at global route, so the repair is not yet routed. Open.
+       stopped at global route; route-7 routed the repair. On ``route-11``
+       (commit ``dd62630``), whose repair stages time the top with both
+       revisions' slice views, flat timing at FF reads +30.5 ps into the
+       slices and +11.8 ps out of them on the base revision, and +20.0 ps
+       and +10.7 ps on the final (``runs/top_route11.rst``). Closed.
    * - R11
      - In ``shift`` the flow's timer passes no clock through gates held
        open, so gated flops get no hold repair.
@@ -141,6 +145,8 @@ The findings are listed in the following table.
        -32.8 ps flat on the same functional edge path as in R10. The slice's
        eight chains and the top's nine shift clean on the final netlists
        (``tools/check_scan_shift.py``, route-5 of the top: 3,690 cycles).
+       On ``route-11``: +2.7 ps at FF in ``shift`` at the top's sign-off
+       and +2.6 ps flat, and the top's chains shift 3,690 cycles clean.
    * - R12
      - Counting the SRAMs in utilization gives 52.5% after the final drop
        instead of 54%.
@@ -292,7 +298,11 @@ The findings are listed in the following table.
        pin (87.5 ps), the root buffer 89 um from the last root delay buffer
        (86.4 ps), clock-gate and leaf-buffer inputs in the channels (60.3 to
        76.8 ps) and, inside each slice, the root buffer behind the
-       correlator's ``g_store[2]`` gate (66.1 ps). Reopened.
+       correlator's ``g_store[2]`` gate (66.1 ps). Reopened. Route-8 left
+       13 pins over 60 ps (96.2 ps). On ``route-11`` (commit ``dd62630``,
+       ``runs/top_route11.rst``) no clock network pin reads over 60 ps at
+       SS, TT or FF: 58.2 ps at worst of 34,038 on the base revision and
+       58.6 ps of 37,170 on the final, both inside ``u_slice_0``. Closed.
    * - D6
      - The flow's nine-cycle multicycle on the slice hops gives a hop launched
        at the falling edge 9.44 ns, against the 5.0 ns that shift mode

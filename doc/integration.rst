@@ -54,29 +54,30 @@ The insertion of each clock from its port to the clock pins of the
 registers and banks at each level, from the hand-off reports
 (``LEVEL_CORNER.latency.rpt``, rising edges, the extracted wires of each
 corner), is given in the following table in ps, least to greatest. The
-top's figures cover its own registers; a slice's registers sit behind its
-``clk`` pin, which the top's tree reaches at about 265 ps at SS (the clock
-stage's target for the six slice pins, within 11 ps), so that the slices'
-own insertion adds to it. The greatest of the slice's own figures is at a
-bank's clock pin.
+least of the top's ``clk`` figures is at its own registers, and the
+greatest is the path through ``u_slice_5``'s ``clk`` pin (387.4 ps at SS)
+with the slice's own insertion added, as the report gives it. The top's
+tree reaches the six slice pins at 305 to 367 ps at SS on the clock stage's
+placement wires. The greatest of the slice's own figures is at a bank's
+clock pin.
 
 ====================  ===============  ===============  ===============
 Level, clock          SS               TT               FF
 ====================  ===============  ===============  ===============
 base slice, ``clk``   195.3 to 274.2   141.5 to 205.0   112.4 to 166.9
 final slice, ``clk``  200.4 to 276.6   145.5 to 208.1   115.5 to 170.6
-base top, ``clk``     401.9 to 567.8   304.4 to 436.6   250.5 to 363.1
-final top, ``clk``    401.9 to 561.9   304.4 to 433.1   250.5 to 361.2
-base top, ``hclk``    94.7 to 119.7    69.4 to 86.7     55.4 to 69.1
-final top, ``hclk``   94.2 to 119.7    69.4 to 86.7     55.4 to 69.1
+base top, ``clk``     437.8 to 616.2   333.6 to 477.1   274.9 to 397.9
+final top, ``clk``    437.8 to 618.6   333.6 to 479.9   274.9 to 401.3
+base top, ``hclk``    94.6 to 119.8    69.4 to 86.7     55.4 to 69.1
+final top, ``hclk``   94.3 to 119.8    69.4 to 86.7     55.4 to 69.1
 ====================  ===============  ===============  ===============
 
-The top's ``clk`` registers spread over 166 ps at SS by design: the
-registers that meet the slices are delayed to the slices' insertion, and
-those that meet the ports stay early. The two tops share their netlist,
-placement and routing, and differ only through the slices' views. The
-figures come from ``make handoff`` on ``route-8`` and ``final-route-2``
-with the final top of run ``final-top-2``.
+The top's ``clk`` registers spread widely by design: the registers that
+meet the slices are delayed to the slices' insertion, and those that meet
+the ports stay early. The two tops share their netlist, placement and
+routing, and differ only through the slices' views. The figures come from
+``make handoff`` on ``route-3``, ``route-11`` and ``final-route-2`` with
+the final top of run ``final-top-3`` (commit ``dd62630``).
 
 1.2 Timing models
 -----------------
@@ -90,8 +91,8 @@ Each corner's model is compared, port by port and clock by clock, with the
 top's own timing when it is written (report in
 ``reports/handoff_CORNER.tsv`` of the build folder), and the hand-off stops
 on a difference over 3 ps. All 1,329 arcs of each corner agree within
-0.0 ps, on ``route-8`` and on the final top of ``final-top-2``, as on
-``route-7``. Without the early arcs the models read every output's earliest
+0.0 ps, on ``route-11`` and on the final top of ``final-top-3``, as on
+``route-7`` and ``route-8``. On ``route-8``, without the early arcs the models read every output's earliest
 arrival late, by 29.7 to 38.0 ps on ``clk`` and 10.3 to 14.4 ps on ``hclk``
 at SS, and hold at the chip level would have been optimistic by as much.
 
@@ -205,7 +206,13 @@ power grid and M6 reservation, and is placed and routed in the base slice's
 floorplan database (``make final-slice``). The top with six final slices is
 the base top's routed database, with the same netlist, placement and
 routing, whose ECO stage is run again against the final slice's views
-(``make final-top``, in ``build/final/dsc_top``). The final slice's views
+(``make final-top``, in ``build/final/dsc_top``). Since one top layout
+serves both revisions, the base top's clock tree, global route and ECO
+stages time it with the final slice's views as well as the base's, in
+corners of their own (``ss_final`` and ``ff_final``): the final slice's
+inputs ask for up to 91 ps of hold after its clock pin at FF, where some
+of the base's ask for 35 ps, and its symbol outputs change up to 21 ps
+earlier. The final slice's views
 are written to ``build/final/views`` as the base's are, with early
 clock-to-output arcs checked against its own timing. The two revisions'
 slice abstracts have the same outline and pins and differ in their

@@ -21,3 +21,5 @@ final-top-2,984f35a,dsc_top_final,GDS and sign-off,16.5,0.0,2.3,0,0,3204.9,"make
 route-9,22c8f8b,dsc_top,"GDS (trial, not in the flow)",60.2,0.0,0.7,0,0,3197.5,"worktree of 22c8f8b with runs/top_route9_cts.diff: driver copies beside their drivers, relays on far sides (21 relays, 10 copies); 10 threads; GRT 16 extra iterations; DRT 12,551 to 0 in 9 iterations, 2 h 30 min; ECO 2 swaps; top clock network pins over 60 ps at SS 13 to 3 (worst 67.5 ps, far loads of two relays); sign-off fails record alone (figures differ from route-8's recorded ones), 28 pass; flat fails on clock slew alone (3 of 33,963 at SS, 1 at TT and FF), hold +0.7 ps at FF, edge +15.2/+42.5 ps"
 signoff-all-1,2667cd3,all,make signoff from an empty build folder,16.5,0.0,2.3,0,0,3204.9,"fresh clone, empty build/: part 1 at db32818 built base slice, base top and final slice and signed off both slices, stopped at the final top's ECO (no reports folder); part 2 at 2667cd3 in the same build: 27 of 29 steps pass, flat timing fails on clock slew at both revisions; SIGNOFF PASS at all four levels; all four databases byte-equal to route-3, route-8, final-route-2 and final-top-2; about 3 h 50 min from empty"
 route-10,c0a7f41,dsc_top,"GDS (trial, not in the flow)",60.0,0.0,3.7,0,0,3232.4,"worktree of c0a7f41 with runs/top_route10_cts.diff from route-8's placement: distance rule at one span, tree sized on global routes, largest buffers split (68 relays, 38 copies); CTS and GRT 4 threads (CTS equal on 6), DRT 12,439 to 0 in 9 iterations, 1 h 47 min on 6 threads; ECO 0 swaps; sign-off fails record alone (28 pass); flat timing PASSES (clock network pins at most 58.2 ps at SS, hold +3.7 ps, edge +17.9/+11.1 ps at FF); final top on it fails slack (hold -1.7 ps at FF, one endpoint)"
+route-11,dd62630,dsc_top,GDS and sign-off,51.6,0.0,2.7,0,0,3210.3,"route-10's clock stage in the flow; clock tree, global route and ECO stages timed with both revisions' slice views (corners ss_final and ff_final); synthesis to placement byte-equal to route-8; clock stage 55 min, 962 hold buffers; GRT 14 extra iterations, +71.3/+7.1 ps after repair (+5.3 ps with the final views); DRT 11,948 to 0 in 9 iterations, 1 h 49 min on 8 threads; ECO 0 swaps; SIGNOFF PASS (29 checks), port skew 54.4 ps, 196.1 mW; flat timing PASSES (clock network pins at most 58.2 ps at SS, hold +2.6 ps at FF, edge +30.5/+11.8 ps at FF); IR 2.376 %, 1.646 % at the slice pins' far ends; scan shift clean"
+final-top-3,dd62630,dsc_top_final,GDS and sign-off,51.6,0.0,2.7,0,0,3210.3,"make final-top on route-11: ECO 0 swaps, hold +2.7 ps at FF on the final views before and after (route-10: -10.2 ps before); SIGNOFF PASS (30 checks), 199.0 mW; flat timing PASSES (setup +1.7 ps, the final slice's own; hold +2.6 ps at FF, edge +20.0/+10.7 ps at FF; clock network pins at most 58.6 ps at SS of 37,170); IR 2.415 %, 1.738 % at the slice pins' far ends; scan shift clean (3,978 cycles)"

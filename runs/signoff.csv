@@ -29,31 +29,31 @@ dsc_slice_final,timed_endpoints,18312
 dsc_slice_final,wire_length_um,149650
 dsc_top,bench_chips_per_cycle,1
 dsc_top,bench_cycles,11835
-dsc_top,cell_area_um2,3204.92
+dsc_top,cell_area_um2,3210.31
 dsc_top,core_area_um2,89621.5
 dsc_top,die_area_um2,91012.8
 dsc_top,excepted_endpoints,491
 dsc_top,exceptions,12
-dsc_top,hold_slack_ns,0.002284
+dsc_top,hold_slack_ns,0.002653
 dsc_top,max_delays_ns,3.347
 dsc_top,period_ns,1.111
-dsc_top,power_mw,195.554
-dsc_top,setup_slack_ns,0.016525
+dsc_top,power_mw,196.096
+dsc_top,setup_slack_ns,0.051647
 dsc_top,synth_cells,14159
 dsc_top,timed_endpoints,21116
-dsc_top,wire_length_um,249761
+dsc_top,wire_length_um,250495
 dsc_top_final,bench_chips_per_cycle,1
 dsc_top_final,bench_cycles,11835
-dsc_top_final,cell_area_um2,3204.92
+dsc_top_final,cell_area_um2,3210.31
 dsc_top_final,core_area_um2,89621.5
 dsc_top_final,die_area_um2,91012.8
 dsc_top_final,excepted_endpoints,491
 dsc_top_final,exceptions,12
-dsc_top_final,hold_slack_ns,0.002288
+dsc_top_final,hold_slack_ns,0.002653
 dsc_top_final,max_delays_ns,3.347
 dsc_top_final,period_ns,1.111
-dsc_top_final,power_mw,198.501
-dsc_top_final,setup_slack_ns,0.016525
+dsc_top_final,power_mw,199.042
+dsc_top_final,setup_slack_ns,0.051647
 dsc_top_final,synth_cells,14159
 dsc_top_final,timed_endpoints,21116
-dsc_top_final,wire_length_um,249761
+dsc_top_final,wire_length_um,250495

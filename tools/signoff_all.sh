@@ -58,6 +58,13 @@ after() {
 top_jobs=${SIGNOFF_JOBS:-6}
 slice_jobs=4
 
+# SIGNOFF_RELEASE=1 makes each sign-off a release run (--release: every
+# check, nothing pending), as a release needs.
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+
 # The base slice's power grid first: the final slice's floorplan reads it,
 # and two makes must not build it side by side.
 step slice-pdn make pdn LEVEL=dsc_slice BUILD_DIR=build/dsc_slice
@@ -80,7 +87,7 @@ base_top() {
   } &
   # the slice's sign-off first, so that the top's levels check finds it
   after slice-signoff
-  step top-signoff signoff run signoff/dsc_top.toml -j "$top_jobs" --out build/signoff/dsc_top
+  step top-signoff signoff run signoff/dsc_top.toml -j "$top_jobs" "${release[@]}" --out build/signoff/dsc_top
   step flat-timing python3 tools/check_flat_timing.py
   step ir-pin-ends python3 tools/check_ir_pin_ends.py
   step ir-total python3 tools/check_ir_total.py
@@ -93,8 +100,8 @@ final_slice() {
   step final-slice-views make abstract LEVEL=dsc_slice REVISION=final BUILD_DIR=$final/dsc_slice \
     VIEWS_DIR=$final/views
   after slice-gds
-  step slice-signoff signoff run signoff/dsc_slice.toml -j "$slice_jobs" --out build/signoff/dsc_slice
-  step final-slice-signoff signoff run signoff/dsc_slice_final.toml -j "$slice_jobs" \
+  step slice-signoff signoff run signoff/dsc_slice.toml -j "$slice_jobs" "${release[@]}" --out build/signoff/dsc_slice
+  step final-slice-signoff signoff run signoff/dsc_slice_final.toml -j "$slice_jobs" "${release[@]}" \
     --out build/signoff/dsc_slice_final
   step loop-bound python3 tools/check_loop_bound.py
   step four-state python3 tools/check_four_state.py
@@ -125,7 +132,7 @@ final_top() {
   } &
   step handoff make handoff &
   after final-slice-signoff
-  step final-top-signoff signoff run signoff/dsc_top_final.toml -j "$top_jobs" \
+  step final-top-signoff signoff run signoff/dsc_top_final.toml -j "$top_jobs" "${release[@]}" \
     --out build/signoff/dsc_top_final
   step final-flat-timing python3 tools/check_flat_timing.py --top-out build/signoff/dsc_top_final \
     --slice-out build/signoff/dsc_slice_final --build build/checks/flat_timing_final

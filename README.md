@@ -14,53 +14,51 @@ The final revision adds Doppler-rate tracking to each slice, enabled per
 slice by `CONTROL.RATE_TRACK`, in the same outlines, pins and top
 floorplan; with the bit at 0 its soft symbols equal the base revision's.
 
-![The top with its six slices, routing layers M2 to M7 (route-8)](runs/dsc_top_small.png)
+![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
 The picture is drawn by `tools/gds_image.py` from the top's GDS of run
-`route-8`, with each slice's own layout merged.
+`route-11`, with each slice's own layout merged.
 
 ## Targets and results
 
 Both revisions are built and signed off with the project's flow and the
-machine's `signoff` command. Base revision: the slice of run `route-3`
-(record `runs/slice_route3.rst`, with the ECO stage's clock swap of commit
-`98cf8c8`) and the top of run `route-8` (flow at `be53ed7` with the ECO
-stage of `5078642`, record `runs/top_route8.rst`) give **SIGNOFF PASS** at
-both levels on one build (commit `9f3af27`, and again at commit `984f35a`
-on the same databases, with every GDS streamed again without dates). Final revision: the slice of
-run `final-route-2` (commit `b679034`, record `runs/final_route2.rst`) and
-the top with six final slices of run `final-top-2` (commit `984f35a`,
-record `runs/final_top2.rst`) give **SIGNOFF PASS** at both levels. The
-final top is the base top's routed database with the final slices' views
-(`make final-top`), so it shares the base top's netlist, placement and
-routing. `make` rebuilt `final-route-2`'s and `final-top-1`'s databases
-byte for byte (section 1 of `runs/final_top2.rst`). The final slice was
-signed off again at commit `984f35a` on its GDS streamed without dates.
-`make signoff` from an empty build folder (run `signoff-all-1`, commits
-`db32818` and `2667cd3`, record `runs/signoff_all_1.rst`) rebuilt all four
-databases byte for byte equal to these and gave SIGNOFF PASS at all four
-levels again, with every own check passing but flat timing. The project's flat
-timing fails on clock slew alone at both revisions. Figures that involve
-the banks rest on their typical-only view and are estimates. Sign-off
-figures are in `runs/signoff.csv`, and worst paths in
-`runs/top_route8_paths.txt`.
+machine's `signoff` command, all four levels on one build of commit
+`dd62630`. Base revision: the slice of run `route-3` (record
+`runs/slice_route3.rst`) and the top of run `route-11` (record
+`runs/top_route11.rst`) give **SIGNOFF PASS** at both levels. Final
+revision: the slice of run `final-route-2` (record `runs/final_route2.rst`)
+and the top with six final slices of run `final-top-3` (record
+`runs/top_route11.rst`, section 3) give **SIGNOFF PASS** at both levels.
+The final top is the base top's routed database with the final slices'
+views (`make final-top`), so it shares the base top's netlist, placement
+and routing; the base top's clock tree, global route and ECO stages time
+it with both revisions' slices. The project's flat timing passes on both
+revisions, and so do its other checks run on this build (scan shift, IR
+drop, hand-off views). The slices' databases are those that `make`
+rebuilt byte for byte from an empty build folder in run `signoff-all-1`
+(`runs/signoff_all_1.rst`); the tops were built by `make eco-gds
+LEVEL=dsc_top` and `make final-top` at `dd62630`, their synthesis to
+placement byte for byte route-8's. Figures that involve the banks rest on
+their typical-only view and are estimates. Sign-off figures are in
+`runs/signoff.csv`, and the worst paths of the base top and flat in
+`runs/top_route11_paths.txt`.
 
-| Target | Limit | Base slice (`route-3`) | Base top (`route-8`) | Base flat (`route-8`) | Final slice (`final-route-2`) | Final top (`final-top-2`) | Final flat (`final-top-2`) |
+| Target | Limit | Base slice (`route-3`) | Base top (`route-11`) | Base flat (`route-11`) | Final slice (`final-route-2`) | Final top (`final-top-3`) | Final flat (`final-top-3`) |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps | +16.5 ps | +16.5 ps | +1.7 ps | +16.5 ps | +1.7 ps |
-| Hold at FF | slack >= 0 | +6.4 ps | +2.3 ps | +2.3 ps | +6.3 ps | +2.3 ps | +2.3 ps |
-| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +18.1 ps out of the slices, +39.7 ps into them, at FF | | | +7.9 ps out of the slices, +23.8 ps into them, at FF |
-| Clock slew | at most 60 ps | 41.9 ps (register pins), no clock network pin over | 46.0 ps (register pins) | 96.2 ps at SS, 13 of 33,952 clock network pins over | 27.7 ps (register pins) | 46.0 ps (register pins) | 96.2 ps at SS, 12 of 37,084 clock network pins over |
+| Setup at SS, `clk` 1.111 ns | slack >= 0 | +23.0 ps | +51.6 ps | +23.0 ps | +1.7 ps | +51.6 ps | +1.7 ps |
+| Hold at FF | slack >= 0 | +6.4 ps | +2.7 ps | +2.6 ps | +6.3 ps | +2.7 ps | +2.6 ps |
+| Hold across the slice edge | at least 6 ps (specification 8.2) | | | +11.8 ps out of the slices, +30.5 ps into them, at FF | | | +10.7 ps out of the slices, +20.0 ps into them, at FF |
+| Clock slew | at most 60 ps | 41.9 ps (register pins), no clock network pin over | 41.7 ps (register pins) | 58.2 ps at SS, none of 34,038 clock network pins over | 27.7 ps (register pins) | 41.7 ps (register pins) | 58.6 ps at SS, none of 37,170 clock network pins over |
 | Signal slew | at most 320 ps | within | within | | within (281.4 ps) | within | |
-| Port-register skew | 5 % of the period | 18.3 ps | 20.2 ps | | 20.0 ps | 24.3 ps | |
+| Port-register skew | 5 % of the period (55.6 ps) | 18.3 ps | 54.4 ps | | 20.0 ps | 54.4 ps | |
 | Outline | 11,197.5 um2 slice, 91,013 um2 top | 129.6 x 86.4 um | 438.912 x 207.36 um | | the base's (frozen) | the base's (frozen, with the slices' places) | |
-| Cells | estimate 24,000 and 14,000; about 2,300 more per final slice | 28,954 synthesized, 31,131 routed | 14,159 synthesized, 17,705 routed | | 32,106 synthesized, 35,025 routed | the base's | |
+| Cells | estimate 24,000 and 14,000; about 2,300 more per final slice | 28,954 synthesized, 31,131 routed | 14,159 synthesized, 17,620 routed | | 32,106 synthesized, 35,025 routed | the base's | |
 | Utilization | 50 % base, about 54 % final | 52.9 % | | | 57.9 % planned, 58.8 % placed | | |
 | SLVT share | at most 28 % | 4.0 % | 1.1 % | | 6.6 % | 1.1 % | |
 | Static IR drop | 1 % slice, 2 % top, 3 % total | 0.69 % | 1.69 % | 2.38 %; 1.65 % at the slice pins' far ends | 0.70 % | 1.71 % | 2.42 %; 1.74 % at the slice pins' far ends |
 | Read-back rate | 1.0 chip per cycle | 1.000 | 1.000 | | 1.000 | 1.000 | |
 | Residual-phase loop | at most 14 cycles | 11 cycles | | | 11 cycles | | |
-| Power on the workload at TT | | 31.5 mW (22.2 mW banks) | 195.6 mW (the top's own 6.6 mW and six times the slice's) | | 32.0 mW (22.2 mW banks, `RATE_TRACK` at 0) | 198.5 mW (the top's own 6.6 mW and six times the final slice's) | |
+| Power on the workload at TT | | 31.5 mW (22.2 mW banks) | 196.1 mW (the top's own 7.2 mW and six times the slice's) | | 32.0 mW (22.2 mW banks, `RATE_TRACK` at 0) | 199.0 mW (the top's own 7.2 mW and six times the final slice's) | |
 | DRC, LVS | clean | clean | DRC 0 on 185 of 924 windows, LVS clean | | clean | DRC 0 on 185 of 924 windows, LVS clean | |
 | Scan chains | shift clean | 8 chains, clean | 9 chains, 3,690 cycles, clean | | 8 chains, 611 cycles, clean | 9 chains, 3,978 cycles, clean | |
 | Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % | | 90 %, 80 % | 87 %, 95 % | |
@@ -68,7 +66,11 @@ figures are in `runs/signoff.csv`, and worst paths in
 | Bit-off symbols | equal to the base's | | | | 3,240 of 3,240 equal on the netlists | | |
 
 The flat columns are `tools/check_flat_timing.py` on the top with its own
-revision's slices. Earlier runs are recorded in `runs/`: `route-7`
+revision's slices. Earlier runs are recorded in `runs/`: `route-8`
+(`runs/top_route8.rst`) signed off both tops with 13 clock network pins
+over 60 ps in flat timing (worst 96.2 ps), trial `route-10`
+(`runs/top_route10.rst`) passed flat timing on the base revision and left
+the final top 1.7 ps short of hold, `route-7`
 (`runs/top_route7.rst`) signed off open with 3 pins over the slew limit and
 47 clock network pins over 60 ps, `route-5` read -32.8 ps of flat hold out
 of the slices at FF, and `final-top-1` (`runs/final_top1.rst`) failed the
@@ -77,65 +79,41 @@ tracking.
 
 ## Status
 
-Release 1.0 has not been made: it needs `make signoff` from a clean
-checkout with an empty `build/` at the release commit, which rebuilds both
-levels of both revisions and signs them off in one run. Its rehearsal, run
-`signoff-all-1` (`runs/signoff_all_1.rst`), began in a fresh clone of
-commit `db32818` with an empty build folder, built the base slice, the base
-top and the final slice and signed off both slices, and stopped at the
-final top's ECO stage on a reports folder that no rule made. With that
-fixed (commit `2667cd3`) it ran again in the same clone and build folder:
-27 of 29 steps passed, the two failures being flat timing on clock slew
-(below), all four databases were byte for byte those of the signed-off
-build, and every level gave SIGNOFF PASS. A whole run from an empty folder
-takes about 3 h 50 min on this machine.
+Release 1.0 has not been made: it needs `SIGNOFF_RELEASE=1 make signoff`
+from a clean checkout with an empty `build/` at the release commit, which
+rebuilds both levels of both revisions and signs them off in one run, each
+sign-off with `--release`. A release sign-off of the base slice at
+`dd62630` on its signed-off database gave SIGNOFF PASS (29 checks). The
+release's rehearsal, run `signoff-all-1` (`runs/signoff_all_1.rst`), rebuilt the four databases of
+the flow before `dd62630` byte for byte from an empty build folder and gave
+SIGNOFF PASS at every level. Since `dd62630` the base top waits for the
+final slice's views and its clock stage takes 55 minutes, so a whole run is
+expected to take about 5 hours on this machine; `make signoff` at
+`dd62630` has not been run from an empty folder.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size and of the final revision (as patches in `eco/`),
 both testbenches on both revisions (every run passes, with mutants and
 coverage in CI), constraints for both modes, both levels of both revisions
-routed to GDS with SIGNOFF PASS, flat setup and hold at SS, TT and FF in
-both modes with at least 6 ps across the slice edge, slew under 320 ps at
-every pin, scan shift through every chain, the drop at the slice pins' far
-ends, the bit-off comparison on the netlists, and the hand-off views of
-both levels of both revisions (`make handoff`, `doc/integration.rst`).
+routed to GDS with SIGNOFF PASS on one build, flat setup and hold at SS,
+TT and FF in both modes with at least 6 ps across the slice edge, clock
+slew under 60 ps at every clock network pin of both revisions, slew under
+320 ps at every pin, scan shift through every chain, the drop at the slice
+pins' far ends, the bit-off comparison on the netlists, and the hand-off
+views of both levels of both revisions (`make handoff`,
+`doc/integration.rst`).
 
 Open:
 
-* Clock slew at every clock network pin (flat timing, both revisions): 13
-  of 33,952 pins read over 60 ps at SS on `route-8` (8 at TT and FF),
-  worst 96.2 ps at `clock_copy_5/A`, and 12 of 37,084 on the final top.
-  Three attempts have each left some: the ECO stage's swaps of clock
-  drivers (route-7: 54 pins to 41, worst 112.3 ps), relays on long spans
-  with sizing for every clock pin (26 pins over 52 ps at placement on
-  route-7's placement), and on route-8 driver copies beside the relays,
-  with the slice's gate swapped (13 pins). The pins left are the inputs of
-  copies made for single far clock gates, 85 to 88 um from their parent's
-  net, the two buffers whose loads they took, and three aggregator gates;
-  the clock stage's own sizing read them under 52 ps with placement wires
-  (section 2 of `runs/top_route8.rst`). A fourth attempt ran as a trial
-  that is not in this commit's flow (run `route-9`, record
-  `runs/top_route9.rst`, change in `runs/top_route9_cts.diff`): copies
-  beside their drivers, with relays on far sides, left 3 pins over 60 ps
-  at SS (67.5 ps) and 1 at TT and FF, each the far load of a relay, with
-  every sign-off check passing but `record` (its figures are not route-8's)
-  and hold at +0.7 ps. A fifth attempt, trial run `route-10` (record
-  `runs/top_route10.rst`, change in `runs/top_route10_cts.diff`, not in
-  this commit's flow either), splits every clock net with a load over
-  40 um from its driver, routes the tree globally inside the clock stage
-  and sizes it on those routes, and splits the largest buffers still
-  over 52 ps: on the base revision flat timing passes (no clock network
-  pin over 60 ps, worst 58.2 ps at SS; hold +3.7 ps, +17.9 ps into and
-  +11.1 ps out of the slices at FF) and the top signs off but for
-  `record`, whose figures are route-8's. The final revision's top on it
-  misses hold by 1.7 ps at FF on one path out of a final slice, since the
-  top's hold repair sees the base slice's views only; that is to be
-  mended before the change enters the flow.
 * The final revision's cell count: 3,152 cells over the base slice against
   a budget of about 2,300, and 57.9 % utilization against the planned 54 %
   (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
   with weak symbols, concerns the frozen base).
 * Release 1.0 (above).
+* Thin margins on route-11: the top's port-register skew is 54.4 ps
+  against the 55.6 ps allowed (route-8: 20.2 ps), since the clock stage's
+  relays and copies come after it balances the six slice pins, which now
+  lie 305 to 367 ps from the `clk` port at SS; flat hold at FF is +2.6 ps.
 * The top's channelizer streams are written for bit-exact comparison
   through the top, and a probe found most of their symbols outside their
   decision regions at the slots' settings after the second interval
@@ -166,11 +144,11 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make handoff` | the hand-off views of both levels of both revisions in `build/handoff/base` and `build/handoff/final`: the top's abstract, netlist, func SDC, SPEF and timing model per corner, with early clock-to-output arcs and their check on both clocks against the top's own timing, and GDS; the slice's partition views, netlist, SDC, SPEF and GDS; clock insertion per level and corner (`make handoff-level LEVEL=...` for one level) |
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
-| `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`) |
+| `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`). The base top's clock tree, global route and ECO stages time the top with the final slice's views too (corners `ss_final` and `ff_final`), so `make gds LEVEL=dsc_top` builds the final slice and its views first |
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
-| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in three branches side by side (base top, final slice, final top; logs and results in `build/signoff_all/`); about 4 hours from an empty build folder, outside CI |
+| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in four branches side by side after the base slice's power grid (base slice, final slice, base top, final top; the base top is placed while the final slice is built, and its clock tree waits for the final slice's views; logs and results in `build/signoff_all/`); about 5 hours from an empty build folder, outside CI. `SIGNOFF_RELEASE=1 make signoff` makes each of the four sign-offs a release run (`--release`: every check, nothing pending) |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage is redone when the content of its inputs changes. Each build runs on
