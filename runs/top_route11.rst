@@ -99,6 +99,9 @@ PASS with 28 checks, and ``signoff/dsc_slice_final.toml`` SIGNOFF PASS with
 A release run of the base slice's sign-off (``signoff run
 signoff/dsc_slice.toml --release -j 6``), which runs every check and allows
 nothing pending, gave SIGNOFF PASS with 29 checks, ``record`` among them.
+After the tops' figures were recorded, release runs of both tops'
+sign-offs (``--release -j 5``, side by side) gave SIGNOFF PASS with 30
+checks at the base top and 31 at the final top, ``record`` passing.
 
 ``signoff run signoff/dsc_top.toml -j 6 --record`` on route-11 gave
 **SIGNOFF PASS**, 29 checks passed (``record`` wrote its figures to

@@ -82,8 +82,9 @@ tracking.
 Release 1.0 has not been made: it needs `SIGNOFF_RELEASE=1 make signoff`
 from a clean checkout with an empty `build/` at the release commit, which
 rebuilds both levels of both revisions and signs them off in one run, each
-sign-off with `--release`. A release sign-off of the base slice at
-`dd62630` on its signed-off database gave SIGNOFF PASS (29 checks). The
+sign-off with `--release`. Release sign-offs at `dd62630` of the signed-off
+databases gave SIGNOFF PASS at the base slice (29 checks), the base top
+(30) and the final top (31), `record` among them. The
 release's rehearsal, run `signoff-all-1` (`runs/signoff_all_1.rst`), rebuilt the four databases of
 the flow before `dd62630` byte for byte from an empty build folder and gave
 SIGNOFF PASS at every level. Since `dd62630` the base top waits for the
