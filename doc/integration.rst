@@ -14,7 +14,9 @@ in two revisions that share one top floorplan (section 3). ``make handoff``
 writes the views of both levels of both revisions from their final
 databases (``7_eco``), each timing corner in a session of its own, into
 ``build/handoff/base/`` and ``build/handoff/final/``. The files of each
-revision are listed in the following table.
+revision are listed in the following table. Release 1.0 is commit
+``4ec75f5``; its views are those that ``make signoff`` wrote from an empty
+build folder in run ``signoff-all-2`` (``runs/release_1_0.rst``).
 
 ===================================  ===========================================
 File                                 Content

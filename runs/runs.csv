@@ -23,3 +23,4 @@ signoff-all-1,2667cd3,all,make signoff from an empty build folder,16.5,0.0,2.3,0
 route-10,c0a7f41,dsc_top,"GDS (trial, not in the flow)",60.0,0.0,3.7,0,0,3232.4,"worktree of c0a7f41 with runs/top_route10_cts.diff from route-8's placement: distance rule at one span, tree sized on global routes, largest buffers split (68 relays, 38 copies); CTS and GRT 4 threads (CTS equal on 6), DRT 12,439 to 0 in 9 iterations, 1 h 47 min on 6 threads; ECO 0 swaps; sign-off fails record alone (28 pass); flat timing PASSES (clock network pins at most 58.2 ps at SS, hold +3.7 ps, edge +17.9/+11.1 ps at FF); final top on it fails slack (hold -1.7 ps at FF, one endpoint)"
 route-11,dd62630,dsc_top,GDS and sign-off,51.6,0.0,2.7,0,0,3210.3,"route-10's clock stage in the flow; clock tree, global route and ECO stages timed with both revisions' slice views (corners ss_final and ff_final); synthesis to placement byte-equal to route-8; clock stage 55 min, 962 hold buffers; GRT 14 extra iterations, +71.3/+7.1 ps after repair (+5.3 ps with the final views); DRT 11,948 to 0 in 9 iterations, 1 h 49 min on 8 threads; ECO 0 swaps; SIGNOFF PASS (29 checks), port skew 54.4 ps, 196.1 mW; flat timing PASSES (clock network pins at most 58.2 ps at SS, hold +2.6 ps at FF, edge +30.5/+11.8 ps at FF); IR 2.376 %, 1.646 % at the slice pins' far ends; scan shift clean"
 final-top-3,dd62630,dsc_top_final,GDS and sign-off,51.6,0.0,2.7,0,0,3210.3,"make final-top on route-11: ECO 0 swaps, hold +2.7 ps at FF on the final views before and after (route-10: -10.2 ps before); SIGNOFF PASS (30 checks), 199.0 mW; flat timing PASSES (setup +1.7 ps, the final slice's own; hold +2.6 ps at FF, edge +20.0/+10.7 ps at FF; clock network pins at most 58.6 ps at SS of 37,170); IR 2.415 %, 1.738 % at the slice pins' far ends; scan shift clean (3,978 cycles)"
+signoff-all-2,4ec75f5,all,"release 1.0: SIGNOFF_RELEASE=1 make signoff from a clean checkout",51.6,0.0,2.7,0,0,3210.3,"fresh clone of 4ec75f5 (flow of dd62630) beside the locked limits, empty build/: 32 of 32 steps pass; SIGNOFF PASS with --release at all four levels (29, 30, 30 and 31 checks, lock and record passing); flat timing passes on both revisions; every database, GDS, DEF and SPEF equal to route-3, route-11, final-route-2 and final-top-3 (final slice odb bytes from 6_grt on differ, guides, DEF, SPEF and GDS equal); 6 h 15 min"

@@ -21,24 +21,28 @@ The picture is drawn by `tools/gds_image.py` from the top's GDS of run
 
 ## Targets and results
 
-Both revisions are built and signed off with the project's flow and the
-machine's `signoff` command, all four levels on one build of commit
-`dd62630`. Base revision: the slice of run `route-3` (record
-`runs/slice_route3.rst`) and the top of run `route-11` (record
-`runs/top_route11.rst`) give **SIGNOFF PASS** at both levels. Final
+This is **release 1.0**, commit `4ec75f5` (its flow, RTL, patches,
+constraints and tools are those of `dd62630`; the commits after it change
+documents and run records only). `SIGNOFF_RELEASE=1 make signoff` in a
+clean checkout of that commit with an empty `build/` (run
+`signoff-all-2`, record `runs/release_1_0.rst`) built both levels of both
+revisions to GDS and gave **SIGNOFF PASS** with `--release` at all four
+levels, and every own check of the project passed (32 steps of 32). Its GDS,
+DEF, SPEF (but for the date line) and hand-off views equal, byte for byte,
+those of the runs below, and so do its databases but the final slice's
+from global route on, whose bytes differ with the same guides and layout;
+the runs' figures are therefore the release's. Base
+revision: the slice of run `route-3` (record `runs/slice_route3.rst`) and
+the top of run `route-11` (record `runs/top_route11.rst`). Final
 revision: the slice of run `final-route-2` (record `runs/final_route2.rst`)
 and the top with six final slices of run `final-top-3` (record
-`runs/top_route11.rst`, section 3) give **SIGNOFF PASS** at both levels.
-The final top is the base top's routed database with the final slices'
-views (`make final-top`), so it shares the base top's netlist, placement
-and routing; the base top's clock tree, global route and ECO stages time
-it with both revisions' slices. The project's flat timing passes on both
-revisions, and so do its other checks run on this build (scan shift, IR
-drop, hand-off views). The slices' databases are those that `make`
-rebuilt byte for byte from an empty build folder in run `signoff-all-1`
-(`runs/signoff_all_1.rst`); the tops were built by `make eco-gds
-LEVEL=dsc_top` and `make final-top` at `dd62630`, their synthesis to
-placement byte for byte route-8's. Figures that involve the banks rest on
+`runs/top_route11.rst`, section 3). The final top is the base top's routed
+database with the final slices' views (`make final-top`), so it shares the
+base top's netlist, placement and routing; the base top's clock tree,
+global route and ECO stages time it with both revisions' slices. The
+project's flat timing passes on both revisions, and so do its other checks
+(scan shift, IR drop, loop bound, bit-off comparison on the netlists,
+hand-off views). Figures that involve the banks rest on
 their typical-only view and are estimates. Sign-off figures are in
 `runs/signoff.csv`, and the worst paths of the base top and flat in
 `runs/top_route11_paths.txt`.
@@ -79,18 +83,11 @@ tracking.
 
 ## Status
 
-Release 1.0 has not been made: it needs `SIGNOFF_RELEASE=1 make signoff`
-from a clean checkout with an empty `build/` at the release commit, which
-rebuilds both levels of both revisions and signs them off in one run, each
-sign-off with `--release`. Release sign-offs at `dd62630` of the signed-off
-databases gave SIGNOFF PASS at the base slice (29 checks), the base top
-(30) and the final top (31), `record` among them. The
-release's rehearsal, run `signoff-all-1` (`runs/signoff_all_1.rst`), rebuilt the four databases of
-the flow before `dd62630` byte for byte from an empty build folder and gave
-SIGNOFF PASS at every level. Since `dd62630` the base top waits for the
-final slice's views and its clock stage takes 55 minutes, so a whole run is
-expected to take about 5 hours on this machine; `make signoff` at
-`dd62630` has not been run from an empty folder.
+Release 1.0 is made: commit `4ec75f5`, run `signoff-all-2`
+(`runs/release_1_0.rst`), from a clean checkout with an empty build
+folder in 6 h 15 min on this machine. Its rehearsal, run `signoff-all-1`
+(`runs/signoff_all_1.rst`), had rebuilt the flow's databases before
+`dd62630`.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size and of the final revision (as patches in `eco/`),
@@ -100,9 +97,9 @@ routed to GDS with SIGNOFF PASS on one build, flat setup and hold at SS,
 TT and FF in both modes with at least 6 ps across the slice edge, clock
 slew under 60 ps at every clock network pin of both revisions, slew under
 320 ps at every pin, scan shift through every chain, the drop at the slice
-pins' far ends, the bit-off comparison on the netlists, and the hand-off
+pins' far ends, the bit-off comparison on the netlists, the hand-off
 views of both levels of both revisions (`make handoff`,
-`doc/integration.rst`).
+`doc/integration.rst`), and release 1.0.
 
 Open:
 
@@ -110,7 +107,6 @@ Open:
   a budget of about 2,300, and 57.9 % utilization against the planned 54 %
   (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
   with weak symbols, concerns the frozen base).
-* Release 1.0 (above).
 * Thin margins on route-11: the top's port-register skew is 54.4 ps
   against the 55.6 ps allowed (route-8: 20.2 ps), since the clock stage's
   relays and copies come after it balances the six slice pins, which now
@@ -149,7 +145,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
-| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in four branches side by side after the base slice's power grid (base slice, final slice, base top, final top; the base top is placed while the final slice is built, and its clock tree waits for the final slice's views; logs and results in `build/signoff_all/`); about 5 hours from an empty build folder, outside CI. `SIGNOFF_RELEASE=1 make signoff` makes each of the four sign-offs a release run (`--release`: every check, nothing pending) |
+| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in four branches side by side after the base slice's power grid (base slice, final slice, base top, final top; the base top is placed while the final slice is built, and its clock tree waits for the final slice's views; logs and results in `build/signoff_all/`); 6 h 15 min from an empty build folder in release 1.0, outside CI. `SIGNOFF_RELEASE=1 make signoff` makes each of the four sign-offs a release run (`--release`: every check, nothing pending) |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage is redone when the content of its inputs changes. Each build runs on
