@@ -150,6 +150,10 @@ REG_DROPS = 0x09
 REG_INTERVALS = 0x0A
 REG_ID = 0x0F
 
+# Release 1.1 rounds the integral path of the loop and reads 1 in ID.MINOR.
+RELEASES = ("1.0", "1.1")
+ID_MINOR_SHIFT = 16
+
 WRITABLE_MASK = {
     REG_CONTROL: 0x0000_0101,
     REG_FORMAT: 0x001F_0F73,
@@ -170,8 +174,11 @@ def strobe_mask(strobe):
 class SliceRegisters:
     """Read-write fields and reset values, without the status side effects."""
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=4, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {RELEASES}")
         self.taps = taps
+        self.minor = RELEASES.index(release)
         self.reset()
 
     def reset(self):
@@ -188,7 +195,7 @@ class SliceRegisters:
         if address in self.words:
             return self.words[address]
         if address == REG_ID:
-            return 0x0100 | self.taps
+            return (self.minor << ID_MINOR_SHIFT) | 0x0100 | self.taps
         return 0
 
     def settings(self):
@@ -232,10 +239,13 @@ class SliceModel:
     window of possible first lost words can reach.
     """
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=4, release="1.0"):
         if taps not in (2, 3, 4):
             raise ValueError("taps must be 2, 3 or 4")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {RELEASES}")
         self.taps = taps
+        self.release = release
         self.ahead, self.behind = tap_split(taps)
         self.sine = sine_table()
         self.coefficients = self._coefficient_table()
@@ -279,6 +289,13 @@ class SliceModel:
         while (complete * INTERVAL_CHIPS + PILOT_CHIPS) <= chip_count:
             complete += 1
         return list(range(self.behind, complete - self.ahead))
+
+    def integral_step(self, error, shift):
+        """Release 1.0 takes the floor of the scaled error into I, which
+        biases I by about -1/2 a symbol. Release 1.1 rounds it."""
+        if self.release == "1.0":
+            return error >> shift
+        return rounded_shift(error, shift)
 
     def sine_cosine(self, theta):
         i8 = (theta >> 8) & 0xFF
@@ -360,7 +377,8 @@ class SliceModel:
                     symbols.append(Symbol(sym_i, sym_q, weight, k, n // sf))
                     if not cfg.loop_open:
                         error = sgn(sym_i) * sym_q - sgn(sym_q) * sym_i
-                        loop.integrator = sat16(loop.integrator + (error >> cfg.ki_shift))
+                        loop.integrator = sat16(loop.integrator
+                                                + self.integral_step(error, cfg.ki_shift))
                         update = sat16(loop.integrator + (error >> cfg.kp_shift))
                         loop.pending.append((loop.chip + LOOP_DELAY, update))
             loop.chip += 1
@@ -743,7 +761,7 @@ class FinalRegisters(SliceRegisters):
 
     def read(self, address):
         if address == REG_ID:
-            return (REVISION_FINAL << 8) | self.taps
+            return (self.minor << ID_MINOR_SHIFT) | (REVISION_FINAL << 8) | self.taps
         if address == REG_RATE:
             return self.words[REG_RATE]
         return super().read(address)
@@ -848,7 +866,8 @@ class FinalSliceModel(SliceModel):
                             if not held:
                                 loop.third = sat(loop.third + error, THIRD_BITS)
                         else:
-                            loop.integrator = sat16(loop.integrator + (error >> cfg.ki_shift))
+                            loop.integrator = sat16(loop.integrator
+                                                    + self.integral_step(error, cfg.ki_shift))
                             loop.third = 0
                         update = sat16(loop.integrator + (error >> cfg.kp_shift))
                         loop.pending.append((loop.chip + LOOP_DELAY, update))
