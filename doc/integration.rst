@@ -177,22 +177,22 @@ arrival inside the top (the sign-off command's ``at_mean_arrival``), so the
 chip's own insertion to the neighbouring registers must match the top's
 (section 1.1). Every minimum delay is 0.
 
-=====================================  =======  ====================================
-Ports                                  Clock    Outside the block
-=====================================  =======  ====================================
-``ch_i``, ``ch_q``, ``ch_valid``,      ``clk``  444 ps of 1,111 ps before the edge
+=====================================  ========  ====================================
+Ports                                  Clock     Outside the block
+=====================================  ========  ====================================
+``ch_i``, ``ch_q``, ``ch_valid``,      ``clk``   444 ps of 1,111 ps before the edge
 ``ch_pilot``, ``ch_slot`` (inputs)
-``fec_ready`` (inputs)                 ``clk``  556 ps
-``fec_i``, ``fec_q``, ``fec_weight``,  ``clk``  556 ps after the block's output
+``fec_ready`` (inputs)                 ``clk``   556 ps
+``fec_i``, ``fec_q``, ``fec_weight``,  ``clk``   556 ps after the block's output
 ``fec_slice``, ``fec_valid``
 (outputs)
-AHB inputs, ``hresetn`` among them     ``hclk`` 1,125 ps of 2,500 ps
-``ahb_readyout``, ``ahb_rdata``,       ``hclk`` 1,125 ps
+AHB inputs, ``hresetn`` among them     ``hclk``  1,125 ps of 2,500 ps
+``ahb_readyout``, ``ahb_rdata``,       ``hclk``  1,125 ps
 ``ahb_resp`` (outputs)
-``scan_en``, ``test_mode``             ``clk``  444 ps
-``scan_in``, ``scan_out``              both     444 ps in ``func``; 3,000 ps of
-                                                10,000 ps in ``shift``
-=====================================  =======  ====================================
+``scan_en``, ``test_mode``             ``clk``   444 ps
+``scan_in``, ``scan_out``              both      444 ps in ``func``; 3,000 ps of
+                                                 10,000 ps in ``shift``
+=====================================  ========  ====================================
 
 3 Revisions
 ===========

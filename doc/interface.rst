@@ -113,7 +113,7 @@ Address  Name               Access  Contents
 0x08     ``STATUS``         ro      state and sticky error flags
 0x09     ``DROPS``          rw0     count of dropped intervals
 0x0A     ``INTERVALS``      ro      count of intervals read
-0x0F     ``ID``             ro      revision and tap count
+0x0F     ``ID``             ro      release, revision and tap count
 =======  =================  ======  ==========================================
 
 The fields of each register are listed in the following table.
@@ -142,6 +142,8 @@ DROPS        15:0     ``DROPS``       0       dropped intervals, saturating
 INTERVALS    15:0     ``INTERVALS``   0       intervals read, wrapping
 ID           7:0      ``TAPS``        taps    ``INTERP_TAPS``
 ID           15:8     ``REVISION``    1       1 for the base revision
+ID           19:16    ``MINOR``       1       release within the revision,
+                                              1 for release 1.1
 ===========  =======  ==============  ======  ================================
 
 ``STATUS`` bits 2 and 3 are cleared by a write of 1 to the bit (byte 0
@@ -150,6 +152,18 @@ the counter, whatever the data. A read never clears it.
 ``FORMAT``, ``LOOP`` and ``FREQ`` are sampled when an interval's first pilot
 chip is written, and the values travel with that interval to the reader
 (specification section 3.7). ``SEED`` is sampled at each superframe start.
+
+``ID`` is read only and constant. ``MINOR`` reads 1 in release 1.1 of both
+revisions and 0 in release 1.0, whose rounding of the loop filter differs
+(specification section 10). With four taps, ``ID`` reads as given in the
+following table.
+
+========  ============  ============
+Release   Base          Final
+========  ============  ============
+1.0       0x0000_0104   0x0000_0204
+1.1       0x0001_0104   0x0001_0204
+========  ============  ============
 
 The final revision adds the fields in the following table (specification
 sections 6.8 and 6.9). ``RATE_TRACK`` and ``KR_SHIFT`` are then sampled with

@@ -289,12 +289,14 @@ chip s, in order:
    ``LOOP_OPEN`` of the interval is 0, the phase error of the symbol's soft
    output (sym_i, sym_q) is e = sgn(sym_i) sym_q - sgn(sym_q) sym_i, where
    sgn(x) is +1 for x >= 0 and -1 otherwise. Then
-   I becomes sat16(I + floor(e / 2^KI_SHIFT)), and the correction
+   I becomes sat16(I + rnd(e, KI_SHIFT)), and the correction
    u = sat16(I + floor(e / 2^KP_SHIFT)), with the new I, is added to the
    pending list for chip s + 11.
 
-sat16 limits to -32,768 to 32,767. How the chip numbers advance over lost
-chips is free, because the loop is cleared before the next read. The correction from a symbol therefore
+sat16 limits to -32,768 to 32,767, and rnd(x, s) = floor((x + h) / 2^s),
+with h = 2^(s-1) for s >= 1 and h = 0 for s = 0, rounds half up. Release
+1.0 took floor(e / 2^KI_SHIFT) into I (section 10). How the chip numbers
+advance over lost chips is free, because the loop is cleared before the next read. The correction from a symbol therefore
 applies from the eleventh chip after that symbol's last chip, whatever the
 output stalls. The loop is cleared (theta, I and v to 0, the pending list
 emptied, s back to 0) when the slice is enabled, and when the read of an
@@ -317,6 +319,64 @@ Cycle      Stage
 9 to 10    sin and cos lookup, registered fan-out
 11         correction applied at the derotator
 =========  ===================================================
+
+The rounding is bit ``KI_SHIFT`` - 1 of e, taken from the shifter that
+gives floor(e / 2^KI_SHIFT) and added as a carry-in to the 17-bit integral
+add of cycle 6. The add keeps its width and its cycle, and the NCO's
+three-input accumulate of cycle 8 is unchanged, so the loop takes 11 cycles
+in both releases against the bound of 14.
+
+The loop's lock on weak symbols is given in the following table for both
+releases. The figures come from ``python3 model/loop_lock.py``, which runs
+the reference model at the reset shifts (3, 8 and 16) over 20 intervals of
+a carrier with a constant envelope and no Doppler, for seeds 1 to 6. M is
+the mean of ``|sym_i|`` and ``|sym_q|`` with the loop locked. A symbol is
+wrong when its phase lies 45 degrees or more from the symbol sent. SER is
+the mean over the seeds, with their range in parentheses for release
+1.0, and the error is the mean phase error of the symbols that are not
+wrong. In release 1.1 the seeds of a point differ by at most 0.03.
+The base revision's figures are also those of the final revision with
+``RATE_TRACK`` at 0 (section 6). With ``RATE_TRACK`` at 1 in every
+interval the symbols are the same in both releases.
+
+======  =========  =====  ===================  ========  ===========  ========  =============
+SF      Chip SNR   M      SER,                 SER,      Error,       SER,      Error,
+        (dB)              release 1.0          1.1       1.1 (deg)    rt at 1   rt at 1 (deg)
+======  =========  =====  ===================  ========  ===========  ========  =============
+2       16.5       899    0.00                 0.00      0.0          0.00      0.0
+2       16.5       172    0.35 (0 to 0.72)     0.00      0.6          0.01      0.3
+4       16.5       86     0.56 (0 to 0.72)     0.00      1.1          0.00      0.7
+8       16.5       43     0.45 (0 to 0.72)     0.00      2.2          0.00      1.0
+16      16.5       22     0.67 (0.64 to 0.72)  0.00      3.5          0.00      0.9
+2       +3         907    0.54 (0.06 to 0.85)  0.05      0.0          0.05      0.0
+16      -3         211    0.70 (0.64 to 0.74)  0.01      0.1          0.01      0.1
+======  =========  =====  ===================  ========  ===========  ========  =============
+
+Release 1.0's floor added about -0.5 to I per symbol for an error spread
+about 0. I then ran until the loop held a standing error of about
+2^(``KI_SHIFT`` - 1) in e, 4.1 degrees at M 899, which weak symbols cannot
+give, so they lost lock. With the rounding I holds at every point of the
+table in both revisions.
+
+The proportional term keeps the floor. It is not summed, so its floor is a
+constant offset of less than one NCO unit in each correction, and I takes up
+that offset in whole units wherever the spread of e moves I. At small M, e
+seldom reaches the 2^(``KI_SHIFT`` - 1) that moves I, so the offset is held
+by a standing error of about 100 / M degrees at the reset shifts (3.5
+degrees at M 22), which changes no decision. A rounded proportional term
+was run in the same script. It gave the same SER at every point of the
+table, with errors of -0.1 to -0.7 degrees, but it changes the symbols of
+every acquisition with ``RATE_TRACK`` at 1, and on the faded carrier below it
+lost lock in one seed at SF 2 with rate tracking (SER 0.29 against 0.02).
+
+On the carrier of the generated cases (fading of 0.3 over seven intervals
+and a Doppler ramp, ``--faded``), the points at 16.5 and -3 dB give SER
+0.00 to 0.02 in both revisions of release 1.1. At +3 dB and SF 2 the base
+loop of release 1.1 slips by a quarter or half turn in a fade's trough in
+five of six seeds and stays there (SER 0.36 to 0.76, and 0.09 in the
+sixth), because its phase is never referred back to the pilots. The final
+revision with ``RATE_TRACK`` at 1 drops its phase at every read (section
+6.4) and gives 0.06 to 0.10 on the same chips.
 
 3.10 Output
 -----------
@@ -442,8 +502,10 @@ opens no run that the base revision does not open. Below, rt_k is the
 ``RATE_TRACK`` sampled for interval k. An interval read with rt_k at 0 is
 read exactly as in the base revision, apart from the phase drop at its
 first chip when the previous read had rt at 1 (section 6.4). With
-``RATE_TRACK`` at 0 in every interval the soft symbols therefore equal the
-base revision's, whatever is written to ``RATE``.
+``RATE_TRACK`` at 0 in every interval the soft symbols therefore equal
+those of the base revision of the same release, whatever is written to
+``RATE``. The base revision of release 1.1 is the bit-off reference of the
+final revision of release 1.1.
 
 6.1 Rate estimator
 ------------------
@@ -651,16 +713,17 @@ error:
 * the correction u = sat16(I + floor(e / 2^``KP_SHIFT``)) is as in the base
   revision
 
-rnd(x, s) = floor((x + h) / 2^s), with h = 2^(s-1) for s >= 1 and h = 0 for
-s = 0, and sat24 limits to -8,388,608 to 8,388,607. For a symbol of an
-interval with rt at 0, I is updated as in the base revision and J becomes 0.
-``KR_SHIFT`` is the interval's sampled value.
+rnd is that of section 3.9, and sat24 limits to -8,388,608 to 8,388,607.
+For a symbol of an interval with rt at 0, I is updated as in the base
+revision and J becomes 0. ``KR_SHIFT`` is the interval's sampled value.
 
-J sums the error itself and is scaled only at its output. The integral path
-rounds instead of taking the floor. The base loop's floor leaves a standing
-phase error of about 4 to 5 degrees at a symbol magnitude of 1,000, and the
-final loop settles at a mean error near 0. J is held while I stands at a
-limit, so that it does not wind up while I cannot follow it.
+J sums the error itself and is scaled only at its output. J is held while
+I stands at a limit, so that it does not wind up while I cannot follow it.
+In release 1.0 only an interval with rt at 1 rounded e into I, and one with
+rt at 0 took the base revision's floor, with its standing error of about 4
+degrees at M 899 and its loss of lock on weak symbols (section 3.9). In
+release 1.1 both revisions round e, so the loop filter differs between rt
+at 0 and 1 only in J.
 
 rnd(J, ``KR_SHIFT``) is 0 while J lies within -2^(``KR_SHIFT`` - 1) to
 2^(``KR_SHIFT`` - 1) - 1, and J acts on I only in whole units per symbol.
@@ -726,6 +789,9 @@ SF     Stable M         Slowest pole  Gain margin up  Gain margin     Phase marg
 16     11 to 2,685      0.9954        8.6             39.5            50.3
 =====  ===============  ============  ==============  ==============  ==============
 
+The equation takes the loop filter as linear, so the rounding of release
+1.1 (section 3.9) changes none of these figures.
+
 The shifts are safely in range when ``KI_SHIFT`` >= ``KP_SHIFT`` + 5 and
 ``KR_SHIFT`` >= ``KP_SHIFT`` + ``KI_SHIFT`` + 5, which keeps the lower bound
 below 100 at every SF, and when M stays at least four times (12 dB) above
@@ -746,7 +812,7 @@ Cycle      Stage                       Final revision
 2 to 3     conjugate weighting         unchanged, gain from the rotated taps
 4          despreading, symbol         unchanged
 5          phase detector              unchanged
-6          loop filter, integral       I takes a third input and a second
+6          loop filter, integral       I takes a third input and J's
                                        rounding carry, J is updated
 7          loop filter, sum            unchanged
 8          NCO phase accumulate        unchanged
@@ -768,7 +834,9 @@ rounding carry. Both are registered every cycle from J and the symbol's
 term beyond 18 bits saturates I exactly as the 24-bit term would. The
 integral stage is therefore one 19-bit add of I (16 bits), floor(e /
 2^``KI_SHIFT``) (13 bits), the 18-bit term and two carries (the rounding
-carries of e and of J), followed by the 16-bit saturation. Two updates of
+carries of e and of J), followed by the 16-bit saturation. In release 1.0
+the carry of e was taken only with rt at 1. In release 1.1 it is taken in
+every interval, as in the base revision. Two updates of
 the loop filter are at least two cycles apart, because a symbol holds at
 least two chips, so the registered term always comes from the J before the
 symbol. J's own 25-bit add and saturation, and the compare of I with its
@@ -881,8 +949,9 @@ Outline (um)        Core beside banks (um2)   Utilization
 155.52 x 103.68     12,760                    31.5 %
 ==================  ========================  ============
 
-The outline is 129.60 x 86.40 um. The final revision's 8% more logic gives
-about 54.8% in the same outline.
+The outline is 129.60 x 86.40 um. The base revision fills 52.9% of it
+(run ``route-3``) and the final revision 57.9% (run ``final-route-2``), as
+the end of this section derives.
 
 The tap count ``INTERP_TAPS`` sets the slice's size. The first synthesis
 gave 27,753 cells with four taps and 23,758 with three (run ``synth-2``), so
@@ -892,6 +961,54 @@ cells, but their 3,450 um2 of standard cells give 43.5% in this outline and
 about 47% after the final drop, against the targets of 50% and 54%, and no
 other 3:2 outline on the grid comes nearer. Four taps meet both targets, so
 ``INTERP_TAPS`` is 4 and the slice is 16% above its cell estimate.
+
+The final revision was planned at 8% more logic, about 2,300 cells over the
+base's 28,954 synthesized cells and 54.8% in this outline. That estimate was
+given for the drop as a whole and was never split between its parts. The
+flow's synthesis gives the final revision 32,106 cells, 3,152 (10.9%) over
+the base, and 4,586.7 um2 of standard cells after scan replacement (run
+``final-route-1``). The planned size of the final revision is therefore
+32,100 cells and 57.9% of the core beside the banks. That lies within the
+floorplan check's plan of 54 +- 4% and below its placed limit of 65%, and
+the routed slice (run ``final-route-2``, 58.8% placed, 35,025 cells) meets
+every target in this outline.
+
+A synthesis with the hierarchy kept places the cells by unit, as the
+following table shows. It is run with ``python3 model/unit_cells.py --out
+DIR``, which repeats the flow's passes without flattening on the RTL of
+release 1.0 of both revisions. Because no logic is shared across module
+ports it counts 30,114 and 33,650 cells, about 4% more than the flow, and
+the drop reads 3,536 cells there against 3,152 in the flow. The estimate
+column is the plan's split of the 24,000 cells of the base.
+
+=============================  ========  ======  ======  ======
+Unit                           Estimate  Base    Final   Drop
+=============================  ========  ======  ======  ======
+chip writer and ring           1,500     3,100   3,100   0
+pilot correlator               1,200     577     554     -23
+channel interpolator           8,800     13,653  13,743  +90
+derotator and combiner         8,000     7,469   7,573   +104
+residual-phase loop            2,000     1,845   2,593   +748
+sequencer and registers        2,500     3,470   4,126   +656
+rate estimator and CORDIC      none      0       1,961   +1,961
+slice                          24,000    30,114  33,650  +3,536
+=============================  ========  ======  ======  ======
+
+The requirements name two parts of the drop, the rate estimator and the
+third integrator. Together they take 2,709 cells in this count: the
+estimator 1,961, of which the CORDIC engine is 1,217, and the loop 748 for
+J, its hold and the phase drop of section 6.4. At the flow's ratio that is
+about 2,400 cells, so the estimate was near for what it counted. The other
+827 cells (about 740 in the flow) serve what section 6 added to make rate
+tracking work and the estimate left out. The sequencer takes 599 for the
+ramp (the product of s_k(0) and the two frequency registers of section
+6.7), six more bits in each of the eight settings entries with their run
+compare, and the wait for rotated taps. The registers take 57 for
+``RATE``. The combiner takes 104 to carry ``RATE_TRACK`` and ``KR_SHIFT``
+down its pipeline to the loop, and the interpolator 90 to choose between
+latched and rotated taps. The CORDIC engine also serves the counter-rotation of the
+taps, for which the plan had no cells. The correlator's -23 is a difference
+of mapping and not of function.
 
 The four banks stand in one row along the north edge as two facing pairs.
 In each pair the left bank is mirrored (MY) and the right one is R0, so the
@@ -1033,3 +1150,32 @@ through the slices'             the slice RTL reads no ``scan_in``, and the
 The hop from ``u_slice_2`` to ``u_slice_3`` runs along the spine with three
 relay buffers, and it cannot meet the half cycle after the lockup latch's
 falling edge at the functional period.
+
+10 Releases
+===========
+
+Release 1.0 is signed off at both levels of both revisions. Release 1.1
+changes the function of both revisions in one place, so that weak symbols
+keep lock: the loop's integral path rounds the scaled error into I
+(section 3.9). The outline, pins, floorplan, loop delay, budgets and every
+register field but ``ID.MINOR`` are those of release 1.0, and the top's RTL
+does not change. The differences are listed in the following table.
+
+=================================  ======================  ======================
+Item                               Release 1.0             Release 1.1
+=================================  ======================  ======================
+integral step, rt at 0             floor(e / 2^KI_SHIFT)   rnd(e, KI_SHIFT)
+integral step, rt at 1             rnd(e, KI_SHIFT)        rnd(e, KI_SHIFT)
+proportional term                  floor(e / 2^KP_SHIFT)   floor(e / 2^KP_SHIFT)
+``ID.MINOR`` (bits 19:16)          0                       1
+``ID``, base, four taps            0x0000_0104             0x0001_0104
+``ID``, final, four taps           0x0000_0204             0x0001_0204
+bit-off reference of the final     base revision 1.0       base revision 1.1
+loop delay (cycles)                11                      11
+=================================  ======================  ======================
+
+The final revision's symbols with ``RATE_TRACK`` at 1 in every interval of
+an acquisition are the same in both releases. With ``RATE_TRACK`` at 0 they
+equal those of the base revision of the same release. An acquisition that
+mixes the two differs between releases from its first interval with
+``RATE_TRACK`` at 0 on, because I is kept across intervals.
