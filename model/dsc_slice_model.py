@@ -297,6 +297,13 @@ class SliceModel:
             return error >> shift
         return rounded_shift(error, shift)
 
+    def scaled_error(self, error, shift):
+        """Proportional term. Release 1.0 takes the floor, whose standing
+        error J sums with RATE_TRACK at 1. Release 1.1 rounds it."""
+        if self.release == "1.0":
+            return error >> shift
+        return rounded_shift(error, shift)
+
     def sine_cosine(self, theta):
         i8 = (theta >> 8) & 0xFF
         quadrant, k = i8 >> 6, i8 & 63
@@ -379,7 +386,8 @@ class SliceModel:
                         error = sgn(sym_i) * sym_q - sgn(sym_q) * sym_i
                         loop.integrator = sat16(loop.integrator
                                                 + self.integral_step(error, cfg.ki_shift))
-                        update = sat16(loop.integrator + (error >> cfg.kp_shift))
+                        update = sat16(loop.integrator
+                                       + self.scaled_error(error, cfg.kp_shift))
                         loop.pending.append((loop.chip + LOOP_DELAY, update))
             loop.chip += 1
         return symbols
@@ -869,7 +877,8 @@ class FinalSliceModel(SliceModel):
                             loop.integrator = sat16(loop.integrator
                                                     + self.integral_step(error, cfg.ki_shift))
                             loop.third = 0
-                        update = sat16(loop.integrator + (error >> cfg.kp_shift))
+                        update = sat16(loop.integrator
+                                       + self.scaled_error(error, cfg.kp_shift))
                         loop.pending.append((loop.chip + LOOP_DELAY, update))
             loop.chip += 1
         return symbols
