@@ -2,9 +2,11 @@
 # ============================================================================
 # gen_final_cases.py : final-revision slice vectors from the reference model
 # ============================================================================
-"""Writes tests/cases/final/CASE/{chips,commands,expect,symbols}.hex.
+"""Writes tests/cases/final/CASE/{chips,commands,expect,symbols}.hex, or
+with --release 1.1 tests/cases/final_1_1/. With --check the cases are
+written to a scratch folder and compared with the committed ones.
 
-Usage: python3 model/gen_final_cases.py [CASE ...]
+Usage: python3 model/gen_final_cases.py [--release 1.1] [--check] [CASE ...]
 """
 
 import cmath
@@ -14,6 +16,7 @@ import sys
 
 import numpy as np
 from dataclasses import replace
+from functools import partial
 from statistics import mean, pstdev as deviation
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -30,8 +33,9 @@ from dsc_slice_model import (INTERVAL_CHIPS, REG_CONTROL, REG_DROPS,  # noqa: E4
 from dsc_stimulus import Channel  # noqa: E402
 from gen_slice_cases import (FLAG_END, FLAG_SCENARIO, FLAG_SEGMENT,  # noqa: E402
                              LATENCY_SETS, STORE_STALL_FIRST, STORE_STALL_SETTINGS, Case,
-                             case_registers, case_workload, entry, expected_entries,
-                             format_word, loop_word, predict, scenarios_of, sf_list)
+                             arguments, case_registers, case_workload, check_release, entry,
+                             expected_entries, format_word, loop_word, predict,
+                             release_folder, release_header, scenarios_of, sf_list)
 
 # The bench timeline builds its register file by class name, so the final
 # revision's file is put in its place before any prediction runs.
@@ -660,8 +664,7 @@ def write_base_symbols(folder, results):
               [symbol_line(s) for result in results for s in result[3]])
 
 
-def main(names):
-    names = names or list(CASES)
+def write_all(names):
     for name in names:
         case = CASES[name]()
         results = write_case(case)
@@ -676,5 +679,30 @@ def main(names):
             write_altered(folder)
 
 
+def use_release(release):
+    global OUT_DIR, HEADER, FINAL, BASE
+    OUT_DIR = release_folder("final", release)
+    HEADER = release_header("gen_final_cases.py", release)
+    FINAL = FinalSliceModel(TAPS, release=release)
+    BASE = SliceModel(TAPS, release=release)
+    dsc_bench_timeline.SliceRegisters = partial(FinalRegisters, release=release)
+
+
+def write_into(folder, name):
+    global OUT_DIR
+    OUT_DIR = folder
+    write_all([name])
+
+
+def main():
+    args = arguments(CASES, __doc__)
+    use_release(args.release)
+    if not args.check:
+        write_all(args.names)
+        return
+    if not check_release(write_into, args.names, CASES, OUT_DIR, "gen_final_cases.py"):
+        sys.exit(1)
+
+
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()

@@ -1,0 +1,3 @@
+# Release 1.1 runs of the slice bench, added to those of release 1.0
++test=weak,loop_shifts
++test=partial,losses
