@@ -418,8 +418,13 @@ new cases for ``tests/cases/final/``.
        the base loop, and so the bit-off mode, loses lock. A rounded base
        integral is a change of the base revision (an ECO), and it moves the
        bit-off reference with it.
-     - final ``weak_off``: the points above with ``RATE_TRACK`` at 0 and at
-       1, each against its documented outcome.
+     - slice ``weak`` and final ``weak_off`` of release 1.1: the five points
+       above, one acquisition of five reads each, with at most 1% of the
+       symbols outside their regions at 16.5 dB and 10% at +3 dB (model of
+       release 1.1: 0% and 7.3%, release 1.0: 6.4% to 31%). ``weak_off``
+       repeats them with ``RATE_TRACK`` at 1 over three reads. Both fail on
+       the RTL of release 1.0 by their bounds and pass on release 1.1
+       (verification document, sections 10.3 and 10.8).
    * - F4
      - rnd(J, 16) is 0 while J lies within ±32,767, so J acts only in whole
        units of I per symbol, as a relay with a dead band. On the ``ramp``
@@ -442,9 +447,17 @@ new cases for ``tests/cases/final/``.
        6.6. J is held while I is saturated, and its range is limited to what
        the largest residual ramp needs. Section 6.6 takes its band from runs
        of the bit-exact loop at each SF.
-     - final ``third_band``: M at the lower bound and at 1.5 and 4 times it
-       at each SF, and a pull-in at 0 dB and SF 2 over 150 intervals in
-       which I never saturates.
+     - final ``third_band`` of release 1.1: SF 2 with ``FREQ`` raised by 4
+       per interval at M 96, 149 and 390 (1, 1.5 and 4 times the lower
+       bound), against the model (61%, 0% and 0% of symbols outside their
+       regions, bounds 80%, 1% and 1%, and 26%, 6.5% and 0% with J inert).
+       J still loses lock at the lower bound. Final ``integrator_hold``: I
+       run to -32,768 and held there, J held, and the loop following at
+       once when ``FREQ`` comes back inside I's range (0 of 2,880 outside,
+       bound 28). SF 4 to 16 and the pull-in over 150 intervals have no
+       case, because J did not act at SF 8 and 16 within ten intervals in
+       the model and 150 intervals are more than a bench run holds
+       (verification document, section 10.6).
    * - F5
      - ``KR_SHIFT`` takes part in the comparison of runs (section 3.7) also
        for an interval with rt at 0, while address 0x05 does not exist in
@@ -480,10 +493,16 @@ new cases for ``tests/cases/final/``.
        state of the rotated taps. ``RATE.WORD`` reads 0 from the cycle after
        the write is answered, or after the chip that caused the framing
        error.
-     - final ``restart_inflight``: the framing error above with the slot
-       marker on the next chip, and ``ENABLE`` written 0 and 1 within 64
-       cycles of an estimate, with ``RATE`` read in each of the next 70
-       cycles and the new acquisition's words checked.
+     - final ``restart_inflight`` of release 1.1: a framing error ten
+       cycles after a pilot field with the slot marker on the next chip, and
+       ``ENABLE`` written 0 and 1 sixty cycles after a pilot field, with
+       ``RATE`` read every third cycle over 72 cycles after each (the
+       register port takes one access in three cycles) and the new
+       acquisitions' words and symbols checked. It failed on the RTL of
+       both releases, with ``WORD`` reading the old word in the third cycle
+       after the framing error's chip, and passes on release 1.1 with the
+       final revision's patch of ``RATE.WORD`` (verification document,
+       section 10.7).
    * - F7
      - No final case loses a word. ``gen_final_cases.py`` stops on any loss,
        and ``ReadScheduler`` has no wait for rotated taps, so the loop clear
@@ -522,8 +541,11 @@ new cases for ``tests/cases/final/``.
        the weights off). Section 6.3 gives the gain error against the
        Doppler rate instead of "exactly", and section 6.2 gives the measured
        bounds and the range in which a rotation clips.
-     - final ``limits``: D of 0.51, a ramp past the word range and
-       full-scale chips, each against the model.
+     - final ``limits`` of release 1.1: D of 0.51 (words -22 and -21),
+       full-scale chips (all 15 rotated taps clip) and a ramp that holds the
+       word at 127 where 139 is needed, each bit-exact against the model
+       with no symbol outside its region (bounds of 1%, verification
+       document, section 10.6).
    * - F9
      - The interface document, from which register tests are written, still
        lists address 0x05 as unlisted (read as 0), ``ID.REVISION`` as 1 and
@@ -703,7 +725,10 @@ change.
 4.5 Resolutions
 ---------------
 
-The design was changed after the review, before the final revision was implemented. The resolutions are listed in the following table. F3 concerns the base revision's loop, which is frozen, and stays open.
+The design was changed after the review, before the final revision was
+implemented. F3 concerns the base revision's loop, which release 1.0
+froze, and it is fixed in release 1.1 (section 5). The resolutions are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -744,8 +769,22 @@ The design was changed after the review, before the final revision was implement
        symbols, the faded interval itself), where the previous model had
        2,773 outside in intervals 6 to 13. The step limit alone leaves
        2,779 outside, so the drop is what restores the quadrant. The base
-       revision's behaviour after a fade is unchanged and still needs its
-       own statement in section 3.9.
+       revision's behaviour after a fade is unchanged, and section 3.9 now
+       states it (the loop slips in a fade's trough and does not come
+       back).
+   * - F3
+     - Fixed in release 1.1, a functional ECO of both revisions. The
+       integrator takes rnd(e, KI_SHIFT) in place of the floor, in the base
+       revision and in the final revision whatever RATE_TRACK is, and after
+       review finding G1 the proportional term is rounded as well (section
+       5.5). Section 3.9 gives the lock at the F3 points for both releases
+       and both revisions over 20 and 200 intervals, and the cases in which
+       release 1.1 still loses lock. The bit-off reference of the final
+       revision 1.1 is the base revision 1.1. The slice case weak and the
+       final case weak_off of release 1.1 fail on the RTL of release 1.0
+       (587, 421, 283, 29 and 1,048 symbols outside their regions against
+       bounds of 36, 18, 9, 4 and 360) and pass on release 1.1
+       (verification document, section 10).
    * - F4
      - J is now held while I stands at -32,768 or 32,767 before the symbol,
        so it no longer winds up while I is saturated (section 6.5, the
@@ -756,8 +795,12 @@ The design was changed after the review, before the final revision was implement
        section 6.6, that it can make the loop worse near the lower bound
        (SF 2, M 102), and that an extended integrator is not part of this
        revision. Section 6.6 says that its equation holds only outside the
-       dead band. No case exercises the hold (no final case saturates I),
-       and the third_band case was not added.
+       dead band. Release 1.1 adds the final cases third_band (SF 2 at 1,
+       1.5 and 4 times the lower bound, against the model's outcome with the
+       relay) and integrator_hold (I run to 32,767 with J held, then
+       following at once when FREQ comes back inside I's range). SF 4 to 16
+       and the pull-in over 150 intervals have no case, for the reasons
+       given in the verification document, section 10.6.
    * - F5
      - The settings store now compares KR_SHIFT only when one of the two
        intervals compared has RATE_TRACK at 1 (specification section 6,
@@ -780,9 +823,14 @@ The design was changed after the review, before the final revision was implement
        second cycle after the disabling write (third cycle after the chip
        that causes the framing error is on the ports) returns WORD 0 until
        F_0 of the next acquisition. Section 6.9 points to 6.8, so the two
-       agree. The RTL already flushed in that way and is unchanged. The
-       restart case covers the disable and the reset. A case with the
-       framing error a few cycles after an estimate was not added.
+       agree. The restart case covers the disable and the reset. Release
+       1.1 adds the final case restart_inflight, with a framing error ten
+       cycles after a pilot field and a disable sixty cycles after one,
+       RATE read every third cycle after each. It failed on the final RTL
+       of release 1.0 and of release 1.1 before the fix, because WORD
+       cleared one cycle later than section 6.8 states. Patch
+       10_dsc_regs.sv.patch of release 1.1 masks WORD on the read path in
+       the flush cycle, and the case passes on it (section 5.5).
    * - F7
      - The read scheduler models the wait of a RATE_TRACK read for its
        rotated taps (rotation begun at the previous read's start or when
@@ -804,12 +852,16 @@ The design was changed after the review, before the final revision was implement
        rotations above a magnitude of 2,047 with full-scale estimates up to
        2,286, the angle of (0, 0) as 18,177, and the interpolator's gain
        error against the Doppler rate in place of "exactly". No design
-       change. The limits case was not added.
+       change. Release 1.1 adds the final case limits: a Doppler of 0.51,
+       full-scale chips with every rotated tap clipping, and a ramp that
+       holds the word at 127, each bit-exact against the model with no
+       symbol outside its region.
    * - F9
      - Section 6.8 now has rows for a CONTROL write (the byte 1 strobe also
        writes RATE_TRACK, ENABLE by byte 0 alone keeps it) and for a RATE
-       write with RATE_TRACK at 0. The interface document still needs the
-       final revision's register table (0x05 RATE, REVISION 2, RATE_TRACK).
+       write with RATE_TRACK at 0. The interface document, section 2.4, now
+       carries the final revision's register table (0x05 RATE, REVISION 2,
+       RATE_TRACK).
    * - F10
      - Section 6.7 now gives the cycle 6 term as floor(J / 2^KR_SHIFT)
        saturated to 18 bits with bit KR_SHIFT - 1 of J registered beside it
@@ -828,3 +880,366 @@ The design was changed after the review, before the final revision was implement
        and it passes on the RTL with every symbol equal to the model.
        ramp_stalls was removed, because the bench takes at most twelve runs
        and boundary_stalls covers it at the same chip rate.
+
+5 Review of release 1.1
+=======================
+
+5.1 Scope
+---------
+
+Release 1.1 changes the residual-phase loop of both revisions. As
+reviewed, the integrator took rnd(e, ``KI_SHIFT``) in place of floor(e /
+2^``KI_SHIFT``), in the base revision and in the final revision whatever
+``RATE_TRACK`` is, the proportional term kept its floor, and ``ID`` bits
+19:16 read ``MINOR`` = 1. Because the change moves the base loop's
+arithmetic and the bit-off reference, it was reviewed as a change of the
+architecture, apart from the work that made it. The requirements, the plan
+and sections 3.9, 6, 6.5 to 6.8 and 10 of the specification at commit
+``1592d3a`` were read against the release 1.1 patches of both revisions, as
+``tools/release_rtl.sh`` applies them, and against ``SliceModel`` and
+``FinalSliceModel`` with release "1.1" (``integral_step`` and
+``rounded_shift`` in ``model/dsc_slice_model.py``). The rounding of the
+proportional term, made for finding G1, and the final revision's patch of
+``RATE.WORD`` at a framing error came after the review (section 5.5).
+
+Cases were worked bit for bit through the RTL and the model: the points of
+F3, I at -32,768 and 32,767 with errors that push further and errors that
+pull back, ``KI_SHIFT`` 0 and 15 with the largest and smallest errors of
+the 13-bit port, errors at the rounding tie of both signs, ``LOOP_OPEN``, a
+core reset, a disable and a framing-error flush in mid-traffic, a loop clear
+and a lost symbol, the bit-off equality with ``RATE_TRACK`` switching
+between intervals, the loop bound, the widths of the integral add and its
+saturation, and the ``ID`` read. The terms are those of section 4.1, and
+the runs are listed in section 5.4. Each finding below was shown by a
+failing case.
+
+5.2 Findings
+------------
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Section 3.9 states the lock at the F3 points for both revisions from
+       runs of 20 intervals (33 us at 900 Mchip/s), says that I holds at
+       every point, and keeps the proportional floor because its standing
+       error "changes no decision". With ``RATE_TRACK`` at 1 that standing
+       error is what J sums. Over 200 intervals the final revision with
+       ``RATE_TRACK`` at 1 gives SER 0.60 at SF 4 (M 86) and 0.27 at SF 8
+       (M 43), in both releases as specified, against 0.00 with a rounded
+       proportional term and 0.00 for the base revision. The first interval
+       with more than a quarter of its symbols wrong is 38 and 44 at SF 4
+       and 110 and 118 at SF 8. At SF 4 (seed 1) J rises by about 900 per
+       interval, 2.4 per symbol, to 26,406 at interval 30, rnd(J, 16) then
+       moves I, and by interval 40 the mean error is -18.7 degrees. With the
+       rounded term J reads between -3,797 and -110 at the same intervals.
+       At SF 2 (M 172) the loop with ``RATE_TRACK`` at 1 loses lock in two
+       of six seeds with the floor (SER 0.53 and 0.62 over the run, 0.05 to
+       0.13 in a quarter of three others) and in one of two with the
+       rounded term (0.59), which is F4's dead band. SF 16 holds. The final
+       ``weak_off`` case runs ``RATE_TRACK`` at 1 for six intervals, too
+       short to show any of this.
+     - medium
+     - Beside its table of 20 intervals, section 3.9 states that the final
+       revision with ``RATE_TRACK`` at 1 loses lock at the F3 points of SF
+       2, 4 and 8 within about 40 to 120 intervals, all of which lie below
+       four times the lower bound of section 6.6. Its reason for the floor
+       then holds for ``RATE_TRACK`` at 0 only. Section 6.5 says that J sums
+       the floor's standing error of 2 to 3 units of e per symbol at small
+       M, so the dead band is crossed with no Doppler at all. Rounding the
+       proportional term in both revisions (a carry into the 17-bit sum of
+       cycle 7) holds SF 4 and 8 in the model but not SF 2, and it changes
+       every acquisition's symbols. The choice between the two is stated in
+       section 3.9 with these figures.
+     - ``python3 model/loop_lock.py --intervals 200 --seeds 1 2 --points
+       sf4 sf8``, rows with ``RT 1``. A final case with ``RATE_TRACK`` at 1
+       at SF 4 and M 86 for 60 intervals (88,560 chips, within the bench's
+       131,072) shows the slip on the RTL and stays in with its documented
+       outcome.
+   * - G2
+     - No case of either revision reads symbols with the loop closed at a
+       ``KI_SHIFT`` other than 7, 8 and 9, the values that every closed-loop
+       interval of the 1.1 slice and final cases uses. The ``registers``
+       cases write 0 and 15 only while the slice is disabled or with
+       ``LOOP_OPEN`` at 1. The mutant that fills the rounding shifter with 1
+       in place of 0 (``{symbol_error, 1'b1}``) turns rnd(e, 0) into e + 1
+       and changes nothing else. In the loop-filter harness it differs from
+       the RTL in 8,192 of 131,072 (e, ``KI_SHIFT``) pairs, all at
+       ``KI_SHIFT`` 0, so every bench case gives the same symbols on it.
+       ``KI_SHIFT`` 13 to 15, where release 1.0 took -1 for every negative e
+       and release 1.1 takes 0, is not run either.
+     - low
+     - A closed-loop acquisition at ``KI_SHIFT`` 0 and one at 15, in one
+       slice case and one final case of release 1.1 (for example as
+       segments of ``registers``), with the rounding shifter's fill bit
+       among the mutated lines of both 1.1 configurations.
+     - Slice and final cases as given in the fix. The exhaustive harness
+       of this review is not in the repository.
+
+5.3 Checked and found sound
+---------------------------
+
+The checks that found no fault are listed in the following table with the
+case used. They were made on the patches as reviewed, with the
+proportional floor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Case and result
+   * - Rounding arithmetic
+     - The patch shifts {e, 0} (14 bits) right by ``KI_SHIFT`` with sign
+       fill, takes bits 13:1 as floor(e / 2^``KI_SHIFT``) and bit 0, which
+       is bit ``KI_SHIFT`` - 1 of e, as the carry. Every e of -4,096 to
+       4,095 at every ``KI_SHIFT`` from a loop clear (131,072 updates)
+       gives rnd(e, ``KI_SHIFT``) in the base and final RTL of release 1.1.
+       The same run on release 1.0 differs in 61,440 updates, exactly those
+       with bit ``KI_SHIFT`` - 1 of e set.
+   * - Rounding tie
+     - At ``KI_SHIFT`` 8, e = 128 adds 1 and e = -128 adds 0 (release 1.0:
+       0 and -1), e = 384 adds 2 and e = -384 adds -1 (1.0: 1 and -2). At
+       ``KI_SHIFT`` 1, e = 1 adds 1 and e = -1 adds 0. Ties round toward
+       plus infinity, as section 3.9 says. For e spread over many units
+       that leaves a bias of +1/2 in e, where the floor of release 1.0 left
+       -(2^``KI_SHIFT`` - 1)/2.
+   * - Smallest and largest shift
+     - At ``KI_SHIFT`` 0 the step is e, -4,096 and 4,095 at the ends, with
+       no carry. At ``KI_SHIFT`` 15, and at 13 and 14, the step is 0 for
+       every e of the port (1.0: -1 for every negative e). At
+       ``KI_SHIFT`` 1, e = 4,095 adds 2,048 (1.0: 2,047) and e = -4,096
+       adds -2,048. The phase detector's own range is -2,048 to 2,048, so
+       ``KI_SHIFT`` 12 moves I only at e = 2,048 (+1) and 13 to 15 stop the
+       integral path.
+   * - I at its limits
+     - I at 32,767, -32,768, 32,766, -32,767 and 0, each followed by every
+       e at every ``KI_SHIFT`` (5,636,096 updates, 708,612 of them
+       saturating), matches section 3.9 in both 1.1 revisions. I at 32,767
+       stays there for e = 128 and e = -128 at ``KI_SHIFT`` 8 and falls to
+       32,766 for e = -129 (1.0: 32,766 already for -128). I at -32,768
+       stays for e = -128 and 127 and rises to -32,767 for e = 128 (1.0:
+       stays). e = -4,096 at ``KI_SHIFT`` 0 takes 32,767 to 28,671, and
+       4,095 takes -32,768 to -28,673.
+   * - Add and saturation widths
+     - Base: I (16 bits) plus the 13-bit step plus the carry lies within
+       -36,864 to 36,862, inside the 17-bit add, and the saturation
+       compares the 17-bit sum. Final: the same plus the 18-bit J term and
+       its carry lies within -167,936 to 167,934, inside the 19-bit add.
+       The proportional path (13 bits) and the 17-bit sum of cycle 7 are
+       unchanged. The saturating runs above found no wrap.
+   * - Resets, clear, ``LOOP_OPEN``, losses
+     - Two million cycles of random symbols per revision, with 3,916 core
+       resets and 3,968 flushes at random cycles (some in the cycle of an
+       update), 69,641 loop clears and 279,343 symbols without an update
+       (``LOOP_OPEN`` or lost), match the cycle model and section 3.9 in
+       every cycle of the base 1.1 RTL. The slice cases ``enable``,
+       ``framing``, ``losses``, ``partial``, ``recovery`` and ``registers``
+       pass on the base 1.1 RTL, and ``restart``, ``losses`` and
+       ``registers`` on the final 1.1 RTL.
+   * - Final loop with J
+     - Two million random cycles with ``RATE_TRACK`` and ``KR_SHIFT``
+       changing between symbols (647,854 updates, 321,603 with the bit at
+       1, J held at an I limit in 19,130) match sections 3.9 and 6.5 in
+       the final 1.1 RTL, with the registered J term taken from the cycle
+       before each update as the combiner's timing gives it. Release 1.0
+       differs in 313,772 of them. A run that drives I to its limits with J
+       (43,752 updates) gives the same I and J in both releases.
+   * - Bit-off equality
+     - In the loop filter alone, the final 1.1 RTL with the bit at 0 gives
+       the same I and the same correction in every cycle of the base
+       random run (2,000,000 cycles) as the base 1.1 RTL. The base 1.1 RTL
+       under the final bench gives the final 1.1 RTL's symbols on
+       ``workload_off`` (3,240) and on the five segments of ``weak_off``
+       with the bit at 0 (10,350), failing only the ``ID`` read
+       (0x0001_0104 against 0x0001_0204), and differs in 6,155 of the
+       6,210 symbols of the segments with the bit at 1. The two models of
+       release 1.1 give the same 36,270 symbols over twelve random
+       acquisitions with random ``FORMAT``, ``LOOP`` (``KI_SHIFT`` 0 and 15
+       included), ``LOOP_OPEN``, ``FREQ`` and ``KR_SHIFT``, drops in whole
+       and lost tails, where the base model of release 1.0 differs in
+       28,165.
+   * - ``RATE_TRACK`` between intervals
+     - The combiner latches ``KI_SHIFT``, ``RATE_TRACK`` and ``KR_SHIFT``
+       at the last chip of an interval's first symbol. Because a symbol
+       holds at least two chips, that edge comes no earlier than the one
+       that registers the previous interval's last update, so that update
+       takes its own interval's settings and J term, and the first update
+       with the bit at 0 finds the registered J term at 0. The final
+       ``toggle`` case passes on the final 1.1 RTL.
+   * - F3 points
+     - ``python3 model/loop_lock.py`` reproduces the table of section 3.9
+       (release 1.0: 0.35, 0.56, 0.45, 0.67, 0.54 and 0.70, release 1.1:
+       0.00, 0.00, 0.00, 0.00, 0.05 and 0.01). Over 200 intervals the base
+       1.1 model holds every 16.5 dB point in every seed (SF 2 seeds 1 to
+       6, SF 4, 8 and 16 seeds 1 and 2) with SER 0.00 in each quarter of
+       the run, SF 2 at +3 dB at 0.05 and SF 16 at -3 dB at 0.00 to 0.01.
+       On the RTL, ``weak`` gives 0, 0, 0, 0 and 258 symbols outside their
+       regions against bounds of 36, 18, 9, 4 and 360 on release 1.1, and
+       587, 421, 283, 29 and 1,048 on release 1.0, so it fails there on its
+       bound and not only on the exact symbols. ``weak_off`` gives the same
+       with the bit at 0.
+   * - Loop bound
+     - Neither patch adds or removes a register. The loop-bound probe
+       (``tests/loop_bound/loop_bound_tb.sv``) measures 11 cycles over
+       4,284 corrections on both 1.1 revisions. The NCO's three-input add
+       is untouched by the patches.
+   * - Cycle 6 before layout
+     - At SS on the synthesized netlists, ideal clocks and no wires, the
+       integrator's worst setup slack is 137.0 ps in base 1.0 and
+       157.8 ps in base 1.1, and 66.2 ps in final 1.0 and 59.5 ps in final
+       1.1. The NCO's theta registers read 118.2 and 118.3 ps (base) and
+       115.2 and 166.5 ps (final). The carry adds no stage.
+   * - ``ID``
+     - Both ``dsc_regs`` patches read {12'd0, ``MINOR``, ``REVISION``,
+       ``TAPS``}. The ``registers`` cases write 0xFFFF_FFFF to 0x0F with all
+       four strobes and read 0x0001_0104 (base) and 0x0001_0204 (final),
+       and pass on both 1.1 RTLs. No write is decoded at 0x0F, so no strobe
+       pattern can change it, and the read returns all 32 bits whatever
+       ``reg_strobe``. The base 1.0 RTL fails this read (0x0000_0104).
+   * - Specification text
+     - The rounding, the tie, the 17-bit add of section 3.9, the 19-bit
+       add and carries of section 6.7, the bit-off reference of section 6
+       and the table of section 10 agree with the RTL and the model. The
+       bound of -36,864 to 36,863 in section 6.7 is loose by one at the top
+       (36,862), which does not change the saturation.
+
+5.4 Runs
+--------
+
+The runs are listed in the following table. They used the patched copies of
+release 1.1 as reviewed (identical to those that ``tools/release_rtl.sh``
+then wrote), the release 1.0 RTL and the model at commit ``1592d3a``, with
+Verilator 5.046 and OpenSTA. The scratch harness and scripts were not kept
+in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Content
+   * - Loop-filter harness
+     - ``dsc_phase_loop`` alone in Verilator for base and final of both
+       releases, driven cycle by cycle and compared in every cycle with a
+       cycle model and with steps 3 of sections 3.9 and 6.5: every e at
+       every ``KI_SHIFT`` from a clear, every e and ``KI_SHIFT`` from five
+       values of I, two million random cycles per revision, a run at the
+       limits with J, 25 worked cases, and the fill-bit mutant of G2.
+   * - Slice benches
+     - The 1.1 benches with their decision-region check, built with the
+       project's four-state bank and clock-gate models. On the 1.1 RTL of
+       both revisions: ``weak``, ``weak_off``, ``workload``,
+       ``workload_off``, ``enable``, ``framing``, ``losses``, ``partial``,
+       ``recovery``, ``registers``, ``toggle``, ``restart`` and
+       ``settings_off``. On the 1.0 RTL: ``weak``, ``weak_off`` (also with
+       ``+keep_going``) and ``workload``. The base 1.1 RTL under the final
+       bench for the bit-off comparison.
+   * - Loop-bound probe
+     - ``tests/loop_bound/loop_bound_tb.sv`` with the kit models, as
+       ``tools/check_loop_bound.py`` builds it, on the file lists of
+       ``build/r1_1/base/dsc_slice.json`` and
+       ``build/r1_1/final/dsc_slice.json``.
+   * - ``python3 model/loop_lock.py``
+     - The table of section 3.9, and with ``--intervals 200 --seeds 1 2
+       --points sf4 sf8`` the figures of G1.
+   * - Long lock runs
+     - The variants of ``loop_lock.py`` over 200 intervals with SER per
+       quarter, and I and J per interval at SF 2 and 4.
+   * - Random bit-off of the models
+     - Twelve acquisitions through ``SliceModel`` and ``FinalSliceModel``
+       of release 1.1 and ``SliceModel`` of release 1.0.
+   * - OpenSTA, SS
+     - The synthesized slice netlists of release 1.0 and netlists of
+       release 1.1 synthesized from the patched RTL, 1,111 ps clock, 30 ps
+       setup uncertainty and 5% late derate.
+
+The following was not run. No routed timing of release 1.1 existed, so
+cycle 6 is shown to close only before layout. In the final slice of
+release 1.0 the integrator's endpoints are among its worst (+8.2 ps after
+the clock tree and -33.6 ps at global route before repair, in that build's
+setup reports), so the routed slack of cycle 6 in the final revision must
+come from the ECO's own timing. The top benches, the byte read of ``ID``
+through the AHB port, the netlist bit-off comparison, coverage and mutants
+were not run. The long lock runs used seeds 1 and 2 (1 to 6 at SF 2) of
+the constant-envelope carrier of ``loop_lock.py`` and no fading. The final
+revision's patch of ``RATE.WORD`` at a framing error (F6), which was added
+to the release 1.1 patches after these runs, changes no loop or ``ID`` logic
+and was not reviewed here.
+
+5.5 Resolutions
+---------------
+
+The resolutions are listed in the following table. The rounding of the
+proportional term changed the patches after the checks of section 5.3,
+which this section does not repeat. Its figures come from the model runs
+named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ID
+     - Resolution and test
+   * - G1
+     - Fixed by rounding the proportional term in both revisions, whatever
+       ``RATE_TRACK`` is, so that u = sat16(I + rnd(e, ``KP_SHIFT``))
+       (specification sections 3.9, 6.5, 6.7 and 10, and
+       ``SliceModel.scaled_error``). Patch ``01_dsc_phase_loop.sv.patch``
+       of both revisions takes the floor and its carry from a shifter of
+       {e, 0} and registers their sum in the existing 13-bit
+       ``proportional`` register, so no register is added, the correction
+       add of cycle 7 keeps two inputs and the loop still takes 11 of the
+       14 cycles allowed. Over 200 intervals on the constant carrier
+       (``python3 model/loop_lock.py --intervals 200 --seeds 1 2 3 --points
+       sf2 sf4 sf8 sf16``) the final revision with ``RATE_TRACK`` at 1 gives
+       SER 0.01 at SF 4 and 0.00 at SF 8, against 0.53 and 0.26 with the
+       floor, SF 16 holds either way, and the base revision gives 0.00 at
+       every SF. Over 20 intervals (``python3 model/loop_lock.py``) the
+       rounded term gives the same SER as the floor at every point of the
+       table of section 3.9, apart from 0.00 against 0.01 at SF 2 with
+       ``RATE_TRACK`` at 1, with mean errors of -0.8 to 0.1 degrees. SF 2
+       with ``RATE_TRACK`` at 1 is not fixed: seed 1 loses lock over 200
+       intervals (0.59), and on the faded carrier every seed does (0.46 to
+       0.65), which is F4's relay. Section 3.9 lists it with the other
+       cases in which release 1.1 still loses lock. The rounding changes the
+       symbols of every closed-loop acquisition with ``RATE_TRACK`` at 1
+       from those of release 1.0. Test: final ``weak_track``, the SF 4
+       point (M 86) with ``RATE_TRACK`` at 1 over 60 intervals on the
+       constant carrier, held to at most 1% of its 20,520 symbols outside
+       their regions. It passes on the final RTL of release 1.1 with 0
+       outside and fails on that of release 1.0 with 5,043 (verification
+       document, section 10.4).
+   * - G2
+     - Answered by closed-loop acquisitions at ``KI_SHIFT`` 0 and 15 (with
+       ``KP_SHIFT`` 3) and at ``KP_SHIFT`` 0 and 15 (with ``KI_SHIFT`` 8) in
+       the slice and final cases ``loop_shifts`` of release 1.1, the final
+       one with ``RATE_TRACK`` at 0 and at 1. They are held to their exact
+       symbols, pass on release 1.1 and fail on the RTL of release 1.0 at
+       the first acquisition. In the model a fill bit of 1 changes a symbol
+       of every acquisition at a shift of 0. Whether the sign-off mutants
+       draw the fill bit of the RTL's shifters was not checked (verification
+       document, sections 10.5 and 10.9).
+   * - Bound of section 6.7
+     - The bound on I + rnd(e, ``KI_SHIFT``) now reads -36,864 to 36,862
+       (section 5.3, specification text).
+   * - ``WORD`` after a framing error
+     - The final case ``restart_inflight`` (F6) failed on the final RTL of
+       release 1.0 and on that of release 1.1 as reviewed. The ``RATE``
+       read answered in the third cycle after the chip that causes a
+       framing error returned the old acquisition's word, where section 6.8
+       requires ``WORD`` 0 (``BENCH FAIL register 05 reads 00001310,
+       expected 00000010``), because the rate word itself clears one cycle
+       after the flush. Patch ``10_dsc_regs.sv.patch`` of the final
+       revision's release 1.1 patches masks ``WORD`` on the read path in
+       the flush cycle, so the read returns 0 from the third cycle as
+       section 6.8 states. The case passes on the final RTL of release 1.1
+       with the patch (verification document, section 10.7).

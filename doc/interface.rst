@@ -113,7 +113,7 @@ Address  Name               Access  Contents
 0x08     ``STATUS``         ro      state and sticky error flags
 0x09     ``DROPS``          rw0     count of dropped intervals
 0x0A     ``INTERVALS``      ro      count of intervals read
-0x0F     ``ID``             ro      release, revision and tap count
+0x0F     ``ID``             ro      minor release, revision, tap count
 =======  =================  ======  ==========================================
 
 The fields of each register are listed in the following table.
@@ -142,8 +142,8 @@ DROPS        15:0     ``DROPS``       0       dropped intervals, saturating
 INTERVALS    15:0     ``INTERVALS``   0       intervals read, wrapping
 ID           7:0      ``TAPS``        taps    ``INTERP_TAPS``
 ID           15:8     ``REVISION``    1       1 for the base revision
-ID           19:16    ``MINOR``       1       release within the revision,
-                                              1 for release 1.1
+ID           19:16    ``MINOR``       1       minor release, 1 for release
+                                              1.1 of both revisions
 ===========  =======  ==============  ======  ================================
 
 ``STATUS`` bits 2 and 3 are cleared by a write of 1 to the bit (byte 0
@@ -154,9 +154,9 @@ chip is written, and the values travel with that interval to the reader
 (specification section 3.7). ``SEED`` is sampled at each superframe start.
 
 ``ID`` is read only and constant. ``MINOR`` reads 1 in release 1.1 of both
-revisions and 0 in release 1.0, whose rounding of the loop filter differs
-(specification section 10). With four taps, ``ID`` reads as given in the
-following table.
+revisions and 0 in release 1.0, whose loop filter takes the floor where
+release 1.1 rounds (specification section 10). With four taps, ``ID``
+reads as given in the following table.
 
 ========  ============  ============
 Release   Base          Final
@@ -177,6 +177,13 @@ RATE (0x05)  4:0      ``KR_SHIFT``    16      third-integrator gain shift
 RATE (0x05)  15:8     ``WORD``        0       newest rate word, signed, ro
 ID           15:8     ``REVISION``    2       2 for the final revision
 ===========  =======  ==============  ======  ================================
+
+``WORD`` reads 0 after a disable or a framing error until the first word
+(F_0) of the next acquisition is computed. A read of ``RATE`` returns
+``WORD`` 0 when it is answered in the second cycle after the answer to the
+write of ``ENABLE`` 0, or in the third cycle after the chip that causes the
+framing error is on the ports, or later (specification section 6.8). Release 1.0's
+final RTL returned the old word to a read answered in that third cycle.
 
 2.5 Requests that meet on one resource
 --------------------------------------

@@ -290,12 +290,13 @@ chip s, in order:
    output (sym_i, sym_q) is e = sgn(sym_i) sym_q - sgn(sym_q) sym_i, where
    sgn(x) is +1 for x >= 0 and -1 otherwise. Then
    I becomes sat16(I + rnd(e, KI_SHIFT)), and the correction
-   u = sat16(I + floor(e / 2^KP_SHIFT)), with the new I, is added to the
+   u = sat16(I + rnd(e, KP_SHIFT)), with the new I, is added to the
    pending list for chip s + 11.
 
 sat16 limits to -32,768 to 32,767, and rnd(x, s) = floor((x + h) / 2^s),
 with h = 2^(s-1) for s >= 1 and h = 0 for s = 0, rounds half up. Release
-1.0 took floor(e / 2^KI_SHIFT) into I (section 10). How the chip numbers
+1.0 took the floor of both terms, floor(e / 2^KI_SHIFT) into I and
+floor(e / 2^KP_SHIFT) into u (section 10). How the chip numbers
 advance over lost chips is free, because the loop is cleared before the next read. The correction from a symbol therefore
 applies from the eleventh chip after that symbol's last chip, whatever the
 output stalls. The loop is cleared (theta, I and v to 0, the pending list
@@ -320,11 +321,16 @@ Cycle      Stage
 11         correction applied at the derotator
 =========  ===================================================
 
-The rounding is bit ``KI_SHIFT`` - 1 of e, taken from the shifter that
-gives floor(e / 2^KI_SHIFT) and added as a carry-in to the 17-bit integral
-add of cycle 6. The add keeps its width and its cycle, and the NCO's
-three-input accumulate of cycle 8 is unchanged, so the loop takes 11 cycles
-in both releases against the bound of 14.
+Each rounding is the bit below the shifted LSB (bit ``KI_SHIFT`` - 1 or
+``KP_SHIFT`` - 1 of e), taken from the shifter that gives the floor. In
+cycle 6 the integral carry enters the 17-bit integral add as a carry-in,
+and the proportional carry is added to the floor before the 13-bit
+proportional register, beside that add. The rounded proportional term fits
+the register, because the carry is 0 at ``KP_SHIFT`` 0 and the term is at
+most 2,048 above it. The correction add of cycle 7 keeps its two inputs
+and its width, no register is added, and the NCO's three-input accumulate
+of cycle 8 is unchanged, so the loop takes 11 cycles in both releases
+against the bound of 14.
 
 The loop's lock on weak symbols is given in the following table for both
 releases. The figures come from ``python3 model/loop_lock.py``, which runs
@@ -332,25 +338,26 @@ the reference model at the reset shifts (3, 8 and 16) over 20 intervals of
 a carrier with a constant envelope and no Doppler, for seeds 1 to 6. M is
 the mean of ``|sym_i|`` and ``|sym_q|`` with the loop locked. A symbol is
 wrong when its phase lies 45 degrees or more from the symbol sent. SER is
-the mean over the seeds, with their range in parentheses for release
-1.0, and the error is the mean phase error of the symbols that are not
-wrong. In release 1.1 the seeds of a point differ by at most 0.03.
-The base revision's figures are also those of the final revision with
-``RATE_TRACK`` at 0 (section 6). With ``RATE_TRACK`` at 1 in every
-interval the symbols are the same in both releases.
+the mean over the seeds, with their range in parentheses where the seeds
+differ by more than 0.01, and the error is the mean phase error of the
+symbols that are not wrong. The base revision's figures are also those of
+the final revision with ``RATE_TRACK`` at 0 (section 6), and the columns
+for rt at 1 give the final revision with ``RATE_TRACK`` at 1 in every
+interval.
 
-======  =========  =====  ===================  ========  ===========  ========  =============
-SF      Chip SNR   M      SER,                 SER,      Error,       SER,      Error,
-        (dB)              release 1.0          1.1       1.1 (deg)    rt at 1   rt at 1 (deg)
-======  =========  =====  ===================  ========  ===========  ========  =============
-2       16.5       899    0.00                 0.00      0.0          0.00      0.0
-2       16.5       172    0.35 (0 to 0.72)     0.00      0.6          0.01      0.3
-4       16.5       86     0.56 (0 to 0.72)     0.00      1.1          0.00      0.7
-8       16.5       43     0.45 (0 to 0.72)     0.00      2.2          0.00      1.0
-16      16.5       22     0.67 (0.64 to 0.72)  0.00      3.5          0.00      0.9
-2       +3         907    0.54 (0.06 to 0.85)  0.05      0.0          0.05      0.0
-16      -3         211    0.70 (0.64 to 0.74)  0.01      0.1          0.01      0.1
-======  =========  =====  ===================  ========  ===========  ========  =============
+======  ========  =====  ===================  ========  ==========  =================  ========  ==========
+SF      Chip SNR  M      SER 1.0,             SER 1.1,  Error 1.1,  SER 1.0,           SER 1.1,  Error 1.1,
+        (dB)             rt at 0              rt at 0   rt at 0     rt at 1            rt at 1   rt at 1
+                                                        (deg)                                    (deg)
+======  ========  =====  ===================  ========  ==========  =================  ========  ==========
+2       16.5      899    0.00                 0.00      0.0         0.00               0.00      0.0
+2       16.5      172    0.35 (0 to 0.72)     0.00      -0.1        0.01 (0 to 0.03)   0.00      -0.1
+4       16.5      86     0.56 (0 to 0.72)     0.00      -0.2        0.00               0.00      -0.2
+8       16.5      43     0.45 (0 to 0.72)     0.00      -0.3        0.00               0.00      -0.3
+16      16.5      22     0.67 (0.64 to 0.72)  0.00      -0.7        0.00               0.00      -0.8
+2       +3        907    0.54 (0.06 to 0.85)  0.05      0.0         0.05               0.05      0.0
+16      -3        211    0.70 (0.64 to 0.74)  0.01      0.1         0.01               0.01      0.0
+======  ========  =====  ===================  ========  ==========  =================  ========  ==========
 
 Release 1.0's floor added about -0.5 to I per symbol for an error spread
 about 0. I then ran until the loop held a standing error of about
@@ -358,25 +365,63 @@ about 0. I then ran until the loop held a standing error of about
 give, so they lost lock. With the rounding I holds at every point of the
 table in both revisions.
 
-The proportional term keeps the floor. It is not summed, so its floor is a
-constant offset of less than one NCO unit in each correction, and I takes up
-that offset in whole units wherever the spread of e moves I. At small M, e
-seldom reaches the 2^(``KI_SHIFT`` - 1) that moves I, so the offset is held
-by a standing error of about 100 / M degrees at the reset shifts (3.5
-degrees at M 22), which changes no decision. A rounded proportional term
-was run in the same script. It gave the same SER at every point of the
-table, with errors of -0.1 to -0.7 degrees, but it changes the symbols of
-every acquisition with ``RATE_TRACK`` at 1, and on the faded carrier below it
-lost lock in one seed at SF 2 with rate tracking (SER 0.29 against 0.02).
+The proportional term is rounded as well, in both revisions and whatever
+``RATE_TRACK`` is. Its floor is not summed in I, so with rt at 0 it only
+leaves a constant offset of less than one NCO unit in each correction. At
+small M, e seldom reaches the 2^(``KI_SHIFT`` - 1) that moves I, and the
+offset is held by a standing error of about 100 / M degrees at the reset
+shifts (3.5 degrees at M 22 in the same script with the floor kept), which
+changes no decision within 20 intervals. With rt at 1, however, J sums e
+itself (section 6.5), and the standing error of the floor is a steady input
+of 2 to 3 units of e per symbol at small M. J then crosses its dead band
+with no Doppler at all, rnd(J, ``KR_SHIFT``) drives I away, and the loop
+loses lock after 40 to 120 intervals. Release 1.0 with rt at 1 already
+rounded the integral path, so its figures below are those of release 1.1
+with the proportional floor kept. The rounded term costs one carry before
+the proportional register, and it changes the symbols of every
+acquisition whose loop is closed, also with rt at 1.
 
-On the carrier of the generated cases (fading of 0.3 over seven intervals
-and a Doppler ramp, ``--faded``), the points at 16.5 and -3 dB give SER
-0.00 to 0.02 in both revisions of release 1.1. At +3 dB and SF 2 the base
-loop of release 1.1 slips by a quarter or half turn in a fade's trough in
-five of six seeds and stays there (SER 0.36 to 0.76, and 0.09 in the
-sixth), because its phase is never referred back to the pilots. The final
-revision with ``RATE_TRACK`` at 1 drops its phase at every read (section
-6.4) and gives 0.06 to 0.10 on the same chips.
+The lock over 200 intervals at the points of 16.5 dB is given in the
+following table, from ``python3 model/loop_lock.py --intervals 200 --seeds
+1 2 3 --points sf2 sf4 sf8 sf16`` and the same command with ``--faded``.
+The faded carrier is that of the generated cases (fading of 0.3 over seven
+intervals and a Doppler ramp of 0.015 turn per interval rising by 0.004
+turn per interval). SER is the mean over seeds 1 to 3, with their range in
+parentheses where they differ by more than 0.01.
+
+======  ========  ===================  ===================  ===================  ===================
+SF      Carrier   SER 1.0, rt at 0     SER 1.1, rt at 0     SER 1.0, rt at 1     SER 1.1, rt at 1
+======  ========  ===================  ===================  ===================  ===================
+2       constant  0.50 (0 to 0.75)     0.00                 0.22 (0.05 to 0.53)  0.22 (0.01 to 0.59)
+4       constant  0.75                 0.00                 0.53 (0.38 to 0.62)  0.01 (0 to 0.02)
+8       constant  0.66 (0.44 to 0.77)  0.00                 0.26 (0.25 to 0.29)  0.00
+16      constant  0.78                 0.00                 0.00                 0.00
+2       faded     0.75                 0.44                 0.44 (0.35 to 0.55)  0.55 (0.46 to 0.65)
+4       faded     0.75                 0.18 (0.14 to 0.21)  0.59                 0.00
+8       faded     0.77                 0.32                 0.29 (0.28 to 0.30)  0.00
+16      faded     0.79                 0.30                 0.00                 0.00
+======  ========  ===================  ===================  ===================  ===================
+
+On the constant carrier the base loop of release 1.1 holds at every SF
+over 200 intervals, and the final loop with rt at 1 holds at SF 4 to 16,
+where release 1.0 loses lock at SF 4 and 8. Release 1.1 still loses lock in
+the following cases.
+
+* SF 2 with rt at 1 (M about 170): seed 1 over 200 intervals (SER 0.59),
+  and every seed on the faded carrier (0.46 to 0.65). M lies below four
+  times the lower bound of section 6.6 (97 at SF 2), where J acts as a
+  relay with its dead band (section 6.5), with or without the rounding.
+  Over 20 intervals on the faded carrier the rounded term also loses seed 4
+  (SER 0.29, against 0.02 with the floor), and holds the other five.
+* The base revision, and the final revision with rt at 0, on the faded
+  carrier over 200 intervals (SER 0.18 to 0.44 at 16.5 dB). The loop slips
+  in a fade's trough and does not come back, because its phase is never
+  referred back to the pilots. Over 20 intervals the same carrier gives
+  0.00 to 0.02 at 16.5 and -3 dB (``python3 model/loop_lock.py
+  --faded``), and 0.06 to 0.72 at +3 dB and SF 2 over the six seeds (mean
+  0.33). The final revision with rt at 1 drops its phase at every read
+  (section 6.4) and gives 0.00 at SF 4 to 16 over 200 intervals, and 0.06
+  to 0.10 at +3 dB over 20.
 
 3.10 Output
 -----------
@@ -710,7 +755,7 @@ error:
   the J from before this symbol
 * J becomes sat24(J + e), unless I was -32,768 or 32,767 before this
   symbol, in which case J is kept
-* the correction u = sat16(I + floor(e / 2^``KP_SHIFT``)) is as in the base
+* the correction u = sat16(I + rnd(e, ``KP_SHIFT``)) is as in the base
   revision
 
 rnd is that of section 3.9, and sat24 limits to -8,388,608 to 8,388,607.
@@ -721,9 +766,12 @@ J sums the error itself and is scaled only at its output. J is held while
 I stands at a limit, so that it does not wind up while I cannot follow it.
 In release 1.0 only an interval with rt at 1 rounded e into I, and one with
 rt at 0 took the base revision's floor, with its standing error of about 4
-degrees at M 899 and its loss of lock on weak symbols (section 3.9). In
-release 1.1 both revisions round e, so the loop filter differs between rt
-at 0 and 1 only in J.
+degrees at M 899 and its loss of lock on weak symbols. The proportional
+term took the floor in both revisions, and with rt at 1 J summed its
+standing error of 2 to 3 units of e per symbol at small M, so J crossed its
+dead band with no Doppler and the loop lost lock at SF 4 and 8 within 200
+intervals (section 3.9). In release 1.1 both revisions round both terms,
+so the loop filter differs between rt at 0 and 1 only in J.
 
 rnd(J, ``KR_SHIFT``) is 0 while J lies within -2^(``KR_SHIFT`` - 1) to
 2^(``KR_SHIFT`` - 1) - 1, and J acts on I only in whole units per symbol.
@@ -830,13 +878,16 @@ starts, so no part of the rate ramp is on the loop.
 In cycle 6 the third input is floor(J / 2^``KR_SHIFT``) saturated to 18
 bits (-131,072 to 131,071), with bit ``KR_SHIFT`` - 1 of J beside it as its
 rounding carry. Both are registered every cycle from J and the symbol's
-``KR_SHIFT``. I + rnd(e, ``KI_SHIFT``) lies within -36,864 to 36,863, so a
+``KR_SHIFT``. I + rnd(e, ``KI_SHIFT``) lies within -36,864 to 36,862, so a
 term beyond 18 bits saturates I exactly as the 24-bit term would. The
 integral stage is therefore one 19-bit add of I (16 bits), floor(e /
 2^``KI_SHIFT``) (13 bits), the 18-bit term and two carries (the rounding
 carries of e and of J), followed by the 16-bit saturation. In release 1.0
 the carry of e was taken only with rt at 1. In release 1.1 it is taken in
-every interval, as in the base revision. Two updates of
+every interval, as in the base revision. Beside the integral add, the
+proportional register of cycle 6 takes rnd(e, ``KP_SHIFT``) in release 1.1
+as in the base revision (section 3.9), so the sum of cycle 7 stays the
+two-input 17-bit add of I and that register. Two updates of
 the loop filter are at least two cycles apart, because a symbol holds at
 least two chips, so the registered term always comes from the J before the
 symbol. J's own 25-bit add and saturation, and the compare of I with its
@@ -1155,27 +1206,34 @@ falling edge at the functional period.
 ===========
 
 Release 1.0 is signed off at both levels of both revisions. Release 1.1
-changes the function of both revisions in one place, so that weak symbols
-keep lock: the loop's integral path rounds the scaled error into I
-(section 3.9). The outline, pins, floorplan, loop delay, budgets and every
-register field but ``ID.MINOR`` are those of release 1.0, and the top's RTL
-does not change. The differences are listed in the following table.
+changes the function of both revisions in the loop filter, so that weak
+symbols keep lock. Both scaled errors are rounded, the integral step into
+I and the proportional term into the correction (section 3.9). The final
+revision's RTL also clears ``RATE.WORD`` on the read path in the cycle of a
+framing error's flush, so that it meets section 6.8, which release 1.0's
+RTL met one cycle late. The outline, pins, floorplan, loop delay, budgets
+and every register field but ``ID.MINOR`` are those of release 1.0, and the
+top's RTL does not change. The differences are listed in the following
+table.
 
 =================================  ======================  ======================
 Item                               Release 1.0             Release 1.1
 =================================  ======================  ======================
 integral step, rt at 0             floor(e / 2^KI_SHIFT)   rnd(e, KI_SHIFT)
 integral step, rt at 1             rnd(e, KI_SHIFT)        rnd(e, KI_SHIFT)
-proportional term                  floor(e / 2^KP_SHIFT)   floor(e / 2^KP_SHIFT)
+proportional term                  floor(e / 2^KP_SHIFT)   rnd(e, KP_SHIFT)
 ``ID.MINOR`` (bits 19:16)          0                       1
 ``ID``, base, four taps            0x0000_0104             0x0001_0104
 ``ID``, final, four taps           0x0000_0204             0x0001_0204
 bit-off reference of the final     base revision 1.0       base revision 1.1
 loop delay (cycles)                11                      11
+``RATE.WORD`` read answered in     old word                0
+the third cycle after a
+framing-error chip (final)
 =================================  ======================  ======================
 
-The final revision's symbols with ``RATE_TRACK`` at 1 in every interval of
-an acquisition are the same in both releases. With ``RATE_TRACK`` at 0 they
-equal those of the base revision of the same release. An acquisition that
-mixes the two differs between releases from its first interval with
-``RATE_TRACK`` at 0 on, because I is kept across intervals.
+The symbols of an acquisition whose loop is closed differ between the
+releases in both revisions, whatever ``RATE_TRACK`` is, because the
+proportional term is rounded also with ``RATE_TRACK`` at 1. With
+``RATE_TRACK`` at 0 the final revision's symbols equal those of the base
+revision of the same release.

@@ -92,46 +92,47 @@ transfer is in its data phase. A run can hold one FEC port's ``fec_ready``
 low for a set number of cycles from a set chip of a channelizer port, each
 FEC port taking its own stalls in order, and a run longer than the stored
 streams repeats them from their start every ten intervals. Sign-off takes
-at most 12 runs, so the stall runs hold one stall on each FEC port. The runs are listed in the following table.
+at most 12 runs, so the stall runs hold one stall on each FEC port. The
+runs are listed in the following table.
 
-==================  ==========================================================
-Run                 Content
-==================  ==========================================================
-``workload``        six slices at 900 Mchip/s on distinct ports, settings
-                    changed in mid-traffic, ``chips_per_cycle``
-``overrun``         three slices on a port at SF 2 and 500 Mchip/s without
-                    loss, and at 900 Mchip/s with the overrun flag
-``ready``           one stream through four slices, FEC always ready, random
-                    and shared three ways
-``backpressure``    both FEC ports held for 5,000 cycles, count per interval
-                    and bit-exact output after recovery
-``reassign``        refused route writes, slice 3 moved in mid-traffic while
-                    slices 0 to 2 stay bit-exact
-``resets``          each reset alone in mid-traffic, accesses in the first
-                    cycles after each release
-``reset_sweep``     each reset and both together at the minimum length,
-                    started in every ``hclk`` cycle of a write and a read
-``registers``       byte and halfword lanes, ERROR responses, AHB protocol
-``short_stalls``    slice 2 on FEC port 0 stalled for 500 cycles in the read
-                    of interval 3, so that interval 4 is read right behind
-                    it with new output scaling and loop gains, and slice 5
-                    on FEC port 1 at SF 4 for 36,936 chips, stalled near the
-                    end of the read of interval 19, so that interval 20
-                    starts past the ring margin with its taps still held
-``far_behind``      slice 4 stalled for 8,850 cycles from the read of
-                    interval 8, with SF 4 changed to SF 8 from interval 13,
-                    so that the dropped interval 9 is read seven intervals
-                    late and still takes SF 4
-``long_stalls``     from chip 4,600 of port 6, slice 2 on FEC port 0 at SF 16
-                    stalled for 31,000 cycles, so that its reader waits more
-                    than 32,767 chips on one word, and slice 5 on FEC port 1
-                    stalled for 10,600 cycles with SF 16 changed to SF 8 from
-                    interval 10, so that the dropped interval 2 is read eight
-                    intervals late and still takes SF 16
-``very_long_stall`` slice 0 at SF 16 stalled for 200,000 cycles, so that
-                    about 145 intervals are dropped, more than an 8-bit count
-                    holds, before the reads catch up
-==================  ==========================================================
+====================  ==========================================================
+Run                   Content
+====================  ==========================================================
+``workload``          six slices at 900 Mchip/s on distinct ports, settings
+                      changed in mid-traffic, ``chips_per_cycle``
+``overrun``           three slices on a port at SF 2 and 500 Mchip/s without
+                      loss, and at 900 Mchip/s with the overrun flag
+``ready``             one stream through four slices, FEC always ready, random
+                      and shared three ways
+``backpressure``      both FEC ports held for 5,000 cycles, count per interval
+                      and bit-exact output after recovery
+``reassign``          refused route writes, slice 3 moved in mid-traffic while
+                      slices 0 to 2 stay bit-exact
+``resets``            each reset alone in mid-traffic, accesses in the first
+                      cycles after each release
+``reset_sweep``       each reset and both together at the minimum length,
+                      started in every ``hclk`` cycle of a write and a read
+``registers``         byte and halfword lanes, ERROR responses, AHB protocol
+``short_stalls``      slice 2 on FEC port 0 stalled for 500 cycles in the read
+                      of interval 3, so that interval 4 is read right behind
+                      it with new output scaling and loop gains, and slice 5
+                      on FEC port 1 at SF 4 for 36,936 chips, stalled near the
+                      end of the read of interval 19, so that interval 20
+                      starts past the ring margin with its taps still held
+``far_behind``        slice 4 stalled for 8,850 cycles from the read of
+                      interval 8, with SF 4 changed to SF 8 from interval 13,
+                      so that the dropped interval 9 is read seven intervals
+                      late and still takes SF 4
+``long_stalls``       from chip 4,600 of port 6, slice 2 on FEC port 0 at SF 16
+                      stalled for 31,000 cycles, so that its reader waits more
+                      than 32,767 chips on one word, and slice 5 on FEC port 1
+                      stalled for 10,600 cycles with SF 16 changed to SF 8 from
+                      interval 10, so that the dropped interval 2 is read eight
+                      intervals late and still takes SF 16
+``very_long_stall``   slice 0 at SF 16 stalled for 200,000 cycles, so that
+                      about 145 intervals are dropped, more than an 8-bit count
+                      holds, before the reads catch up
+====================  ==========================================================
 
 4 Runs on the routed top
 ========================
@@ -686,17 +687,36 @@ the final top's function checks (``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants``).
 
 The top's streams are written for bit-exact comparison through the top,
-not for reception. A probe decoded each port's stream over ten intervals
-with the final model at a slot's default settings (``LOOP`` gains 8 and
-12, ``FREQ`` 0) and compared the decisions with the sent symbols. With
-``RATE_TRACK`` at 0, ports 0 to 5 decided at most 29% of each interval's
-symbols right from interval 2 on, port 6 from interval 4 on, and port 7
-every symbol; with it at 1, ports 4 to 7 decided every symbol right, and
-ports 0 to 3 between 19% and 68% of each interval's symbols from interval
-3, 4 or 5 on. The probe was a script run
-once and is not kept. The top bench judges no decision; reception, with every symbol inside its decision region, is
-checked by the slice benches of both revisions (section 7 and
-``tests/cases/final``).
+not for reception. ``python3 model/top_stream_probe.py --release R``
+decodes each channelizer port's stream (eleven intervals of chips, reads 1
+to 8) with the final model at a slot's default settings (``KP_SHIFT`` 8,
+``KI_SHIFT`` 12, ``KR_SHIFT`` 16 and ``FREQ`` 0) and counts the symbols
+outside the decision region of the symbol sent. Its figures for both
+releases are given in the following table.
+
+====================  =====================================  ===================================
+Release, RATE_TRACK   Ports with symbols outside             Symbols outside
+====================  =====================================  ===================================
+1.0, 0                0 to 5 from read 2, 6 from read 4      4,176, 4,223, 1,966, 2,054, 980,
+                      (at most 29% of a read's symbols       967 and 352 of ports 0 to 6, 0 of
+                      inside), 7 none                        port 7
+1.1, 0                none                                   0 of every port
+1.0 and 1.1, 1        0 to 3 from read 3, 4 or 5 (19% to     2,998, 3,031, 1,295 and 700 of
+                      68% inside), 4 to 7 none               ports 0 to 3
+====================  =====================================  ===================================
+
+The change of release 1.1 moves the probe with ``RATE_TRACK`` at 0. The
+base loop of release 1.0 lost lock on every port but port 7 by the floor
+of its integral path, and the rounded path of release 1.1 holds all eight.
+With ``RATE_TRACK`` at 1 the two releases give the same symbols, and ports
+0 to 3 lose lock to J. The slot's gains break the rule of specification
+section 6.6 (``KR_SHIFT`` at least ``KP_SHIFT`` + ``KI_SHIFT`` + 5, here
+25). With ``--kr-shift 25`` every symbol of every port lies inside its
+region in both releases and with either setting of ``RATE_TRACK``. The
+figures of release 1.0 equal those of the first run of this probe, whose
+script was not kept. The top bench judges no decision. Reception, with
+every symbol inside its decision region, is checked by the slice benches
+of both revisions (section 7 and ``tests/cases/final``).
 
 9.2 Survivors
 -------------
@@ -740,3 +760,358 @@ of ``rotation_due`` and                 at its first edge, so ``flush``
 The mutant check ran all twelve runs with each survivor in place, and
 they passed. Mutant 14's reason was worked through from the RTL of
 ``dsc_rate.sv`` as written above, and no proof of it was run.
+
+10 Review cases of release 1.1
+==============================
+
+10.1 Bench additions
+--------------------
+
+The cases of review findings F3, F4, F6 and F8 (design review, section 4)
+and G1 and G2 (design review, section 5) are written by
+``model/gen_review_cases.py`` into ``tests/cases/slice_1_1`` and
+``tests/cases/final_1_1``. Their expected symbols come from the models of
+release 1.1, which round both the integral and the proportional term of
+the loop. The slice bench of both revisions of release 1.1 takes patch
+``50_dsc_slice_tb.sv.patch`` of the release's patch folders to run them.
+The patch adds the following to the bench.
+
+* A ``+test`` list separated by commas runs its cases one after another in
+  one simulation. Each case starts from its own reset, its command cycles
+  are counted from its first command, and the chip feed, the credit
+  generator and their pseudo-random states are set back to the values that
+  the case has when it runs alone, so the cycle-level prediction of every
+  case still holds.
+* An expected symbol can carry a judged flag (0x10) with the signs of the
+  symbol sent in bits 37 and 36. The bench counts, per segment, the judged
+  symbols that lie outside the decision region of the symbol sent, and
+  command 0x0E holds that count to a bound and the number of judged symbols
+  to a minimum. It prints both in a ``DECISIONS`` line.
+* The chip memory holds 131,072 chips.
+
+A symbol lies inside its decision region when ``sym_i`` and ``sym_q`` are
+both nonzero and have the signs of the I and Q of the symbol sent, which is
+the same as lying less than 45 degrees from it. The count does not read the
+expected soft symbols, so the bound is a check of its own beside the
+bit-exact comparison, which every run still makes. A scratch copy of
+``third_band`` with the bound of its first acquisition set to 3,060, one
+below the count, failed on the final RTL of release 1.1 with ``BENCH FAIL
+segment 0 has 3061 of 5040 symbols outside their regions, at most 3060``
+and no other error. The same copy with 3,061 passed.
+
+Chained runs of release 1.0's cases gave the same verdicts as the cases
+alone: ``losses,boundary_stalls,settings_off,restart,registers`` of
+``tests/cases/final`` on the final RTL of release 1.0, and
+``budget,framing,enable,registers,backpressure,recovery,partial,losses,credits``
+and ``stalls,credits`` of ``tests/cases/slice`` on the base RTL, all passed
+with the patched bench built by Verilator 5.046.
+
+10.2 Runs
+---------
+
+Each slice bench of release 1.1 keeps twelve runs, the most that the
+``design`` check allows. The lines of ``bench_runs.txt`` in each patch
+folder replace release 1.0's runs of ``partial`` and ``losses`` (base) and
+of ``ramp``, ``ramp_off``, ``rate_change`` and ``toggle`` (final) with
+chains that also hold the new cases. They are listed in the following
+table, with the ``FIGURE cycles`` of each run on the RTL of release 1.1
+(section 10.8).
+
+=======================================================  ======  ========  =============
+Run                                                      Bench   Cycles    Result on 1.1
+=======================================================  ======  ========  =============
+``weak,loop_shifts``                                     base    103,509   PASS
+``partial,losses``                                       base    43,076    PASS
+``weak_off``                                             final   121,795   PASS
+``third_band,integrator_hold,limits,restart_inflight``   final   166,399   PASS
+``ramp,ramp_off,weak_track``                             final   137,221   PASS
+``rate_change,toggle,loop_shifts``                       final   102,935   PASS
+=======================================================  ======  ========  =============
+
+The twelve runs hold 396,552 cycles in the base bench and 797,488 in the
+final bench, where the longest run of release 1.0 holds 57,775. Verilator
+simulated them in 0.9 s and 2.1 s (the ``rtl_simulation_s`` figure of the
+``bench`` check).
+
+The cases are listed in the following table. Every acquisition runs at 900
+Mchip/s with credits always, ``CODE`` 1, the reset loop shifts (``KP_SHIFT``
+3, ``KI_SHIFT`` 8, ``KR_SHIFT`` 16) unless the table says otherwise. Each
+acquisition starts from a disabled slice, and its chip feed stops in its
+last interval, whose pilot field completes the last estimate that a read
+needs.
+
+======================  ==============================================================
+Case                    Content
+======================  ==============================================================
+``weak``                the points of finding F3, one acquisition of eight intervals
+                        (reads 1 to 5) each: SF 2, 4, 8 and 16 at 16.5 dB with
+                        ``OUT_SHIFT`` 8, 10, 12 and 14, and SF 2 at +3 dB with
+                        ``OUT_SHIFT`` 6
+``weak_off``            the same five acquisitions with ``RATE_TRACK`` at 0, equal to
+                        the base revision, then the five points with the bit at 1
+                        over three reads
+``weak_track``          finding G1: the SF 4 point with the bit at 1 over 60
+                        intervals (88,560 chips, reads 1 to 57), amplitude 35 with a
+                        constant envelope and no Doppler, as in
+                        ``model/loop_lock.py``
+``loop_shifts``         finding G2: SF 2 at 16.5 dB, ``OUT_SHIFT`` 8, one acquisition
+                        of five intervals (reads 1 and 2) at each of ``KI_SHIFT`` 0
+                        and 15 with ``KP_SHIFT`` 3, and ``KP_SHIFT`` 0 and 15 with
+                        ``KI_SHIFT`` 8. The base case runs the four with the bit at
+                        0. The final case runs the two ``KI_SHIFT`` acquisitions
+                        with the bit at 0 and again at 1, and the two ``KP_SHIFT``
+                        acquisitions at 1
+``third_band``          SF 2, bit at 1, ``FREQ`` raised by 4 in every interval, at M
+                        96, 149 and 390 (1, 1.5 and 4 times the lower bound of
+                        specification section 6.6), seven reads each
+``integrator_hold``     SF 2, M 844, bit at 1. ``KR_SHIFT`` 10 in intervals 0 to 4
+                        runs the loop away until I stands at -32,768, then
+                        ``KR_SHIFT`` 16 with ``FREQ`` asking for a correction 60
+                        units beyond I's limit in intervals 5 to 7 and 60 units
+                        inside it from interval 8, reads 1 to 11
+``limits``              bit at 1: a Doppler of 0.51 turn per interval at SF 4 (reads
+                        1 to 5), chips at full scale (amplitude 130, noise 6, pilots
+                        8 degrees off a diagonal, 0.25 turn per interval, SF 16),
+                        and a ramp from 0.45 turn per interval at 0.085 turn per
+                        interval squared over 34 intervals at SF 16 (reads 1 to 31),
+                        ``RATE`` read in each
+``restart_inflight``    bit at 1, SF 4: a pilot marker on the chip ten cycles after
+                        the pilot field of interval 2, a slot marker on the next
+                        chip, and ``ENABLE`` written 0 and 1 sixty cycles after the
+                        pilot field of interval 2 of that acquisition, with
+                        ``RATE`` read every third cycle from the third cycle after
+                        each event (24 reads), then a third acquisition of four
+                        reads. The carriers turn by +0.44, -0.44 and +0.44 turn per
+                        interval, so that a word of the old acquisition would show
+                        in the new one
+======================  ==============================================================
+
+The carriers are those of the generated cases (amplitude 40 and noise 6 per
+rail for 16.5 dB, noise 28.3 for +3 dB, a Doppler of 0.015 turn per
+interval rising by 0.004 per interval, and fading of 0.3 over seven
+intervals) unless the table says otherwise. M is taken over the reads of
+the case, so it differs from the review's figures over twenty intervals
+(173, 89, 43, 22 and 957 at the F3 points), because the fading has a period
+of seven intervals.
+
+The generator holds every bound to two rules and stops when one fails. The
+model of release 1.1 must lie at or below 80% of the bound. Where the case
+separates the releases (``weak``, the first five acquisitions of
+``weak_off``, and ``weak_track``), the model of release 1.0 must lie at or
+above twice the bound. ``python3 model/gen_review_cases.py --check``
+rewrites every case in a scratch folder, applies both rules and compares
+the files with ``tests/cases``.
+
+10.3 Outcomes at the F3 points
+------------------------------
+
+Each acquisition of ``weak`` and ``weak_off`` is held to a bound on the
+symbols outside their regions: 1% of its symbols at 16.5 dB and 10% at
++3 dB. The figures of ``python3 model/gen_review_cases.py`` are given in
+the following table, where RT is ``RATE_TRACK``. The RTL of each release
+gave exactly its model's counts (section 10.8).
+
+================  =====  =====  ============  ===========  =====
+Point             RT     M      Outside 1.1   Outside 1.0  Bound
+================  =====  =====  ============  ===========  =====
+SF 2, 16.5 dB     0      235    0 of 3,600    587          36
+SF 4, 16.5 dB     0      119    0 of 1,800    421          18
+SF 8, 16.5 dB     0      60     0 of 900      283          9
+SF 16, 16.5 dB    0      29     0 of 450      29           4
+SF 2, +3 dB       0      853    261 of 3,600  1,048        360
+SF 2, 16.5 dB     1      307    0 of 2,160    0            21
+SF 4, 16.5 dB     1      156    0 of 1,080    0            10
+SF 8, 16.5 dB     1      78     0 of 540      0            5
+SF 16, 16.5 dB    1      39     0 of 270      0            2
+SF 2, +3 dB       1      1,100  54 of 2,160   51           216
+================  =====  =====  ============  ===========  =====
+
+With ``RATE_TRACK`` at 0 the symbols of ``weak_off`` equal those of the
+base revision 1.1 on ``weak``, and the base loop of release 1.1 keeps every
+symbol at 16.5 dB inside its region at every SF. The +3 dB point loses 7.3%
+to noise in both revisions of release 1.1, against 29% in release 1.0.
+With the bit at 1 the releases differ only in the proportional term. Over
+three reads that changes 206 to 582 symbols of each acquisition, but no
+count at 16.5 dB, and at +3 dB it gives 54 outside against 51, both far
+inside the bound. Three reads are too short to show finding G1, which
+``weak_track`` covers.
+
+10.4 Outcome of ``weak_track`` (finding G1)
+-------------------------------------------
+
+``weak_track`` is held to at most 1% of its 20,520 symbols outside their
+regions (205). The figures of the generator and of the runs of section
+10.8 are given in the following table.
+
+==========================  ================  =======================================
+Model or RTL                Outside           Notes
+==========================  ================  =======================================
+final model, release 1.1    0 of 20,520       M 86, rate word 0 in every read
+final model, release 1.0    5,043 of 20,520   every read from 38 on has more than a
+                                              quarter of its 360 symbols outside
+                                              (150 to 276), M 82
+final RTL, release 1.1      0 of 20,520       ``BENCH PASS``
+final RTL, release 1.0      5,043 of 20,520   differs from symbol 22 on, and
+                                              ``DECISIONS`` is over the bound
+==========================  ================  =======================================
+
+Release 1.0 took the floor of the proportional term, whose standing error J
+sums with the bit at 1 until rnd(J, 16) moves I, and the loop slips. The
+rounded term of release 1.1 holds the loop over all 57 reads. The model of
+release 1.0 gives 24.6% outside against a bound of 1%, so the case fails on
+release 1.0 by its bound and not only on the exact symbols.
+
+10.5 Outcome of ``loop_shifts`` (finding G2)
+--------------------------------------------
+
+``loop_shifts`` is held to its exact symbols and has no bound. At
+``KI_SHIFT`` 0 the loop breaks the rule of specification section 6.6
+(``KI_SHIFT`` at least ``KP_SHIFT`` + 5) and does not hold lock, so a
+bound there would claim nothing. The generator runs every acquisition
+twice more and stops unless both differ where they must. The first run is
+the model of release 1.1 with the fill bit of every rounding at 1, so that
+rnd(e, 0) gives e + 1 and every other shift is unchanged. It must change a
+symbol of every acquisition at a shift of 0. The second is the model of
+release 1.0, which must change a symbol of every acquisition where release
+1.0 took the floor at a shift of 15 (``KP_SHIFT`` 15, and ``KI_SHIFT`` 15
+with the bit at 0). The figures are given in the following table. The
+first four rows are the base case, and the final case's first two
+acquisitions equal them.
+
+======  ==  ==  ==  ===========  ===========  ==================  ==================
+Case    RT  KP  KI  Outside 1.1  Outside 1.0  First symbol        First symbol
+                                              changed by 1.0      changed by fill bit
+======  ==  ==  ==  ===========  ===========  ==================  ==================
+base    0   3   0   1,069        1,054        10                  13
+base    0   3   15  0            0            22                  none
+base    0   0   8   0            0            15                  11
+base    0   15  8   0            200          7                   none
+final   1   3   0   1,069        1,062        17                  10
+final   1   3   15  0            0            20                  none
+final   1   0   8   0            0            none                20
+final   1   15  8   0            0            58                  none
+======  ==  ==  ==  ===========  ===========  ==================  ==================
+
+Each acquisition holds 1,440 symbols, and M lies between 307 and 359. At
+``KP_SHIFT`` 0 with the bit at 1 the two releases agree, because floor and
+rnd are equal at a shift of 0 and release 1.0 already rounded the integral
+path with the bit at 1. On the RTL of release 1.0, ``loop_shifts`` fails in
+both revisions at its first acquisition (``BENCH FAIL segment 0 symbol
+10``). The fill bit was run only in the model. Whether the sign-off
+mutants draw the fill bit of the RTL's shifters was not checked with these
+cases.
+
+10.6 Outcomes of the other cases
+--------------------------------
+
+``third_band``, ``integrator_hold`` and ``limits`` are bit-exact against
+the final model of release 1.1. Their figures from the generator are given
+in the following table, with the bounds that the bench holds and the count
+that release 1.0 gives on the same chips.
+
+======================  ===========================================================  =====  =======
+Case, acquisition       Outcome in the model of release 1.1                          Bound  1.0
+======================  ===========================================================  =====  =======
+``third_band``, M 96    3,061 of 5,040 outside (1,323 with J inert at                4,032  2,710
+                        ``KR_SHIFT`` 31), J first changes symbol 1,027
+``third_band``, M 149   0 of 5,040 outside (327 with J inert), J first changes       50     1,971
+                        symbol 1,020
+``third_band``, M 390   0 of 5,040 outside (0 with J inert), J first changes         50     0
+                        symbol 4,019
+``integrator_hold``     I at -32,768 at the end of read 4 and within 27 of it in     28     2,092
+                        reads 5 to 7, at a limit before 1,289 symbols. J reads
+                        -27,349 to -39,206 at the ends of reads 4 to 7 (-465,648
+                        at read 7 without the hold), and the hold changes the
+                        symbols from symbol 2,942. From read 8, 0 of 2,880
+                        outside with a mean phase error of 0.1 degrees, against
+                        3.0 without the hold
+``limits``, D 0.51      words -22 and -21, 0 of 1,800 outside                        18     0
+``limits``, full scale  estimates up to 2,056 in magnitude, all 15 rotated taps      4      0
+                        clip, 0 of 450 outside
+``limits``, ramp        word held at 127 from read 28, where 139 is needed at read   27     0
+                        31, 0 of 2,790 outside, M from 114 to 377 over the reads
+======================  ===========================================================  =====  =======
+
+``third_band`` records finding F4 as it stands in release 1.1. At the
+reset shift J acts as a relay, and at the lower bound of section 6.6 it
+loses lock (61% outside, against 26% with J inert). The bound of 80% there
+records that loss and claims no reception. With the rounded proportional
+term the loop holds at 1.5 and 4 times the lower bound, where release 1.0
+put 39% outside at 1.5 times. At M 149 J helps, since the loop with J
+inert puts 6.5% outside. The pull-in at 0 dB over 150 intervals named in
+the review has no case, because 150 intervals at SF 2 are 221,400 chips,
+more than a bench run holds. SF 4 to 16 have no point, because in a
+scratch model run over ten intervals with the same ramp of ``FREQ`` J did
+not act at SF 8 and 16, and at SF 4 it acted as at SF 2.
+
+10.7 ``restart_inflight`` and the RTL
+-------------------------------------
+
+``restart_inflight`` failed on the final RTL of release 1.0 and on that of
+release 1.1 before patch ``10_dsc_regs.sv.patch`` of the final revision. The
+first ``RATE`` read after the framing error, answered in the third cycle
+after the chip that causes it is on the ports, returned the old
+acquisition's word, where specification section 6.8 requires ``WORD`` 0:
+``BENCH FAIL register 05 reads 00001310, expected 00000010``. The patch
+clears ``WORD`` for that read, with this case as its reason, and the case
+now passes on the final RTL of release 1.1. On the RTL of release 1.0 the
+read still fails, and the symbols of its last acquisition differ from
+symbol 17 on through the proportional term.
+
+10.8 Runs on the RTL
+--------------------
+
+On release 1.1, ``python3 model/gen_review_cases.py --check`` passed, and
+``tools/release_rtl.sh`` wrote both copies and their design descriptions.
+The checks ``lock``, ``design`` and ``bench`` then ran with the release's
+configurations by ``signoff run signoff/dsc_slice_1_1.toml --only
+lock,design,bench -j 3`` and the same with
+``signoff/dsc_slice_final_1_1.toml``. Both passed every run, with the times
+given in the following table.
+
+==========================  ==========  ==========  ===========  ======
+Configuration               ``design``  ``bench``   Whole run    Runs
+==========================  ==========  ==========  ===========  ======
+``dsc_slice_1_1``           14 s        25 s        27 s         12
+``dsc_slice_final_1_1``     13 s        22 s        25 s         12
+==========================  ==========  ==========  ===========  ======
+
+The bench of release 1.1 was run on the RTL of release 1.0 through scratch
+design descriptions that list ``rtl/`` (base) and the final revision's RTL
+of release 1.0, each with the cases as its runs, by ``signoff run ...
+--only lock,design,bench``. Every run failed on the first differing
+symbol, and the same runs with ``+keep_going``, so that the bounds are
+checked past it, gave the following ``DECISIONS`` lines, each of
+``weak``'s and ``weak_track``'s over its bound.
+
+.. code-block:: text
+
+   DECISIONS weak segment 0: 587 of 3600 symbols outside their regions, at most 36
+   DECISIONS weak segment 1: 421 of 1800 symbols outside their regions, at most 18
+   DECISIONS weak segment 2: 283 of 900 symbols outside their regions, at most 9
+   DECISIONS weak segment 3: 29 of 450 symbols outside their regions, at most 4
+   DECISIONS weak segment 4: 1048 of 3600 symbols outside their regions, at most 360
+   DECISIONS weak_track segment 0: 5043 of 20520 symbols outside their regions, at most 205
+
+``weak_off`` gave the counts of ``weak`` in its first five acquisitions and
+0, 0, 0, 0 and 51 in its last five. On the final RTL of release 1.0,
+``third_band`` gave 2,710, 1,971 and 0 outside and ``integrator_hold``
+2,092, which fail their bounds of 50 and 28 at the second and the only
+acquisition, and ``limits`` failed on its symbols alone. Every count on
+either RTL equals its release's model.
+
+10.9 Open items
+---------------
+
+* The twelve runs of release 1.1 hold 396,552 cycles (base) and 797,488
+  (final), against about 293,000 and 365,500 in release 1.0's twelve runs
+  of the same benches. A Verilator simulation of the final slice's synthesized
+  netlist of release 1.0 ran about 700 cycles per second on this machine
+  (``settings_off`` in 83 s), so the gate-level check will take about four
+  minutes for the longest run and about 19 minutes for the final bench's
+  twelve runs in series. That was not run.
+* Not run with the new cases: ``coverage``, ``mutants`` and ``gatesim``.
+* ``loop_shifts`` shows in the model that the fill bit of the rounding
+  changes its symbols. It was not run against a mutant of the RTL.
+* The bound of ``third_band`` at the lower bound (80%) records a loss of
+  lock and is no check of reception.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. README.rst : final revision's RTL and bench patches
+.. README.rst : final revision and release 1.1 patches
 .. ===========================================================================
 
-======================================
-Lousada-DSC final revision patches
-======================================
+=====================================================
+Lousada-DSC final revision and release 1.1 patches
+=====================================================
 
 1 Design
 ========
@@ -204,3 +204,194 @@ made that product unnecessary.
   paths, the top-level bench, the loop-bound probe and the four-state
   reset bench on this revision of the patches, and ``INTERP_TAPS`` of 2
   or 3.
+
+6 Release 1.1
+=============
+
+6.1 Patches
+-----------
+
+Release 1.1 rounds both terms of the loop filter, rnd(e, ``KI_SHIFT``) into
+I and rnd(e, ``KP_SHIFT``) into the correction, in both revisions and
+whatever ``RATE_TRACK`` is (specification, sections 3.9 and 10), and
+``ID.MINOR`` reads 1. The final revision's RTL also masks ``RATE.WORD`` on
+the read path in the cycle of a framing error's flush. The release 1.0
+patches above and the files in ``rtl/`` and ``tb/`` do not change, so
+release 1.0 still builds as it was signed off. The patches of release 1.1
+are in ``release_1_1/base``, applied to a copy of the base revision, and in
+``release_1_1/final``, applied to a copy of the final revision of release
+1.0, each folder in the order of its numbers. They are listed in the
+following table.
+
+===========  =================================  ===============================================
+Folder       Patch                              Change
+===========  =================================  ===============================================
+``base``     ``01_dsc_phase_loop.sv.patch``     {e, 0} shifted right by ``KI_SHIFT`` gives the
+                                                floor and its carry into the 17-bit integral
+                                                add, and the ``proportional`` register takes
+                                                rnd(e, ``KP_SHIFT``) from a second shifter
+``base``     ``02_dsc_regs.sv.patch``           ``ID.MINOR`` (bits 19:16) reads 1
+``base``     ``03_dsc_slice_tb.sv.patch``       ``+cases=`` selects the slice bench's case
+                                                folder (default ``tests/cases/slice``)
+``base``     ``04_dsc_top_tb.sv.patch``         ``+cases=`` for the top bench (default
+                                                ``tests/cases/top``)
+``base``     ``50_dsc_slice_tb.sv.patch``       ``+test`` lists run in one simulation, judged
+                                                symbols with a bound on those outside their
+                                                decision regions (command 0x0E), chip memory
+                                                of 131,072 entries
+``final``    ``01_dsc_phase_loop.sv.patch``     the carry of e enters the integral add with
+                                                ``RATE_TRACK`` at 0 as well, and the
+                                                ``proportional`` register takes rnd(e,
+                                                ``KP_SHIFT``)
+``final``    ``02_dsc_regs.sv.patch``           ``ID.MINOR`` reads 1
+``final``    ``03_dsc_top_tb.sv.patch``         ``+cases=`` for the top bench (default
+                                                ``tests/cases/top_final``)
+``final``    ``10_dsc_regs.sv.patch``           ``RATE.WORD`` reads 0 in the cycle of a
+                                                framing error's flush, one cycle before the
+                                                rate word clears (specification, section 6.8)
+``final``    ``50_dsc_slice_tb.sv.patch``       as the base's, on the final bench
+===========  =================================  ===============================================
+
+The rounded proportional term is registered in the existing 13-bit
+register, so no flop is added, the correction add of cycle 7 keeps two
+inputs and the loop keeps its 11 cycles.
+
+6.2 Applying
+------------
+
+``tools/release_rtl.sh`` (``make release-rtl-1.1``) copies ``rtl/`` and
+``tb/`` twice into stage folders under ``build/r1_1/``. It applies
+``release_1_1/base`` to the first copy, and the release 1.0 patches of this
+folder and then ``release_1_1/final`` to the second, with no fuzz. A hunk
+that does not apply fails the script and leaves no stage behind. The script
+writes the outputs in the following table. A copy equal to the one in
+place is left as it is, so that a run that reads it never sees it
+rewritten.
+
+===================================  ==========================================
+Output                               Content
+===================================  ==========================================
+``build/r1_1/base/rtl``, ``tb``      base revision 1.1
+``build/r1_1/base/dsc_slice.json``   slice description of base 1.1
+``build/r1_1/base/dsc_top.json``     top description with the base 1.1 slice
+``build/r1_1/final/rtl``, ``tb``     final revision 1.1
+``build/r1_1/final/dsc_slice.json``  slice description of final 1.1
+``build/r1_1/final/dsc_top.json``    top description with the final 1.1 slice
+===================================  ==========================================
+
+The descriptions are those of release 1.0 with the source files moved to
+the copy, the bench data moved to the case folders of release 1.1
+(``tests/cases/slice_1_1``, ``final_1_1``, ``top_1_1`` and
+``top_final_1_1``), and ``+cases=`` on every bench run. The lines of
+``bench_runs.txt`` in each patch folder are added to the slice bench's runs,
+and those of a ``top_bench_runs.txt``, of which there is none, would be
+added to the top's.
+
+6.3 Bench runs
+--------------
+
+The design check takes at most twelve bench runs, and release 1.0 already
+has twelve in each slice description. A ``bench_runs.txt`` line whose
+``+test`` names a list (``+test=a,b``) therefore replaces every release 1.0
+run that is exactly one of its tests, which then runs inside the list from
+its own reset. Runs with other plusargs, such as ``+credit=3``, are never
+replaced. The runs of release 1.1 are given in the following table.
+
+========  ============================================================  =================
+Bench     Run added                                                     Runs replaced
+========  ============================================================  =================
+base      ``+test=weak,loop_shifts``                                    none
+base      ``+test=partial,losses``                                      ``partial``,
+                                                                        ``losses``
+final     ``+test=weak_off``                                            none
+final     ``+test=third_band,integrator_hold,limits,restart_inflight``  none
+final     ``+test=ramp,ramp_off,weak_track``                            ``ramp``,
+                                                                        ``ramp_off``
+final     ``+test=rate_change,toggle,loop_shifts``                      ``rate_change``,
+                                                                        ``toggle``
+========  ============================================================  =================
+
+Each slice description of release 1.1 holds twelve runs. The top
+descriptions keep release 1.0's twelve runs on the cases of release 1.1.
+
+6.4 Results
+-----------
+
+The cases of release 1.1 are written by the generators of release 1.0 run
+with ``--release 1.1`` (``model/gen_slice_cases.py``,
+``model/gen_final_cases.py``, and ``model/gen_top_cases.py`` with and
+without ``--revision final``). With ``--check`` a generator writes its cases
+to a scratch folder and compares them byte for byte with the committed
+ones, and a committed case folder that carries its header but is no longer
+written fails. Without ``--release`` the cases of release 1.0 come out
+equal to the committed ones. A case file with one character changed, and a
+folder that no generator writes, were both refused.
+
+The function runs were made on the patches and cases as they stand, with
+``signoff run CONFIG --only ... -j 3`` (``-j 2`` where noted), and are
+listed in the following table.
+
+==================================  =========================  ======================  =========
+Configuration                       Checks                     Result                  Time
+==================================  =========================  ======================  =========
+``dsc_slice_1_1.toml``              lock, design, bench        PASS, 12 runs           31 s
+``dsc_slice_final_1_1.toml``        lock, design, bench        PASS, 12 runs           30 s
+``dsc_top_1_1.toml``                lock, design, bench        PASS, 12 runs           34 s
+``dsc_top_final_1_1.toml``          lock, design, bench        PASS, 12 runs           32 s
+``dsc_slice_1_1.toml``              with coverage, mutants     PASS                    4 min 5 s
+                                    (``-j 2``)
+``dsc_slice_final_1_1.toml``        with coverage, mutants     PASS                    3 min 28 s
+``dsc_top_1_1.toml``                with coverage, mutants     PASS                    12 min 27 s
+``dsc_top_final_1_1.toml``          with coverage, mutants     PASS                    11 min 19 s
+==================================  =========================  ======================  =========
+
+Coverage and mutants are held to the bars of release 1.0, as the following
+table shows.
+
+==============  ==========  ============  ==================  ==================
+Level           Lines       Branches      Mutants, all        Mutants, control
+==============  ==========  ============  ==================  ==================
+base slice      97.1 %      93.8 %        27 of 30            15 of 20
+final slice     97.8 %      95.8 %        27 of 30            16 of 20
+base top        97.9 %      95.2 %        27 of 30            18 of 20
+final top       97.4 %      94.9 %        26 of 30            19 of 20
+==============  ==========  ============  ==================  ==================
+
+The draw of mutants follows each expression's own text and can't be
+pointed at given lines. Of the new logic, only the base top's draw holds a
+mutant: ``error_scaled[0]`` stuck at 1 in the integral add of
+``dsc_phase_loop.sv`` (line 291 of the base copy), which the ``workload``
+run catches. No draw holds a mutant of the rounded proportional term or of
+the final revision's integral carry. Of the survivors, two are in the loop
+filter's file and neither is in new logic: the reset of ``queue_count``
+stuck inactive (base line 141, final line 151), and the bank reset reaching
+``correction`` stuck inactive (base line 127, final line 137).
+
+The bit-off comparison of release 1.1 runs the final bench's
+``workload_off`` case (``RATE_TRACK`` at 0) on the RTL of both revisions,
+built with Verilator 5.046, and compares the traced symbols with
+``tools/check_bit_off.py``. The base RTL fails only the ``ID`` read, where
+the final bench expects ``REVISION`` 2. The results are given in the
+following table.
+
+==================================================  ==============================
+Comparison                                          Result
+==================================================  ==============================
+base model against final model (``base.hex``,       PASS, 3,240 symbols equal
+``symbols.hex``)
+base RTL against final RTL                          PASS, 3,240 symbols equal
+base model against base RTL                         PASS, 3,240 symbols equal
+``base.hex`` against ``altered.hex``                FAIL, as required (symbol 1,000)
+release 1.0's ``base.hex`` against base RTL 1.1     FAIL, as required (3,228 of
+                                                    3,240 differ)
+==================================================  ==============================
+
+``tools/check_bit_off_netlist.py --release 1.1 --self-test`` runs the same
+case on the synthesized netlists of both revisions in Icarus Verilog. It
+passed, with 3,240 symbols equal to ``base.hex`` from each netlist, and it
+refused ``altered.hex`` and the base netlist with ``sym_i[0]`` ANDed with
+``sym_weight[0]`` (800 of 3,240 symbols differ). A synthesized netlist
+drives the port from a flop's inverter rather than a buffer, so the fault
+is added there as a new AND gate on the moved net. The same check with the
+base netlist of release 1.0 failed, as it must (3,226 of 3,240 symbols
+differ).

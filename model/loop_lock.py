@@ -3,7 +3,8 @@
 # loop_lock.py : lock of the residual-phase loop on weak symbols
 # ============================================================================
 """SER and mean phase error of the loop at the points of review finding F3,
-for both releases and revisions, and with a rounded proportional term.
+for both releases and revisions. The "P floor" variants are release 1.1
+with the proportional floor of release 1.0 kept (review finding G1).
 
 Usage: python3 model/loop_lock.py [--intervals N] [--seeds S ...]
                                   [--points NAME ...] [--faded] [--sweep]
@@ -11,15 +12,12 @@ Usage: python3 model/loop_lock.py [--intervals N] [--seeds S ...]
 
 import argparse
 import cmath
-import inspect
 import math
 import os
 import sys
-import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-import dsc_slice_model  # noqa: E402
 from dsc_slice_model import (INTERVAL_CHIPS, FinalSliceModel, IntervalSettings,  # noqa: E402
                              SliceModel)
 from dsc_stimulus import Channel, carrier  # noqa: E402
@@ -48,36 +46,29 @@ SWEEP = (0.0, 0.25, 0.4375, 0.5, 0.75)
 
 
 # ----------------------------------------------------------------------------
-# Rounded proportional term
+# Proportional floor of release 1.0 with the rounded integral path
 # ----------------------------------------------------------------------------
-def with_rounded_proportional(cls, method):
-    """Subclass of cls whose method takes rnd(e, KP_SHIFT) for the
-    proportional term. The model's source is changed in memory only, so the
-    variant follows the committed model line for line."""
-    source = textwrap.dedent(inspect.getsource(getattr(cls, method)))
-    floor_term = "(error >> cfg.kp_shift)"
-    if source.count(floor_term) != 1:
-        raise RuntimeError(f"{cls.__name__}.{method}: proportional term not found once")
-    source = source.replace(floor_term, "rounded_shift(error, cfg.kp_shift)")
-    namespace = dict(vars(dsc_slice_model))
-    exec(compile(source, f"<{cls.__name__}.{method}, rounded P>", "exec"), namespace)
-    return type(cls.__name__ + "RoundedP", (cls,), {method: namespace[method]})
+class BaseFloorP(SliceModel):
+    def scaled_error(self, error, shift):
+        return error >> shift
 
 
-BaseRoundedP = with_rounded_proportional(SliceModel, "_read_interval")
-FinalRoundedP = with_rounded_proportional(FinalSliceModel, "_read_final")
+class FinalFloorP(FinalSliceModel):
+    def scaled_error(self, error, shift):
+        return error >> shift
+
 
 # label, class, release, RATE_TRACK
 VARIANTS = [
     ("base 1.0", SliceModel, "1.0", 0),
-    ("base 1.1, P floor", SliceModel, "1.1", 0),
-    ("base 1.1, P rounded", BaseRoundedP, "1.1", 0),
+    ("base 1.1", SliceModel, "1.1", 0),
+    ("base 1.1, P floor", BaseFloorP, "1.1", 0),
     ("final 1.0, RT 0", FinalSliceModel, "1.0", 0),
-    ("final 1.1, RT 0, P floor", FinalSliceModel, "1.1", 0),
-    ("final 1.1, RT 0, P rounded", FinalRoundedP, "1.1", 0),
+    ("final 1.1, RT 0", FinalSliceModel, "1.1", 0),
+    ("final 1.1, RT 0, P floor", FinalFloorP, "1.1", 0),
     ("final 1.0, RT 1", FinalSliceModel, "1.0", 1),
-    ("final 1.1, RT 1, P floor", FinalSliceModel, "1.1", 1),
-    ("final 1.1, RT 1, P rounded", FinalRoundedP, "1.1", 1),
+    ("final 1.1, RT 1", FinalSliceModel, "1.1", 1),
+    ("final 1.1, RT 1, P floor", FinalFloorP, "1.1", 1),
 ]
 
 
@@ -167,7 +158,7 @@ def report_points(names, seeds, intervals, faded):
 
 def report_sweep(seeds, intervals):
     point = POINTS["sf16"]
-    variants = [v for v in VARIANTS if v[0] in ("base 1.1, P floor", "base 1.1, P rounded")]
+    variants = [v for v in VARIANTS if v[0] in ("base 1.1", "base 1.1, P floor")]
     print(f"sweep: point sf16, carrier offset in NCO units per chip, "
           f"{intervals} intervals, seeds {' '.join(map(str, seeds))}")
     print(f"  {'offset':>7s} {'variant':22s} {'SER max':>8s} {'error':>7s}")
