@@ -6,15 +6,22 @@
 netlists in Icarus Verilog, on case workload_off (RATE_TRACK at 0), and fails
 unless the bench passes on each and both give the base model's symbols.
 
-Usage: python3 tools/check_bit_off_netlist.py [--base-odb ODB | --base-netlist V]
-           [--final-odb ODB | --final-netlist V] [--self-test]
+Usage: python3 tools/check_bit_off_netlist.py [--release 1.1]
+           [--base-odb ODB | --base-netlist V] [--final-odb ODB | --final-netlist V]
+           [--self-test]
 
 Run tools/final_rtl.sh first; the bench is build/final/tb/dsc_slice_tb.sv.
 The symbols of each netlist are written in the format of check_bit_off.py,
 which compares base netlist against final netlist and each against
 tests/cases/final/workload_off/base.hex. With --self-test the check must
 also fail against altered.hex and on a copy of the base netlist with one
-gate changed at sym_i[0]."""
+gate changed at sym_i[0].
+
+With --release 1.1 (run tools/release_rtl.sh first) the bench is
+build/r1_1/final/tb/dsc_slice_tb.sv, the case tests/cases/final_1_1/workload_off,
+and the netlists default to the synthesized ones of release 1.1,
+build/r1_1/dsc_slice/1_synth.v and build/r1_1/final/dsc_slice/1_synth.v.
+The routed netlists are taken with --base-odb and --final-odb."""
 
 import argparse
 import os
@@ -40,6 +47,45 @@ HARMLESS = re.compile(r"^(WARNING: \S+: \$readmemh\(\S+\): Not enough words in t
 # The base revision reads REVISION 1 in ID, where the final bench expects 2.
 # That read is the one bench failure excused on the base netlist.
 REVISION_READ = "register 0f reads 00000104, expected 00000204 (mask ffffffff)"
+
+
+def use_release_1_1():
+    """Cases of release 1.1, whose ID reads MINOR 1 in both revisions."""
+    global CASES, PLUSARGS, REVISION_READ
+    CASES = os.path.join("tests", "cases", "final_1_1")
+    PLUSARGS = ["+cases=" + CASES, "+test=" + CASE, "+trace", "+keep_going"]
+    REVISION_READ = "register 0f reads 00010104, expected 00010204 (mask ffffffff)"
+
+
+def add_fault(text, netlist):
+    """The netlist with sym_i[0] ANDed with sym_weight[0], which keeps the
+    idle outputs at 0, so that the bench's idle check does not decide."""
+    # Routed netlists drive the port through a buffer, which becomes the AND.
+    drivers = {}
+    for port in ("sym_i[0]", "sym_weight[0]"):
+        found = list(re.finditer(r"^ *(BUFx\w+_ASAP7_75t_\w+) +(\S+) *\(\.A\(([^()]+)\),\s*\.Y\(%s\)\);\n"
+                                 % re.escape(port), text, re.M))
+        if len(found) == 1:
+            drivers[port] = found[0]
+    if len(drivers) == 2:
+        target = drivers["sym_i[0]"]
+        gate = " AND2x2_ASAP7_75t_R %s (.A(%s),\n    .B(%s),\n    .Y(sym_i[0]));\n" % (
+            target.group(2), target.group(3), drivers["sym_weight[0]"].group(3))
+        return text[:target.start()] + gate + text[target.end():]
+
+    # A synthesized netlist drives it from any cell: its output moves to a
+    # new net, which an added AND gate takes to the port.
+    found = list(re.finditer(r"\.(Y|Q|QN|CON|SN)\(\s*sym_i\[0\]\s*\)", text))
+    header = re.search(r"^module\s+dsc_slice\b.*?\);\n", text, re.M | re.S)
+    if len(found) != 1 or header is None:
+        raise CheckError("no single cell drives sym_i[0] in %s" % netlist)
+    pin = found[0]
+    gate = ("  AND2x2_ASAP7_75t_R bit_off_fault_gate (.A(bit_off_fault),\n"
+            "    .B(sym_weight[0]),\n    .Y(sym_i[0]));\n")
+    text = text[:pin.start()] + ".%s(bit_off_fault)" % pin.group(1) + text[pin.end():]
+    end = re.search(r"^endmodule", text[header.end():], re.M).start() + header.end()
+    return (text[:header.end()] + "  wire bit_off_fault;\n" + text[header.end():end] + gate
+            + text[end:])
 
 
 def simulate(name, netlist, bench, root, work, timeout):
@@ -127,18 +173,36 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     root = os.path.dirname(here)
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--base-odb", default=os.path.join(root, "build", "dsc_slice", "7_eco.odb"))
+    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.0")
+    parser.add_argument("--base-odb", help="default build/dsc_slice/7_eco.odb (release 1.0)")
     parser.add_argument("--base-netlist", help="base slice netlist (else written from --base-odb)")
-    parser.add_argument("--final-odb", default=os.path.join(root, "build", "final", "dsc_slice", "7_eco.odb"))
+    parser.add_argument("--final-odb", help="default build/final/dsc_slice/7_eco.odb (release 1.0)")
     parser.add_argument("--final-netlist", help="final slice netlist (else written from --final-odb)")
-    parser.add_argument("--bench", default=os.path.join(root, "build", "final", "tb", "dsc_slice_tb.sv"))
-    parser.add_argument("--reference", default=os.path.join(root, CASES, CASE, "base.hex"),
+    parser.add_argument("--bench", help="default the final revision's copy of the slice bench")
+    parser.add_argument("--reference",
                         help="symbols both netlists must give (default the base model's base.hex)")
-    parser.add_argument("--build", help="work folder (default build/checks/bit_off_netlist)")
+    parser.add_argument("--build", help="work folder (default build/checks/bit_off_netlist, "
+                                        "with _1_1 for release 1.1)")
     parser.add_argument("--self-test", action="store_true",
                         help="also require failures on altered.hex and on a one-gate fault")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     args = parser.parse_args()
+
+    # Inputs of the release
+    build = os.path.join(root, "build")
+    if args.release == "1.1":
+        use_release_1_1()
+        if not args.base_odb:
+            args.base_netlist = args.base_netlist or os.path.join(build, "r1_1", "dsc_slice", "1_synth.v")
+        if not args.final_odb:
+            args.final_netlist = args.final_netlist or os.path.join(build, "r1_1", "final", "dsc_slice",
+                                                                    "1_synth.v")
+        args.bench = args.bench or os.path.join(build, "r1_1", "final", "tb", "dsc_slice_tb.sv")
+        args.build = args.build or os.path.join(build, "checks", "bit_off_netlist_1_1")
+    args.base_odb = args.base_odb or os.path.join(build, "dsc_slice", "7_eco.odb")
+    args.final_odb = args.final_odb or os.path.join(build, "final", "dsc_slice", "7_eco.odb")
+    args.bench = args.bench or os.path.join(build, "final", "tb", "dsc_slice_tb.sv")
+    args.reference = args.reference or os.path.join(root, CASES, CASE, "base.hex")
 
     start = time.time()
     work = os.path.abspath(args.build or os.path.join(root, "build", "checks", "bit_off_netlist"))
@@ -218,26 +282,14 @@ def main():
                 failed.append("self-test altered")
 
         # One gate changed at sym_i[0]
-        # The buffer becomes an AND with the weight's bit 0, which keeps the
-        # idle outputs at 0, so that the bench's idle check does not decide.
         try:
             begun = time.time()
             with open(netlists["base"]) as handle:
                 text = handle.read()
-            drivers = {}
-            for port in ("sym_i[0]", "sym_weight[0]"):
-                found = list(re.finditer(r"^ *(BUFx\w+_ASAP7_75t_\w+) +(\S+) *\(\.A\(([^()]+)\),\s*\.Y\(%s\)\);\n"
-                                         % re.escape(port), text, re.M))
-                if len(found) != 1:
-                    raise CheckError("no single buffer drives %s in %s" % (port, netlists["base"]))
-                drivers[port] = found[0]
-            target = drivers["sym_i[0]"]
-            gate = " AND2x2_ASAP7_75t_R %s (.A(%s),\n    .B(%s),\n    .Y(sym_i[0]));\n" % (
-                target.group(2), target.group(3), drivers["sym_weight[0]"].group(3))
             os.makedirs(os.path.join(work, "fault"), exist_ok=True)
             faulty = os.path.join(work, "fault", "dsc_slice.v")
             with open(faulty, "w") as handle:
-                handle.write(text[:target.start()] + gate + text[target.end():])
+                handle.write(add_fault(text, netlists["base"]))
             path, count, passed, failures, cycles = simulate("fault", faulty, args.bench, root, work,
                                                              args.timeout)
             reason = bench_verdict("fault", passed, failures)
