@@ -340,7 +340,8 @@ Configuration                       Checks                     Result           
 ``dsc_top_final_1_1.toml``          lock, design, bench        PASS, 12 runs           32 s
 ``dsc_slice_1_1.toml``              with coverage, mutants     PASS                    4 min 5 s
                                     (``-j 2``)
-``dsc_slice_final_1_1.toml``        with coverage, mutants     PASS                    3 min 28 s
+``dsc_slice_final_1_1.toml``        with coverage, mutants     PASS                    4 min 41 s
+                                    (``-j 2``)
 ``dsc_top_1_1.toml``                with coverage, mutants     PASS                    12 min 27 s
 ``dsc_top_final_1_1.toml``          with coverage, mutants     PASS                    11 min 19 s
 ==================================  =========================  ======================  =========
@@ -393,5 +394,5 @@ refused ``altered.hex`` and the base netlist with ``sym_i[0]`` ANDed with
 ``sym_weight[0]`` (800 of 3,240 symbols differ). A synthesized netlist
 drives the port from a flop's inverter rather than a buffer, so the fault
 is added there as a new AND gate on the moved net. The same check with the
-base netlist of release 1.0 failed, as it must (3,226 of 3,240 symbols
+base netlist of release 1.0 failed, as it must (3,228 of 3,240 symbols
 differ).
