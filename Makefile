@@ -233,7 +233,7 @@ $(BUILD_DIR)/6_final.spef: $(STAMPS)/eco_extract.hash
 	$(OPENROAD_RUN) flow/scripts/eco_extract.tcl > $(LOGS)/6_final_extract.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_final_extract.log; exit 1)
 
-else
+else ifneq ($(LEVEL)-$(RELEASE),dsc_slice-1.1)
 # The final revision's top is the base's routed top with the final slices'
 # views: its ECO stage starts from the base's result (TOP_START).
 $(STAMPS)/start.hash: $(TOP_START)/7_eco.odb $(MACRO_VIEWS) FORCE
@@ -376,7 +376,7 @@ $(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMPS)/abstract.hash
 $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
 	@test -f $@
 
-ifeq ($(LEVEL),dsc_top)
+ifeq ($(LEVEL)-$(RELEASE),dsc_top-)
 # The top's RTL list is exported, and the slice must read its own.
 $(MACRO_VIEWS): FORCE
 	env -u RTL_FILES $(MAKE) abstract LEVEL=dsc_slice REVISION=$(SLICE_REVISION) BUILD_DIR=$(SLICE_BUILD) \
@@ -488,3 +488,123 @@ ci:
 # project's own checks. It takes hours, so it runs outside CI.
 signoff:
 	tools/signoff_all.sh
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.1 changes both revisions' slices as a functional ECO of their
+# release 1.0 layouts. Each 1.1 slice starts from its 1.0 build's ECO stage
+# (TOP_START, as the final top does), and the 1.1 tops are the base top's
+# routed layout with the 1.1 slices' views. The targets below build them,
+# and set RELEASE and ECO_REVISION for their own makes only.
+.PHONY: release-rtl-1.1 slice-1.1 final-slice-1.1 slice-views-1.1 final-slice-views-1.1 top-1.1 \
+        final-top-1.1 handoff-1.1
+R11_SLICE_base  := LEVEL=dsc_slice BUILD_DIR=build/r1_1/dsc_slice VIEWS_DIR=build/r1_1/views \
+                   TOP_START=build/dsc_slice
+R11_SLICE_final := LEVEL=dsc_slice BUILD_DIR=build/r1_1/final/dsc_slice VIEWS_DIR=build/r1_1/final/views \
+                   TOP_START=build/final/dsc_slice
+R11_TOP_base    := LEVEL=dsc_top BUILD_DIR=build/r1_1/dsc_top VIEWS_DIR=build/r1_1/views \
+                   SLICE_BUILD=build/r1_1/dsc_slice TOP_START=build/dsc_top
+R11_TOP_final   := LEVEL=dsc_top BUILD_DIR=build/r1_1/final/dsc_top VIEWS_DIR=build/r1_1/final/views \
+                   SLICE_BUILD=build/r1_1/final/dsc_slice TOP_START=build/dsc_top
+
+release-rtl-1.1:
+	tools/release_rtl.sh
+
+slice-1.1: release-rtl-1.1
+	env -u RTL_FILES $(MAKE) eco-gds RELEASE=1.1 ECO_REVISION=base $(R11_SLICE_base)
+
+final-slice-1.1: release-rtl-1.1
+	env -u RTL_FILES $(MAKE) eco-gds RELEASE=1.1 ECO_REVISION=final $(R11_SLICE_final)
+
+slice-views-1.1:
+	env -u RTL_FILES $(MAKE) abstract RELEASE=1.1 ECO_REVISION=base $(R11_SLICE_base)
+
+final-slice-views-1.1:
+	env -u RTL_FILES $(MAKE) abstract RELEASE=1.1 ECO_REVISION=final $(R11_SLICE_final)
+
+top-1.1: slice-1.1
+	env -u RTL_FILES $(MAKE) eco-gds RELEASE=1.1 ECO_REVISION=base $(R11_TOP_base)
+
+final-top-1.1: final-slice-1.1
+	env -u RTL_FILES $(MAKE) eco-gds RELEASE=1.1 ECO_REVISION=final $(R11_TOP_final)
+
+handoff-1.1:
+	env -u RTL_FILES $(MAKE) handoff-level RELEASE=1.1 ECO_REVISION=base $(R11_SLICE_base) \
+	  HANDOFF_DIR=build/handoff/r1_1/base
+	env -u RTL_FILES $(MAKE) handoff-level RELEASE=1.1 ECO_REVISION=base $(R11_TOP_base) \
+	  HANDOFF_DIR=build/handoff/r1_1/base
+	env -u RTL_FILES $(MAKE) handoff-level RELEASE=1.1 ECO_REVISION=final $(R11_SLICE_final) \
+	  HANDOFF_DIR=build/handoff/r1_1/final
+	env -u RTL_FILES $(MAKE) handoff-level RELEASE=1.1 ECO_REVISION=final $(R11_TOP_final) \
+	  HANDOFF_DIR=build/handoff/r1_1/final
+
+ifeq ($(RELEASE),1.1)
+ifeq ($(filter base final,$(ECO_REVISION)),)
+$(error RELEASE=1.1 needs ECO_REVISION=base or final)
+endif
+ifeq ($(TOP_START),)
+$(error RELEASE=1.1 builds start from a release 1.0 build, named by TOP_START)
+endif
+R11_SOURCE := build/r1_1/$(ECO_REVISION)
+DESIGN_JSON := $(R11_SOURCE)/$(LEVEL).json
+
+ifeq ($(LEVEL),dsc_slice)
+# Each slice keeps the thread count of the 1.0 build that it patches.
+ifeq ($(ECO_REVISION),final)
+override NUM_THREADS := 4
+else
+override NUM_THREADS := 8
+endif
+
+# Synthesis reads the 1.1 copy, written again on every run; its stamp
+# hashes content.
+$(STAMPS)/synth.hash: release-rtl-1.1
+
+# The ECO stage replaces the start's 6_final.odb stage. It patches the 1.0
+# layout with the logic that differs between the 1.0 and 1.1 netlists, or
+# implements the slice again from the 1.0 floorplan where the netlists do
+# not pair or the route does not close (reports/6_function_fallback.txt).
+ECO_FLOORPLAN := build/dsc_slice
+export ECO_FLOORPLAN
+
+$(STAMPS)/function.hash: $(BUILD_DIR)/1_synth.v $(TOP_START)/7_eco.odb FORCE
+	@$(HASH) $@ $(BUILD_DIR)/1_synth.v $(TOP_START)/1_synth.v $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.def \
+	  tools/eco_diff.py tools/eco_function.sh flow/scripts/eco_function.tcl flow/scripts/scan_trace.tcl \
+	  flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
+	  $(ECO_FLOORPLAN)/3_pdn.odb $(STAGE_TCL)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/function.hash
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	OPENROAD_RUN="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tools/eco_function.sh
+	@cat $(BUILD_DIR)/reports/6_function_changes.txt 2>/dev/null | head -9
+
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+	@test -f $@
+
+# The record compares the finished slice with the new netlist at every
+# endpoint and with the 1.0 layout, and times both at SS and FF.
+eco-gds: $(BUILD_DIR)/reports/7_function.txt
+
+$(BUILD_DIR)/reports/7_function.txt: $(BUILD_DIR)/7_eco.odb tools/eco_diff.py flow/scripts/eco_function_timing.tcl
+	$(PYTHON) tools/eco_diff.py verify $(BUILD_DIR)/1_synth.v --def $(BUILD_DIR)/7_eco.def \
+	  --report $(BUILD_DIR)/reports/7_function_verify.json > $(LOGS)/7_function_verify.log 2>&1 \
+	  || (tail -20 $(LOGS)/7_function_verify.log; exit 1)
+	TIMING_SOURCE=$(TOP_START) TIMING_STAGE=7_eco_1_0 $(OPENROAD_RUN) flow/scripts/eco_function_timing.tcl \
+	  > $(LOGS)/7_timing_1_0.log 2>&1 || (tail -20 $(LOGS)/7_timing_1_0.log; exit 1)
+	TIMING_SOURCE=$(BUILD_DIR) TIMING_STAGE=7_eco_1_1 $(OPENROAD_RUN) flow/scripts/eco_function_timing.tcl \
+	  > $(LOGS)/7_timing_1_1.log 2>&1 || (tail -20 $(LOGS)/7_timing_1_1.log; exit 1)
+	$(PYTHON) tools/eco_diff.py record $(TOP_START)/7_eco.def $(BUILD_DIR)/7_eco.def --build $(BUILD_DIR) \
+	  --out $@
+	@cat $@
+endif
+
+ifeq ($(LEVEL),dsc_top)
+# The slice views are the 1.1 slice's, built by its own rules.
+R11_SLICE_START := $(if $(filter final,$(ECO_REVISION)),build/final/dsc_slice,build/dsc_slice)
+$(MACRO_VIEWS): FORCE
+	env -u RTL_FILES $(MAKE) abstract RELEASE=1.1 ECO_REVISION=$(ECO_REVISION) LEVEL=dsc_slice \
+	  BUILD_DIR=$(SLICE_BUILD) VIEWS_DIR=$(VIEWS_DIR) TOP_START=$(R11_SLICE_START)
+endif
+endif
