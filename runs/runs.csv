@@ -24,3 +24,7 @@ route-10,c0a7f41,dsc_top,"GDS (trial, not in the flow)",60.0,0.0,3.7,0,0,3232.4,
 route-11,dd62630,dsc_top,GDS and sign-off,51.6,0.0,2.7,0,0,3210.3,"route-10's clock stage in the flow; clock tree, global route and ECO stages timed with both revisions' slice views (corners ss_final and ff_final); synthesis to placement byte-equal to route-8; clock stage 55 min, 962 hold buffers; GRT 14 extra iterations, +71.3/+7.1 ps after repair (+5.3 ps with the final views); DRT 11,948 to 0 in 9 iterations, 1 h 49 min on 8 threads; ECO 0 swaps; SIGNOFF PASS (29 checks), port skew 54.4 ps, 196.1 mW; flat timing PASSES (clock network pins at most 58.2 ps at SS, hold +2.6 ps at FF, edge +30.5/+11.8 ps at FF); IR 2.376 %, 1.646 % at the slice pins' far ends; scan shift clean"
 final-top-3,dd62630,dsc_top_final,GDS and sign-off,51.6,0.0,2.7,0,0,3210.3,"make final-top on route-11: ECO 0 swaps, hold +2.7 ps at FF on the final views before and after (route-10: -10.2 ps before); SIGNOFF PASS (30 checks), 199.0 mW; flat timing PASSES (setup +1.7 ps, the final slice's own; hold +2.6 ps at FF, edge +20.0/+10.7 ps at FF; clock network pins at most 58.6 ps at SS of 37,170); IR 2.415 %, 1.738 % at the slice pins' far ends; scan shift clean (3,978 cycles)"
 signoff-all-2,4ec75f5,all,"release 1.0: SIGNOFF_RELEASE=1 make signoff from a clean checkout",51.6,0.0,2.7,0,0,3210.3,"fresh clone of 4ec75f5 (flow of dd62630) beside the locked limits, empty build/: 32 of 32 steps pass; SIGNOFF PASS with --release at all four levels (29, 30, 30 and 31 checks, lock and record passing); flat timing passes on both revisions; every database, GDS, DEF and SPEF equal to route-3, route-11, final-route-2 and final-top-3 (final slice odb bytes from 6_grt on differ, guides, DEF, SPEF and GDS equal); 6 h 15 min"
+slice-eco-1,aefe96b,dsc_slice_1_1,"functional ECO of the 1.0 slice, GDS and sign-off",15.7,0.0,6.4,0,0,4541.8,"make slice-1.1 with the ECO flow of a41b426 before its new-cell repair (uncommitted then): 30 of 8,474 endpoints changed, 93 cells removed, 201 added, 348 nets routed, 99.69 % of cells and 96.82 % of wire kept; repair stage -166.5 to +15.7 ps with 14 Vt swaps; 28 min on 8 threads; sign-off 29 checks pass, record fails (no row); flat timing of the base 1.1 top passes (hold +2.6 ps, edge +12.0 ps at FF)"
+final-slice-eco-1,aefe96b,dsc_slice_final_1_1,"functional ECO of the 1.0 final slice, GDS and sign-off",-169.8,-2542.5,6.3,0,0,5021.0,"make final-slice-1.1 as slice-eco-1: 38 of 9,275 endpoints changed, 186 removed, 273 added, 531 nets routed, 99.41 % of cells and 96.73 % of wire kept; new integrator cone at synthesis sizes, 17 cells from ki_shift[0] to integrator[14]; repair stage -227.7 to -169.8 ps with 45 swaps; 42 min on 4 threads; sign-off 28 pass, slack and record fail"
+top-1-1-eco-1,a41b426,dsc_top_1_1 and dsc_top_final_1_1,ECO stage on the 1.1 views and sign-off,51.6,0.0,2.7,0,0,3210.3,"route-11 read with the eco-1 slices' views, ECO stage 0 swaps on both; sign-off 29 checks pass on each, levels and record fail; base flat timing passes, final flat timing fails on the final slice's -169.8 ps"
+slice-eco-2,a41b426,dsc_slice_1_1 and dsc_slice_final_1_1,ECO stage with new-cell repair (not finished),,,,,,,"new cells sized with the 1.0 cells held, then buffered with their footprints kept: final -216.0, -143.9, +6.7 ps and base -145.0, +0.6, +9.5 ps before routing; final incremental route ended with 2 violations and fell back to re-implementation (stopped); base killed by out-of-memory in detailed routing (record runs/slice_eco_2_1_1.rst)"

@@ -14,6 +14,11 @@ The final revision adds Doppler-rate tracking to each slice, enabled per
 slice by `CONTROL.RATE_TRACK`, in the same outlines, pins and top
 floorplan; with the bit at 0 its soft symbols equal the base revision's.
 
+Release 1.0 is signed off. Release 1.1, a functional ECO of both
+revisions, is in progress: the loop's integral and proportional terms
+round instead of taking the floor, so that weak symbols keep lock
+(specification sections 3.9 and 10).
+
 ![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
 The picture is drawn by `tools/gds_image.py` from the top's GDS of run
@@ -81,6 +86,57 @@ of the slices at FF, and `final-top-1` (`runs/final_top1.rst`) failed the
 final top's sign-off on mutants alone, before its top cases enabled rate
 tracking.
 
+## Release 1.1
+
+Release 1.1 changes both revisions' slices and nothing else: the
+residual-phase loop takes rnd(e, `KI_SHIFT`) into its integrator and
+rnd(e, `KP_SHIFT`) as its proportional term, where release 1.0 took the
+floor of both, `ID.MINOR` (bits 19:16) reads 1, and the final revision's
+`RATE` read returns `WORD` 0 from the third cycle after a framing-error
+chip, as the specification gives. At 16.5 dB the reference model now holds
+lock at the weak-symbol points of review finding F3 (SER 0.00 at SF 2 to 16
+in both revisions, against 0.35 to 0.67 in release 1.0), and with
+`RATE_TRACK` at 1 over 200 intervals at SF 4 and 8 (0.01 and 0.00, against
+0.53 and 0.26). The outlines, pins, top floorplan, top RTL and locked limits
+are those of release 1.0. The RTL and bench changes are patches in
+`eco/release_1_1`, applied to copies by `tools/release_rtl.sh`, and the
+layouts are ECOs of release 1.0's routed slices (`make slice-1.1`,
+`make final-slice-1.1`), with the tops being route-11's layout read with the
+1.1 slices' views (`make top-1.1`, `make final-top-1.1`). `make` still
+builds release 1.0 exactly as before, from `rtl/` and `eco/*.patch`.
+
+The figures so far are given in the following table, from the runs named
+there (records `runs/slice_eco_1_1.rst`, `runs/final_slice_eco_1_1.rst` and `runs/slice_eco_2_1_1.rst`), at commit `a41b426` unless a
+row says otherwise.
+
+| Item | Base slice 1.1 | Final slice 1.1 |
+|---|---|---|
+| Function sign-off (lock, design, bench, coverage, mutants; CI) | PASS: lines 97.1 %, branches 93.8 %, mutants 27/30 and 15/20 | PASS: lines 97.8 %, branches 95.8 %, mutants 27/30 and 16/20 |
+| Changed endpoints (of the netlist's) | 30 of 8,474 | 38 of 9,275 |
+| Cells removed / added, nets routed (`slice-eco-1`, `final-slice-eco-1`) | 93 / 201, 348 nets | 186 / 273, 531 nets |
+| Layout left as it was | 99.69 % of cells, 96.82 % of wire | 99.41 % of cells, 96.73 % of wire |
+| Setup at SS, 1.0 and 1.1 (`*-eco-1`) | +23.0 and +15.7 ps | +1.7 and -169.8 ps |
+| Hold at FF, 1.0 and 1.1 (`*-eco-1`) | +6.4 and +6.4 ps | +6.3 and +6.3 ps |
+| Sign-off of the ECO'd slice (`*-eco-1`) | 29 checks pass, `record` fails (no row yet) | 28 pass, `slack` and `record` fail |
+
+Both `*-eco-1` runs used the ECO stage before it sized and buffered the new
+cells, which the final slice needed: its new integrator cone came straight
+from synthesis and missed setup by 169.8 ps. The stage at `a41b426` sizes
+the new cells with every 1.0 cell held, then buffers with the 1.0 cells'
+footprints kept (on the final slice: -216.0 ps, then -143.9 ps, then
++6.7 ps before routing). Its first run on the final slice
+(`final-slice-eco-2`) ended its incremental route with 2 violations, so the
+stage fell back to implementing the slice again, which was stopped unfinished;
+the same stage on the base slice (`slice-eco-2`) was stopped by the machine
+running out of memory during detailed routing. Neither slice is therefore
+built yet by the stage as committed. The 1.1 tops on the `*-eco-1` views
+(ECO stage 0 swaps, setup +51.6 ps, hold +2.7 ps) pass 29 checks each and
+fail `levels` and `record`, which follow from their slices; flat timing
+passes on the base revision (hold +2.6 ps at FF, +12.0 ps across the slice
+edge) and fails on the final slice's own -169.8 ps. Loop bound, four-state,
+scan shift, Vt share and the 1.1 bit-off comparison on the netlists pass on
+both revisions.
+
 ## Status
 
 Release 1.0 is made: commit `4ec75f5`, run `signoff-all-2`
@@ -103,19 +159,26 @@ views of both levels of both revisions (`make handoff`,
 
 Open:
 
-* The final revision's cell count: 3,152 cells over the base slice against
-  a budget of about 2,300, and 57.9 % utilization against the planned 54 %
-  (`doc/design_review.rst` section 4; F3, the base loop's floor rounding
-  with weak symbols, concerns the frozen base).
+* Release 1.1 is not signed off at any level (`signoff/pending`): the
+  final slice's ECO needs its incremental route to close (2 violations left
+  in `final-slice-eco-2`), the base slice's needs a run to completion, and
+  then both slices and both tops need their sign-off with `--record`, and
+  `make signoff` of release 1.1 from a clean checkout. Release 1.0 keeps
+  F3, the loss of lock on weak symbols that release 1.1 fixes.
+* The sign-off mutant draws of release 1.1 put one mutant on the loop
+  filter's new lines (the integral carry, in the base top's draw, caught)
+  and none on the rounded proportional term.
 * Thin margins on route-11: the top's port-register skew is 54.4 ps
   against the 55.6 ps allowed (route-8: 20.2 ps), since the clock stage's
   relays and copies come after it balances the six slice pins, which now
   lie 305 to 367 ps from the `clk` port at SS; flat hold at FF is +2.6 ps.
 * The top's channelizer streams are written for bit-exact comparison
-  through the top, and a probe found most of their symbols outside their
-  decision regions at the slots' settings after the second interval
-  (`doc/verification.rst` section 9.1); reception is checked by the slice
-  benches only.
+  through the top. A probe found most of their symbols outside their
+  decision regions in release 1.0; release 1.1 holds every port with
+  `RATE_TRACK` at 0, and with it at 1 ports 0 to 3 lose lock at the slots'
+  `KR_SHIFT` of 16 (`doc/verification.rst` section 9.1, from the model
+  before the proportional term rounded, not run again since). Reception is
+  checked by the slice benches only.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
@@ -142,6 +205,8 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
 | `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`). The base top's clock tree, global route and ECO stages time the top with the final slice's views too (corners `ss_final` and `ff_final`), so `make gds LEVEL=dsc_top` builds the final slice and its views first |
+| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
+| `make top-1.1`, `make final-top-1.1`, `make handoff-1.1` | route-11's routed top read with the 1.1 slices' views, its ECO stage run again, its GDS, and the hand-off views of release 1.1 in `build/handoff/r1_1` |
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
