@@ -700,21 +700,30 @@ Release, RATE_TRACK   Ports with symbols outside             Symbols outside
 1.0, 0                0 to 5 from read 2, 6 from read 4      4,176, 4,223, 1,966, 2,054, 980,
                       (at most 29% of a read's symbols       967 and 352 of ports 0 to 6, 0 of
                       inside), 7 none                        port 7
-1.1, 0                none                                   0 of every port
-1.0 and 1.1, 1        0 to 3 from read 3, 4 or 5 (19% to     2,998, 3,031, 1,295 and 700 of
+1.0, 1                0 to 3 from read 3, 4 or 5 (19% to     2,998, 3,031, 1,295 and 700 of
                       68% inside), 4 to 7 none               ports 0 to 3
+1.1, 0                none                                   0 of every port
+1.1, 1                none                                   0 of every port
 ====================  =====================================  ===================================
 
-The change of release 1.1 moves the probe with ``RATE_TRACK`` at 0. The
-base loop of release 1.0 lost lock on every port but port 7 by the floor
-of its integral path, and the rounded path of release 1.1 holds all eight.
-With ``RATE_TRACK`` at 1 the two releases give the same symbols, and ports
-0 to 3 lose lock to J. The slot's gains break the rule of specification
+The change of release 1.1 moves the probe with either setting of
+``RATE_TRACK``. The base loop of release 1.0 lost lock on every port but
+port 7 by the floor of its integral path, and the rounded path of release
+1.1 holds all eight. With ``RATE_TRACK`` at 1, ports 0 to 3 of release 1.0
+lose lock to J at the slot's gains, which break the rule of specification
 section 6.6 (``KR_SHIFT`` at least ``KP_SHIFT`` + ``KI_SHIFT`` + 5, here
-25). With ``--kr-shift 25`` every symbol of every port lies inside its
-region in both releases and with either setting of ``RATE_TRACK``. The
-figures of release 1.0 equal those of the first run of this probe, whose
-script was not kept. The top bench judges no decision. Reception, with
+25); release 1.1, whose proportional term rounds as well, keeps every
+symbol of every port inside its region at the same gains. With
+``--kr-shift 25``, release 1.0 with ``RATE_TRACK`` at 1 and release 1.1
+with either setting keep every symbol inside; release 1.0 with the bit at
+0 gives the figures of the first row, since ``KR_SHIFT`` acts only through
+J. These figures come from the probe run at commit ``b18f85d`` on
+2026-12-29; the earlier version of this table gave release 1.1 with
+``RATE_TRACK`` at 1 the figures of release 1.0, from a run before the
+proportional term was rounded (review finding G1), and said wrongly that
+``--kr-shift 25`` puts every symbol inside in release 1.0 with the bit at
+0. The figures of release 1.0 equal those of the first run of this probe,
+whose script was not kept. The top bench judges no decision. Reception, with
 every symbol inside its decision region, is checked by the slice benches
 of both revisions (section 7 and ``tests/cases/final``).
 

@@ -225,6 +225,23 @@ detailed_placement
 # The new cones come from synthesis without the flow's timing repair, so
 # they are sized and buffered here, with every cell of the 1.0 layout held
 # as it is. New buffers are then legalized with those cells locked.
+# Each 1.0 cell's master and connections before the repair: a cell that
+# the repair gives another size, or other connections, is changed logic too.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] $pins]
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]]} {
+    dict set before_repair [$inst getName] [cell_state $inst]
+  }
+}
+
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco11_cell_*]
 estimate_parasitics -placement
@@ -239,6 +256,47 @@ unset_dont_touch [get_cells *]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
   -skip_pin_swap -skip_buffer_removal
 report_worst_slack -max -digits 1
+
+# The kit's Liberty has no cell footprints, so -match_cell_footprint holds
+# no 1.0 cell to its size: the trial of final-slice-eco-2 resized 57 of
+# them, 14 to a larger drive, whose pins then no longer met their wires,
+# and its route ended on M1 violations beside them. A change of threshold
+# voltage alone keeps the layout (the kit's R, L and SL cells share it) and
+# the wires. A cell of another size is set free in legalization, and the
+# nets of every 1.0 cell of another size or other connections are routed
+# again.
+set resized_cells {}
+set vt_swaps 0
+set repinned_cells 0
+foreach name [dict keys $before_repair] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: the repair removed the 1.0 cell $name"
+  }
+  lassign [dict get $before_repair $name] old_master old_pins
+  lassign [cell_state $inst] new_master new_pins
+  set changed 0
+  if {$old_master ne $new_master} {
+    if {[regsub {_(R|L|SL)$} $old_master {}] eq [regsub {_(R|L|SL)$} $new_master {}]} {
+      incr vt_swaps
+    } else {
+      lappend resized_cells $name
+      $inst setPlacementStatus PLACED
+      set changed 1
+    }
+  }
+  if {$old_pins ne $new_pins} {
+    incr repinned_cells
+    set changed 1
+  }
+  if {$changed} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "eco: the repair resized [llength $resized_cells] 1.0 cells, changed the threshold voltage of\
+      $vt_swaps and the connections of $repinned_cells"
 detailed_placement
 
 foreach inst $held {
@@ -260,7 +318,8 @@ foreach name $new_cells {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] ne [$inst getLocation]} {
+  if {[dict exists $before_cells $name] && $name ni $resized_cells
+      && [lindex [dict get $before_cells $name] 0] ne [$inst getLocation]} {
     error "eco: unchanged cell $name moved in legalization"
   }
 }
@@ -290,20 +349,129 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets routed again or for the first time ($rerouted had wires)"
 global_route -end_incremental
-detailed_route \
-  -output_drc $reports/6_function_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -verbose 1
 
-# The router leaves what it could not mend in its report.
-set violations 0
-if {[file exists $reports/6_function_drc.rpt]} {
-  set stream [open $reports/6_function_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+# The router takes the changed nets first. In final-slice-eco-2 it was down
+# to one violation after 7 of its 64 iterations, and then spent an hour on
+# the last two (M1 beside new cells' pins). The first pass therefore stops
+# early, and each violation left is taken by a round of its own: the new
+# cells within a micron of it are moved a row and legalized with a padding
+# of two sites, every other cell held, and the nets of those cells and of
+# the violation lose their wires and are routed again. A violation that the
+# report names in a way this script does not read stops the stage.
+set eco_route_iterations 16
+set eco_route_rounds     3
+set eco_route_padding    2
+
+proc route_violations {report} {
+  set found {}
+  if {![file exists $report]} {
+    return $found
+  }
+  set stream [open $report]
+  set text [read $stream]
   close $stream
+  set count [regexp -all -line {^\s*violation type:} $text]
+  set pattern {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {- sources x0 y0 x1 y1 layer} [regexp -all -inline $pattern $text] {
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets $name
+    }
+    lappend found [list $x0 $y0 $x1 $y1 $layer $nets]
+  }
+  if {[llength $found] != $count} {
+    error "eco: $report holds $count violations, of which [llength $found] were read"
+  }
+  return $found
 }
+
+set route_rounds_run 0
+set cells_moved_for_route {}
+for {set round 0} {1} {incr round} {
+  file delete -force $reports/6_function_drc.rpt
+  detailed_route \
+    -output_drc $reports/6_function_drc.rpt \
+    -droute_end_iter $eco_route_iterations \
+    -verbose 1
+  set left [route_violations $reports/6_function_drc.rpt]
+  puts "eco: route round $round ends with [llength $left] violations"
+  if {![llength $left] || $round == $eco_route_rounds} {
+    break
+  }
+  incr route_rounds_run
+  global_route -start_incremental
+  set reroute [dict create]
+  set movers  [dict create]
+  foreach violation $left {
+    lassign $violation x0 y0 x1 y1 layer nets
+    puts "eco: violation on $layer at ($x0 $y0) - ($x1 $y1), nets $nets"
+    foreach name $nets {
+      if {[$block findNet $name] ne "NULL"} {
+        dict set reroute $name 1
+      }
+    }
+    set lx [expr {round(($x0 - 1.0) * $dbu)}]
+    set ly [expr {round(($y0 - 1.0) * $dbu)}]
+    set ux [expr {round(($x1 + 1.0) * $dbu)}]
+    set uy [expr {round(($y1 + 1.0) * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[dict exists $before_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+        dict set movers [$inst getName] 1
+      }
+    }
+  }
+  if {[dict size $movers]} {
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set moving {}
+    foreach name [dict keys $movers] {
+      set inst [$block findInst $name]
+      lappend moving $inst
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + $row_height}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set reroute [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    set_placement_padding -instances $moving -left $eco_route_padding -right $eco_route_padding
+    detailed_placement
+    set_placement_padding -instances $moving -left 0 -right 0
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $moving {
+      lassign [$inst getLocation] x y
+      lappend cells_moved_for_route [format "%s to (%.3f %.3f)" [$inst getName] \
+                                       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    puts "eco: [llength $moving] new cells moved beside the violations: [dict keys $movers]"
+  }
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    dict set touched $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round [expr {$round + 1}] routes [dict size $reroute] nets again"
+  global_route -end_incremental
+}
+set violations [llength [route_violations $reports/6_function_drc.rpt]]
 if {$violations} {
-  error "eco: the incremental route ends with $violations violations"
+  error "eco: the incremental route ends with $violations violations after $route_rounds_run rounds of its own"
 }
 if {![design_is_routed]} {
   error "eco: nets are left unrouted after the incremental route"
@@ -362,7 +530,18 @@ puts $record [format "%-34s %8d" "nets deleted" $deleted_nets]
 puts $record [format "%-34s %8d" "nets routed (new or changed)" [dict size $touched]]
 puts $record [format "%-34s %8.1f" "legalization, total (um)" $displacement]
 puts $record [format "%-34s %8.1f" "legalization, largest (um)" $worst_move]
+puts $record [format "%-34s %8d" "1.0 cells resized by the repair" [llength $resized_cells]]
+puts $record [format "%-34s %8d" "1.0 cells of another Vt" $vt_swaps]
+puts $record [format "%-34s %8d" "1.0 cells with other connections" $repinned_cells]
+puts $record [format "%-34s %8d" "route rounds on violations left" $route_rounds_run]
 puts $record ""
+foreach name $resized_cells {
+  set inst [$block findInst $name]
+  puts $record "resized $name [lindex [dict get $before_repair $name] 0] -> [[$inst getMaster] getName]"
+}
+foreach line $cells_moved_for_route {
+  puts $record "moved for the route: $line"
+}
 foreach pin $endpoints {
   puts $record "endpoint $pin"
 }
