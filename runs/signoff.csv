@@ -13,6 +13,20 @@ dsc_slice,setup_slack_ns,0.023007
 dsc_slice,synth_cells,28954
 dsc_slice,timed_endpoints,16754
 dsc_slice,wire_length_um,126441
+dsc_slice_1_1,bench_chips_per_cycle,1
+dsc_slice_1_1,bench_cycles,18190
+dsc_slice_1_1,cell_area_um2,4541.82
+dsc_slice_1_1,core_area_um2,10735.5
+dsc_slice_1_1,die_area_um2,11197.4
+dsc_slice_1_1,excepted_endpoints,0
+dsc_slice_1_1,exceptions,2
+dsc_slice_1_1,hold_slack_ns,0.00641
+dsc_slice_1_1,period_ns,1.111
+dsc_slice_1_1,power_mw,31.503
+dsc_slice_1_1,setup_slack_ns,0.010446
+dsc_slice_1_1,synth_cells,28970
+dsc_slice_1_1,timed_endpoints,16754
+dsc_slice_1_1,wire_length_um,127513
 dsc_slice_final,bench_chips_per_cycle,1
 dsc_slice_final,bench_cycles,18190
 dsc_slice_final,cell_area_um2,5011.32
@@ -27,6 +41,20 @@ dsc_slice_final,setup_slack_ns,0.001695
 dsc_slice_final,synth_cells,32106
 dsc_slice_final,timed_endpoints,18312
 dsc_slice_final,wire_length_um,149650
+dsc_slice_final_1_1,bench_chips_per_cycle,1
+dsc_slice_final_1_1,bench_cycles,18190
+dsc_slice_final_1_1,cell_area_um2,5022.2
+dsc_slice_final_1_1,core_area_um2,10735.5
+dsc_slice_final_1_1,die_area_um2,11197.4
+dsc_slice_final_1_1,excepted_endpoints,0
+dsc_slice_final_1_1,exceptions,2
+dsc_slice_final_1_1,hold_slack_ns,0.006318
+dsc_slice_final_1_1,period_ns,1.111
+dsc_slice_final_1_1,power_mw,32.0037
+dsc_slice_final_1_1,setup_slack_ns,0.001695
+dsc_slice_final_1_1,synth_cells,32095
+dsc_slice_final_1_1,timed_endpoints,18312
+dsc_slice_final_1_1,wire_length_um,151615
 dsc_top,bench_chips_per_cycle,1
 dsc_top,bench_cycles,11835
 dsc_top,cell_area_um2,3210.31
@@ -42,6 +70,21 @@ dsc_top,setup_slack_ns,0.051647
 dsc_top,synth_cells,14159
 dsc_top,timed_endpoints,21116
 dsc_top,wire_length_um,250495
+dsc_top_1_1,bench_chips_per_cycle,1
+dsc_top_1_1,bench_cycles,11835
+dsc_top_1_1,cell_area_um2,3210.31
+dsc_top_1_1,core_area_um2,89621.5
+dsc_top_1_1,die_area_um2,91012.8
+dsc_top_1_1,excepted_endpoints,491
+dsc_top_1_1,exceptions,12
+dsc_top_1_1,hold_slack_ns,0.002653
+dsc_top_1_1,max_delays_ns,3.347
+dsc_top_1_1,period_ns,1.111
+dsc_top_1_1,power_mw,196.19
+dsc_top_1_1,setup_slack_ns,0.051647
+dsc_top_1_1,synth_cells,14159
+dsc_top_1_1,timed_endpoints,21116
+dsc_top_1_1,wire_length_um,250495
 dsc_top_final,bench_chips_per_cycle,1
 dsc_top_final,bench_cycles,11835
 dsc_top_final,cell_area_um2,3210.31
@@ -57,3 +100,18 @@ dsc_top_final,setup_slack_ns,0.051647
 dsc_top_final,synth_cells,14159
 dsc_top_final,timed_endpoints,21116
 dsc_top_final,wire_length_um,250495
+dsc_top_final_1_1,bench_chips_per_cycle,1
+dsc_top_final_1_1,bench_cycles,11835
+dsc_top_final_1_1,cell_area_um2,3210.31
+dsc_top_final_1_1,core_area_um2,89621.5
+dsc_top_final_1_1,die_area_um2,91012.8
+dsc_top_final_1_1,excepted_endpoints,491
+dsc_top_final_1_1,exceptions,12
+dsc_top_final_1_1,hold_slack_ns,0.002653
+dsc_top_final_1_1,max_delays_ns,3.347
+dsc_top_final_1_1,period_ns,1.111
+dsc_top_final_1_1,power_mw,199.193
+dsc_top_final_1_1,setup_slack_ns,0.051647
+dsc_top_final_1_1,synth_cells,14159
+dsc_top_final_1_1,timed_endpoints,21116
+dsc_top_final_1_1,wire_length_um,250495
