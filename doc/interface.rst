@@ -122,8 +122,8 @@ The fields of each register are listed in the following table.
 Register     Bits     Field           Reset   Function
 ===========  =======  ==============  ======  ================================
 CONTROL      0        ``ENABLE``      0       1 runs the slice, 0 disables it
-CONTROL      8        ``RATE_TRACK``  0       rate tracking of the final
-                                              revision, no function in the
+CONTROL      8        ``RATE_TRACK``  0       rate tracking, rw in both
+                                              revisions, no function in the
                                               base revision
 FORMAT       1:0      ``SF_SEL``      0       spreading factor 2, 4, 8 or 16
 FORMAT       6:4      ``CODE``        0       Walsh code index
@@ -165,14 +165,14 @@ Release   Base          Final
 1.1       0x0001_0104   0x0001_0204
 ========  ============  ============
 
-The final revision adds the fields in the following table (specification
-sections 6.8 and 6.9). ``RATE_TRACK`` and ``KR_SHIFT`` are then sampled with
+The final revision gives ``RATE_TRACK`` its function (1 enables rate
+tracking) and adds the fields in the following table (specification sections
+6.8 and 6.9). ``RATE_TRACK`` and ``KR_SHIFT`` are then sampled with
 ``FORMAT``, ``LOOP`` and ``FREQ``.
 
 ===========  =======  ==============  ======  ================================
 Register     Bits     Field           Reset   Function
 ===========  =======  ==============  ======  ================================
-CONTROL      8        ``RATE_TRACK``  0       1 enables rate tracking
 RATE (0x05)  4:0      ``KR_SHIFT``    16      third-integrator gain shift
 RATE (0x05)  15:8     ``WORD``        0       newest rate word, signed, ro
 ID           15:8     ``REVISION``    2       2 for the final revision
@@ -198,7 +198,14 @@ Bank read and bank write to one bank           The read is done. The write
                                                is done in the next cycle in
                                                which that bank is free.
 Write of 1 to ``STATUS`` bit and a new error   The bit stays 1.
-Write to ``DROPS`` and a new drop              The counter becomes 1.
+Write to ``DROPS`` and a new drop              The counter becomes the
+                                               number of new drops in that
+                                               cycle, 1 or 2. It is 2 when
+                                               the issue of a read's first
+                                               lost symbol ends that read
+                                               and the next read starts in
+                                               the same cycle with its taps
+                                               gone.
 Write to ``FORMAT`` and an interval start      The interval takes the value
                                                before the write.
 Write of 0 to ``ENABLE`` during a symbol       No further symbol is sent
@@ -275,7 +282,7 @@ Address              Target
 ===================  =====================================================
 0x0000 + 0x400 s     slice s (s = 0 to 5), word address ``ahb_addr[9:2]``
 0x1800               top registers, word address ``ahb_addr[9:2]``
-0x1C00               ``AHB_STATUS``, read only, in the ``hclk`` domain
+0x1C00 to 0x1C03     ``AHB_STATUS``, read only, in the ``hclk`` domain
 0x1C04 to 0x1FFF     ERROR response
 ===================  =====================================================
 
@@ -311,8 +318,9 @@ and the FEC bit in byte 1, each written by its strobe. Unlisted top
 addresses read 0, and writes to them or to read-only registers are ignored
 with an OKAY response. A write to ``ROUTE[s]`` is
 accepted only while slice s is disabled, its FIFO is empty and none of its
-symbols is still on the spine. A refused
-write changes nothing and is answered with an ERROR response. The top knows
+symbols is still on the spine. Symbols already in a FEC port's output stage
+do not block the write and leave on that port. A refused write changes
+nothing and is answered with an ERROR response. The top knows
 that a slice is disabled from the writes that pass to its ``CONTROL``
 register: it keeps a copy of each slice's ``ENABLE`` bit, cleared by
 ``rst_n``.

@@ -46,6 +46,9 @@ Clock      Port     Functional period   Shift period  Domain
 ``hclk``   hclk     2.5 ns (400 MHz)    10 ns         AHB slave, top only
 =========  =======  ==================  ============  ======================
 
+``hclk`` may stop between AHB accesses while neither reset is asserted. The
+core runs on without it.
+
 The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode
 ``shift`` holds both at 1 and runs both clocks at 10 ns.
 
@@ -186,8 +189,9 @@ that leaves the reader more than 32,767 intervals behind (48.3 M chips,
 measured beyond that count give no read and no symbols until the slice is
 disabled or acquires again.
 Each interval with any loss adds 1 to ``DROPS`` (saturating at 65,535) and
-sets ``STATUS.OVERRUN``. ``INTERVALS`` counts every read started, dropped or
-not.
+sets ``STATUS.OVERRUN``. ``DROPS`` and ``STATUS.OVERRUN`` take an
+interval's loss before its first zero symbol leaves the slice. ``INTERVALS``
+counts every read started, dropped or not.
 
 3.6 Channel interpolation
 -------------------------
@@ -429,8 +433,8 @@ the following cases.
 Symbols leave in order, one per credit (interface document, section 2.2).
 In a cycle with ``sym_valid`` at 0, ``sym_i``, ``sym_q`` and ``sym_weight``
 are 0.
-``STATUS.RUNNING`` is 1 from the first symbol sent after an enable until
-the slice is disabled or loses framing.
+``STATUS.RUNNING`` is 1 from the first symbol sent after an enable or a
+framing error until the slice is disabled or loses framing.
 
 4 Top function
 ==============
@@ -441,16 +445,19 @@ the slice is disabled or loses framing.
 The eight channelizer ports are registered at the west edge. Each slice
 takes the port selected by its ``ROUTE`` register, and the chosen chip
 stream is carried east along the spine through pipeline registers at most
-150 um apart. While the core is in reset, or for two cycles after its
-release, chips are dropped.
+150 um apart. A chip on the ``ch_*`` ports in cycle t is on slice s's ports
+in cycle t + 3 + (s mod 3). While the core is in reset, or for two cycles
+after its release, chips are dropped.
 
 4.2 Aggregator
 --------------
 
 Each slice's symbols return along the spine to a FIFO of 16 entries at the
-east end, with credit flow control (interface document, section 2.2). The
+east end, with credit flow control (interface document, section 2.2). A
+symbol that slice s sends reaches its FIFO 3 - (s mod 3) cycles later. The
 FIFO returns 16 credits after reset and one more for each entry read. Each
-FEC port takes the slices assigned to it in round-robin order.
+FEC port takes the slices assigned to it in round-robin order, and holds up
+to two symbols beyond the FIFOs in its output and skid registers.
 
 4.3 Supported rates
 -------------------
@@ -954,14 +961,13 @@ lost words                                 section 3.9, which clears theta and J
 6.9 Registers
 -------------
 
-The final revision's register fields are listed in the following table.
-Address 0x05 is unlisted in the base revision, where it reads 0 and ignores
-writes.
+The final revision adds or changes the register fields in the following
+table, and gives ``CONTROL.RATE_TRACK`` its function. Address 0x05 is
+unlisted in the base revision, where it reads 0 and ignores writes.
 
 =======  ========  =====  ==============  ======  ======  ===================================
 Address  Register  Bits   Field           Access  Reset   Function
 =======  ========  =====  ==============  ======  ======  ===================================
-0x00     CONTROL   8      ``RATE_TRACK``  rw      0       rate tracking, an interval setting
 0x05     RATE      4:0    ``KR_SHIFT``    rw      16      third-integrator gain shift, an
                                                           interval setting
 0x05     RATE      15:8   ``WORD``        ro      0       newest rate word F, signed
@@ -1162,8 +1168,8 @@ cells. Each bank is taken at 3 mW.
 8.4 Cell mix
 ------------
 
-SLVT cells are at most 28% of each level's cells. Synthesis maps to LVT and
-RVT, and repair may use SLVT.
+SLVT cells are at most 28% of each level's cells. Synthesis maps to LVT, RVT
+and SLVT, and repair may swap between them.
 
 9 Test
 ======
@@ -1211,7 +1217,11 @@ symbols keep lock. Both scaled errors are rounded, the integral step into
 I and the proportional term into the correction (section 3.9). The final
 revision's RTL also clears ``RATE.WORD`` on the read path in the cycle of a
 framing error's flush, so that it meets section 6.8, which release 1.0's
-RTL met one cycle late. The outline, pins, floorplan, loop delay, budgets
+RTL met one cycle late. In both revisions a slot chip accepted in the
+cycle after a framing error is chip 0 of its acquisition (section 3.1),
+and an interval whose last symbol is lost adds 1 to ``DROPS`` also when
+the next interval is dropped in the same cycle (section 3.5). Release
+1.0's RTL missed both. The outline, pins, floorplan, loop delay, budgets
 and every register field but ``ID.MINOR`` are those of release 1.0, and the
 top's RTL does not change. The differences are listed in the following
 table.
@@ -1230,6 +1240,11 @@ loop delay (cycles)                11                      11
 ``RATE.WORD`` read answered in     old word                0
 the third cycle after a
 framing-error chip (final)
+slot chip in the cycle after a     old count               0
+framing-error chip, chip number
+``DROPS`` increase for a lost      1                       2
+last symbol and a dropped next
+interval in one cycle
 =================================  ======================  ======================
 
 The symbols of an acquisition whose loop is closed differ between the
