@@ -820,27 +820,31 @@ with the patched bench built by Verilator 5.046.
 
 Each slice bench of release 1.1 keeps twelve runs, the most that the
 ``design`` check allows. The lines of ``bench_runs.txt`` in each patch
-folder replace release 1.0's runs of ``partial`` and ``losses`` (base) and
-of ``ramp``, ``ramp_off``, ``rate_change`` and ``toggle`` (final) with
-chains that also hold the new cases. They are listed in the following
-table, with the ``FIGURE cycles`` of each run on the RTL of release 1.1
-(section 10.8).
+folder replace release 1.0's runs of ``framing``, ``partial`` and
+``losses`` (base) and of ``ramp``, ``ramp_off``, ``rate_change``,
+``toggle``, ``restart`` and ``losses`` (final) with chains that also hold
+the new cases of this section and of section 11. They are listed in the
+following table, with the ``FIGURE cycles`` of each run on the RTL of
+release 1.1 (section 11.3).
 
 =======================================================  ======  ========  =============
 Run                                                      Bench   Cycles    Result on 1.1
 =======================================================  ======  ========  =============
 ``weak,loop_shifts``                                     base    103,509   PASS
-``partial,losses``                                       base    43,076    PASS
+``framing,reacquire,reacquire_slow``                     base    96,807    PASS
+``partial,losses,double_drop``                           base    61,500    PASS
 ``weak_off``                                             final   121,795   PASS
 ``third_band,integrator_hold,limits,restart_inflight``   final   166,399   PASS
 ``ramp,ramp_off,weak_track``                             final   137,221   PASS
 ``rate_change,toggle,loop_shifts``                       final   102,935   PASS
+``restart,reacquire,reacquire_slow``                     final   107,139   PASS
+``losses,double_drop``                                   final   61,161    PASS
 =======================================================  ======  ========  =============
 
-The twelve runs hold 396,552 cycles in the base bench and 797,488 in the
+The twelve runs hold 486,216 cycles in the base bench and 887,152 in the
 final bench, where the longest run of release 1.0 holds 57,775. Verilator
-simulated them in 0.9 s and 2.1 s (the ``rtl_simulation_s`` figure of the
-``bench`` check).
+simulated them in 1.7 s and 4.0 s (the ``rtl_simulation_s`` figure of the
+``bench`` check of section 11.3).
 
 The cases are listed in the following table. Every acquisition runs at 900
 Mchip/s with credits always, ``CODE`` 1, the reset loop shifts (``KP_SHIFT``
@@ -1112,15 +1116,138 @@ either RTL equals its release's model.
 10.9 Open items
 ---------------
 
-* The twelve runs of release 1.1 hold 396,552 cycles (base) and 797,488
+* The twelve runs of release 1.1 hold 486,216 cycles (base) and 887,152
   (final), against about 293,000 and 365,500 in release 1.0's twelve runs
   of the same benches. A Verilator simulation of the final slice's synthesized
   netlist of release 1.0 ran about 700 cycles per second on this machine
   (``settings_off`` in 83 s), so the gate-level check will take about four
-  minutes for the longest run and about 19 minutes for the final bench's
+  minutes for the longest run and about 21 minutes for the final bench's
   twelve runs in series. That was not run.
 * Not run with the new cases: ``coverage``, ``mutants`` and ``gatesim``.
 * ``loop_shifts`` shows in the model that the fill bit of the rounding
   changes its symbols. It was not run against a mutant of the RTL.
 * The bound of ``third_band`` at the lower bound (80%) records a loss of
   lock and is no check of reception.
+
+11 Mend cases of release 1.1
+============================
+
+11.1 Cases
+----------
+
+Release 1.1 mends two faults of the slice RTL in both revisions
+(specification section 10). ``model/gen_slice_cases.py --release 1.1``
+writes a case for each into ``tests/cases/slice_1_1``, and
+``model/gen_final_cases.py --release 1.1`` writes the same chips and
+scripts into ``tests/cases/final_1_1``, where they run with ``RATE_TRACK``
+at 1. Neither generator writes them for release 1.0. The cases are listed in
+the following table. Each runs at SF 4 with the reset loop shifts and
+credits always, unless the table says otherwise.
+
+======================  ==============================================================
+Case                    Content
+======================  ==============================================================
+``reacquire``           900 Mchip/s, a superframe at every interval. A pilot marker on
+                        the last chip of interval 4 (pos 1,475) is a framing error
+                        that stops the open read of interval 2, and the next chip, in
+                        the next cycle, carries the slot marker. The new acquisition
+                        of 20 intervals must give reads 1 to 17 bit for bit, and
+                        ``STATUS`` must then read 0x7 (``FRAME_ERR`` set,
+                        ``OVERRUN`` clear), ``DROPS`` 0
+``reacquire_slow``      the same at 500 Mchip/s, where the error chip (chip 7,379)
+                        is the last of a group of nine cycles and the slot chip
+                        falls in the next cycle. Eight intervals, reads 1 to 5
+``double_drop``         900 Mchip/s, credits stopped for 1,620 cycles after 343
+                        symbols of the read of interval 2. Where the reader waits on
+                        the last symbol, its word is overwritten and E_6 becomes
+                        available, so the read of interval 3 starts with its oldest
+                        tap gone in the cycle in which the lost symbol is issued.
+                        ``DROPS`` must rise by 2, with ``OVERRUN`` set and reads 4
+                        to 9 bit for bit
+======================  ==============================================================
+
+The segment of the first acquisition ends 32 cycles after the error chip,
+and the bench takes any prefix of its symbols, because the open read stops
+and its symbols not yet sent are discarded (specification section 3.1).
+``model/dsc_bench_timeline.py`` refused a framing error during an open read
+and now stops the read in this way. The model's chip numbering after a
+framing error and its count of one drop per interval with any loss already
+followed specification sections 3.1 and 3.5. The change alters no committed
+case (section 11.3).
+
+11.2 Scenarios of ``double_drop``
+---------------------------------
+
+Where the reader stops depends on slice delays that the specification
+leaves free (output delay, credit delay and the symbols issued ahead of the
+credits). The six sets of delays give two scenarios, listed in the
+following table.
+
+========  ==========================================  ===================  =======
+Scenario  Losses                                      Delay sets           DROPS
+========  ==========================================  ===================  =======
+a         interval 2 from chip 1,436, interval 3      2 of 6               2
+          whole
+b         interval 3 from chip 0 to 12                4 of 6               1
+========  ==========================================  ===================  =======
+
+The bench reads ``DROPS`` and ``STATUS.OVERRUN`` against the scenario that
+the symbols match. The first lost word carries the usual window of two
+words, so symbols 357 to 359 of interval 2 may each be exact or zero in
+scenario a. The RTL of both revisions takes scenario a, and a run with
+``+trace`` shows symbols 355 to 358 of interval 2 exact and symbol 359 as
+zero. Only there does the double drop occur. An RTL whose delays put it in
+scenario b passes the case without the double drop.
+
+Interface section 2.5 fixes the outcome of a write to ``DROPS`` that meets
+two drops in one cycle. That cycle lies within the slice's free delays
+(specification section 3.5 only bounds it by the first zero symbol), so no
+script can place a write on it, and no case covers that row.
+
+11.3 Runs
+---------
+
+The generators' checks passed for both releases, with the counts of files
+given in the following table.
+
+==============================================  ========  ========
+Check                                           1.0       1.1
+==============================================  ========  ========
+``python3 model/gen_slice_cases.py --check``    33 of 33  42 of 42
+``python3 model/gen_final_cases.py --check``    50 of 50  62 of 62
+``python3 model/gen_review_cases.py --check``   none      PASS
+==============================================  ========  ========
+
+``tools/release_rtl.sh`` wrote both copies, and ``signoff run
+signoff/dsc_slice_1_1.toml --only lock,design,bench -j 3`` and the same
+with ``signoff/dsc_slice_final_1_1.toml`` passed every item (``lock`` 1 of
+1, ``design`` 14 of 14, ``bench`` 15 of 15 in 16 s and 19 s), with the
+runs of section 10.2.
+
+For the RTL without the mends, the copies were taken to a scratch folder
+and patches 05 to 08 (base) and 11 to 14 (final) of ``eco/release_1_1``
+reversed there. The bench was built with Verilator 5.046 and the sign-off's
+options, and all twelve runs of each bench were run with the plusargs of
+the design descriptions. The ten runs without the new cases passed, and the
+two chains that hold them failed, as the following table shows. The
+``reacquire_slow`` line comes from a run of that case alone, because the
+chain stops at ``reacquire``.
+
+==================  =====================  =====================
+Case                Base, without mends    Final, without mends
+==================  =====================  =====================
+``reacquire``       FAIL, symbol 0         FAIL, symbol 0
+``reacquire_slow``  FAIL, symbol 0         FAIL, symbol 0
+``double_drop``     FAIL, ``DROPS`` 1      FAIL, ``DROPS`` 1
+==================  =====================  =====================
+
+The first lines of the failures in the base bench were the following. The
+final bench failed in the same places.
+
+.. code-block:: text
+
+   BENCH FAIL segment 1 symbol 0 (read 0, symbol 0): got 000 000 000 [scenario 0: expected 23f d92 11c        ] (test reacquire, cycle 37629)
+   BENCH FAIL segment 1 symbol 0 (read 0, symbol 0): got 000 000 000 [scenario 0: expected 272 e19 128        ] (test reacquire_slow, cycle 21538)
+   BENCH FAIL DROPS reads 00000001, expected 0 and the drops of the segment (test double_drop, cycle 61294)
+
+Not run with the new cases: ``coverage``, ``mutants`` and ``gatesim``.

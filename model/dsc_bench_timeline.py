@@ -319,10 +319,8 @@ class Timeline:
                 if result == "frame_error":
                     frame_err = 1
                     running = 0
-                    if scheduler is not None and (scheduler.reading is not None
-                                                  or scheduler.in_flight):
-                        raise RuntimeError("framing error at cycle %d while a read is open"
-                                           % cycle)
+                    # An open read stops and its symbols not yet sent are
+                    # discarded. The bench takes any prefix of the segment.
                     scheduler = None
                 elif result == "accepted":
                     if len(framer.acquisitions) != before:

@@ -4,7 +4,8 @@
 # ============================================================================
 """Writes tests/cases/final/CASE/{chips,commands,expect,symbols}.hex, or
 with --release 1.1 tests/cases/final_1_1/. With --check the cases are
-written to a scratch folder and compared with the committed ones.
+written to a scratch folder and compared with the committed ones. The
+cases of LATER_CASES exist from release 1.1 on.
 
 Usage: python3 model/gen_final_cases.py [--release 1.1] [--check] [CASE ...]
 """
@@ -33,7 +34,8 @@ from dsc_slice_model import (INTERVAL_CHIPS, REG_CONTROL, REG_DROPS,  # noqa: E4
 from dsc_stimulus import Channel  # noqa: E402
 from gen_slice_cases import (FLAG_END, FLAG_SCENARIO, FLAG_SEGMENT,  # noqa: E402
                              LATENCY_SETS, STORE_STALL_FIRST, STORE_STALL_SETTINGS, Case,
-                             arguments, case_registers, case_workload, check_release, entry,
+                             arguments, case_double_drop, case_reacquire, case_reacquire_slow,
+                             case_registers, case_workload, check_release, entry,
                              expected_entries, format_word, loop_word, predict,
                              release_folder, release_header, scenarios_of, sf_list)
 
@@ -480,6 +482,25 @@ def case_registers_final():
     return case
 
 
+# The base revision's cases of release 1.1 with RATE_TRACK at 1
+def case_reacquire_final():
+    case = case_reacquire(RATE_ON)
+    case.rate_reads = {}
+    return case
+
+
+def case_reacquire_slow_final():
+    case = case_reacquire_slow(RATE_ON)
+    case.rate_reads = {}
+    return case
+
+
+def case_double_drop_final():
+    case = case_double_drop(RATE_ON)
+    case.rate_reads = {}
+    return case
+
+
 CASES = {
     "ramp": case_ramp,
     "ramp_off": case_ramp_off,
@@ -493,6 +514,13 @@ CASES = {
     "boundary_stalls": case_boundary_stalls,
     "settings_off": case_settings_off,
     "fade": case_fade,
+}
+
+# Cases of release 1.1 on
+LATER_CASES = {
+    "reacquire": case_reacquire_final,
+    "reacquire_slow": case_reacquire_slow_final,
+    "double_drop": case_double_drop_final,
 }
 
 
@@ -666,7 +694,7 @@ def write_base_symbols(folder, results):
 
 def write_all(names):
     for name in names:
-        case = CASES[name]()
+        case = {**CASES, **LATER_CASES}[name]()
         results = write_case(case)
         reference = None
         if name == "boundary_stalls":
@@ -695,12 +723,12 @@ def write_into(folder, name):
 
 
 def main():
-    args = arguments(CASES, __doc__)
+    args = arguments(CASES, __doc__, LATER_CASES)
     use_release(args.release)
     if not args.check:
         write_all(args.names)
         return
-    if not check_release(write_into, args.names, CASES, OUT_DIR, "gen_final_cases.py"):
+    if not check_release(write_into, args.names, args.cases, OUT_DIR, "gen_final_cases.py"):
         sys.exit(1)
 
 

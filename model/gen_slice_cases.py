@@ -4,7 +4,8 @@
 # ============================================================================
 """Writes tests/cases/slice/CASE/{chips,commands,expect}.hex, or with
 --release 1.1 tests/cases/slice_1_1/. With --check the cases are written to
-a scratch folder and compared with the committed ones.
+a scratch folder and compared with the committed ones. The cases of
+LATER_CASES exist from release 1.1 on.
 
 Usage: python3 model/gen_slice_cases.py [--release 1.1] [--check] [CASE ...]
 """
@@ -581,6 +582,79 @@ def case_framing():
     return case
 
 
+# A framing error on the last chip of interval 4 (pilot marker on a data
+# chip), and the next superframe's slot chip in the very next cycle, which
+# must become chip 0 of a new acquisition. Every interval starts a
+# superframe. At 900 Mchip/s the error cuts the open read of interval 2.
+# At 500 Mchip/s chip 7,379 is the last of a group of nine cycles, so the
+# slot chip follows in the next cycle there too.
+REACQUIRE_ERROR = 4
+REACQUIRE_SEGMENT_DELAY = 32
+
+
+def reacquire_case(name, rate, intervals, rng_seed, control=1):
+    seeds = [0x2B4D6]
+    formats = [(4, 1)] * intervals
+    case = Case(name, rate, intervals, 1, seeds, formats, rng_seed)
+    s = case.script
+    error = REACQUIRE_ERROR * INTERVAL_CHIPS + INTERVAL_CHIPS - 1
+    chip_i, chip_q, _, slot = case.chips[error]
+    case.chips[error] = (chip_i, chip_q, 1, slot)
+    if case.chip_cycle(error + 1) != case.chip_cycle(error) + 1:
+        raise RuntimeError("%s: the slot chip does not follow the error chip" % name)
+    case.preamble([(REG_FORMAT, format_word(4, 1)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 1), (REG_SEED, seeds[0])], control)
+    s.at(case.chip_cycle(error) + REACQUIRE_SEGMENT_DELAY)
+    s.next_segment()
+    s.read(REG_STATUS)
+    s.symbols((intervals - REACQUIRE_ERROR - 4) * DATA_CHIPS // 4)
+    s.wait(50)
+    s.read(REG_STATUS)
+    s.read(REG_DROPS)
+    s.read(REG_INTERVALS)
+    return case
+
+
+def case_reacquire(control=1):
+    return reacquire_case("reacquire", RATE_FULL, 25, 22, control)
+
+
+def case_reacquire_slow(control=1):
+    return reacquire_case("reacquire_slow", RATE_FIVE_NINTHS, 13, 23, control)
+
+
+# Credits stopped for 1,620 cycles near the end of the read of interval 2.
+# Where the reader then waits on the last symbol, its word is overwritten
+# and E_6 becomes available, so the read of interval 3 starts with its
+# oldest tap gone in the cycle in which the lost symbol is issued, and both
+# intervals count in DROPS. Other slice delays stop the reader elsewhere and
+# give the second scenario, interval 3 alone lost.
+DOUBLE_DROP_READ = 2
+DOUBLE_DROP_SYMBOL = 343
+DOUBLE_DROP_STALL = 1620
+
+
+def case_double_drop(control=1):
+    seeds = [0x1E3C5]
+    formats = [(4, 2)] * 12
+    case = Case("double_drop", RATE_FULL, 12, 12, seeds, formats, 24)
+    s = case.script
+    sfs = sf_list(formats)
+    case.preamble([(REG_FORMAT, format_word(4, 2)), (REG_LOOP, loop_word()),
+                   (REG_FREQ, 1), (REG_SEED, seeds[0])], control)
+    s.symbols(case.symbols_before(sfs, 1, DOUBLE_DROP_READ, DOUBLE_DROP_SYMBOL))
+    s.credit(CREDIT_NONE)
+    s.wait(DOUBLE_DROP_STALL)
+    s.credits_used()
+    s.credit(CREDIT_ALWAYS)
+    s.symbols(case.symbols_before(sfs, 1, 10))
+    s.wait(50)
+    s.read_drops()
+    s.read_status()
+    s.read(REG_INTERVALS)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -593,6 +667,13 @@ CASES = {
     "enable": case_enable,
     "registers": case_registers,
     "framing": case_framing,
+}
+
+# Cases of release 1.1 on
+LATER_CASES = {
+    "reacquire": case_reacquire,
+    "reacquire_slow": case_reacquire_slow,
+    "double_drop": case_double_drop,
 }
 
 
@@ -894,7 +975,9 @@ def check_release(write, names, every, committed, script):
     return failed == 0
 
 
-def arguments(cases, doc):
+def arguments(cases, doc, later=None):
+    """Options and case names. The cases of `later` exist from release 1.1
+    on, and args.cases holds every case of the release chosen."""
     parser = argparse.ArgumentParser(description=doc,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("names", nargs="*", metavar="CASE", help="default every case")
@@ -902,27 +985,30 @@ def arguments(cases, doc):
     parser.add_argument("--check", action="store_true",
                         help="write to a scratch folder and compare with the committed cases")
     args = parser.parse_args()
-    unknown = [name for name in args.names if name not in cases]
+    args.cases = dict(cases)
+    if args.release != RELEASES[0]:
+        args.cases.update(later or {})
+    unknown = [name for name in args.names if name not in args.cases]
     if unknown:
-        parser.error("unknown case %s" % ", ".join(unknown))
-    args.names = args.names or list(cases)
+        parser.error("unknown case %s in release %s" % (", ".join(unknown), args.release))
+    args.names = args.names or list(args.cases)
     return args
 
 
 def write_into(folder, name):
     global OUT_DIR
     OUT_DIR = folder
-    write_case(CASES[name]())
+    write_case({**CASES, **LATER_CASES}[name]())
 
 
 def main():
-    args = arguments(CASES, __doc__)
+    args = arguments(CASES, __doc__, LATER_CASES)
     use_release(args.release)
     if not args.check:
         for name in args.names:
-            write_case(CASES[name]())
+            write_case(args.cases[name]())
         return
-    if not check_release(write_into, args.names, CASES, OUT_DIR, "gen_slice_cases.py"):
+    if not check_release(write_into, args.names, args.cases, OUT_DIR, "gen_slice_cases.py"):
         sys.exit(1)
 
 
