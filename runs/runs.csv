@@ -28,3 +28,6 @@ slice-eco-1,aefe96b,dsc_slice_1_1,"functional ECO of the 1.0 slice, GDS and sign
 final-slice-eco-1,aefe96b,dsc_slice_final_1_1,"functional ECO of the 1.0 final slice, GDS and sign-off",-169.8,-2542.5,6.3,0,0,5021.0,"make final-slice-1.1 as slice-eco-1: 38 of 9,275 endpoints changed, 186 removed, 273 added, 531 nets routed, 99.41 % of cells and 96.73 % of wire kept; new integrator cone at synthesis sizes, 17 cells from ki_shift[0] to integrator[14]; repair stage -227.7 to -169.8 ps with 45 swaps; 42 min on 4 threads; sign-off 28 pass, slack and record fail"
 top-1-1-eco-1,a41b426,dsc_top_1_1 and dsc_top_final_1_1,ECO stage on the 1.1 views and sign-off,51.6,0.0,2.7,0,0,3210.3,"route-11 read with the eco-1 slices' views, ECO stage 0 swaps on both; sign-off 29 checks pass on each, levels and record fail; base flat timing passes, final flat timing fails on the final slice's -169.8 ps"
 slice-eco-2,a41b426,dsc_slice_1_1 and dsc_slice_final_1_1,ECO stage with new-cell repair (not finished),,,,,,,"new cells sized with the 1.0 cells held, then buffered with their footprints kept: final -216.0, -143.9, +6.7 ps and base -145.0, +0.6, +9.5 ps before routing; final incremental route ended with 2 violations and fell back to re-implementation (stopped); base killed by out-of-memory in detailed routing (record runs/slice_eco_2_1_1.rst)"
+slice-eco-3,7e8533f,dsc_slice_1_1,"functional ECO of the 1.0 base slice (1.1 before its two mends), GDS and sign-off",10.4,0.0,6.4,0,0,4541.8,"30 of 8,474 endpoints changed, 93 removed, 201 added, 348 nets routed, 99.69 % of cells and 96.83 % of wire kept; 15 min on 8 threads; SIGNOFF PASS with --record, 29 checks (record runs/slice_eco_3_1_1.rst)"
+final-slice-eco-3,7e8533f,dsc_slice_final_1_1,"functional ECO of the 1.0 final slice (1.1 before its two mends), GDS and sign-off",1.7,0.0,6.3,0,0,5022.2,"38 of 9,275 endpoints changed, 186 removed, 273 added, 10 resized and 6 reconnected 1.0 cells legalized and routed again, 558 nets, route clean in round 0; 40 min on 4 threads; SIGNOFF PASS with --record, 29 checks"
+slice-eco-4,bef2dd8,dsc_slice_1_1,"1.1 with both mends: netlists do not pair (new flop drop_count[1]), implemented again from the 1.0 floorplan, GDS and sign-off",3.8,0.0,5.7,0,160,4489.0,"1 h 25 min on 8 threads; the final stage's hold round (3 buffers) and the router's retry on settings_sampled[22] left 160 metal spacing violations that the stage let pass; SIGNOFF PASS with --record, 28 checks, sign-off setup +10.0 ps (record runs/slice_eco_4_1_1.rst)"

@@ -15,18 +15,18 @@ dsc_slice,timed_endpoints,16754
 dsc_slice,wire_length_um,126441
 dsc_slice_1_1,bench_chips_per_cycle,1
 dsc_slice_1_1,bench_cycles,18190
-dsc_slice_1_1,cell_area_um2,4541.82
+dsc_slice_1_1,cell_area_um2,4488.98
 dsc_slice_1_1,core_area_um2,10735.5
 dsc_slice_1_1,die_area_um2,11197.4
 dsc_slice_1_1,excepted_endpoints,0
 dsc_slice_1_1,exceptions,2
-dsc_slice_1_1,hold_slack_ns,0.00641
+dsc_slice_1_1,hold_slack_ns,0.005736
 dsc_slice_1_1,period_ns,1.111
-dsc_slice_1_1,power_mw,31.503
-dsc_slice_1_1,setup_slack_ns,0.010446
-dsc_slice_1_1,synth_cells,28970
-dsc_slice_1_1,timed_endpoints,16754
-dsc_slice_1_1,wire_length_um,127513
+dsc_slice_1_1,power_mw,31.5097
+dsc_slice_1_1,setup_slack_ns,0.009968
+dsc_slice_1_1,synth_cells,28960
+dsc_slice_1_1,timed_endpoints,16758
+dsc_slice_1_1,wire_length_um,124394
 dsc_slice_final,bench_chips_per_cycle,1
 dsc_slice_final,bench_cycles,18190
 dsc_slice_final,cell_area_um2,5011.32

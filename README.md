@@ -14,10 +14,11 @@ The final revision adds Doppler-rate tracking to each slice, enabled per
 slice by `CONTROL.RATE_TRACK`, in the same outlines, pins and top
 floorplan; with the bit at 0 its soft symbols equal the base revision's.
 
-Release 1.0 is signed off. Release 1.1, a functional ECO of both
-revisions, is in progress: the loop's integral and proportional terms
-round instead of taking the floor, so that weak symbols keep lock
-(specification sections 3.9 and 10).
+Release 1.0 is signed off. Release 1.1 of both revisions is in progress:
+the loop's integral and proportional terms round instead of taking the
+floor, so that weak symbols keep lock (specification sections 3.9 and 10),
+and two faults of the slice are mended (acquisition after a framing error,
+two drops in one cycle).
 
 ![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
@@ -88,54 +89,59 @@ tracking.
 
 ## Release 1.1
 
-Release 1.1 changes both revisions' slices and nothing else: the
+Release 1.1 changes both revisions' slices and nothing else. The
 residual-phase loop takes rnd(e, `KI_SHIFT`) into its integrator and
 rnd(e, `KP_SHIFT`) as its proportional term, where release 1.0 took the
-floor of both, `ID.MINOR` (bits 19:16) reads 1, and the final revision's
-`RATE` read returns `WORD` 0 from the third cycle after a framing-error
-chip, as the specification gives. At 16.5 dB the reference model now holds
-lock at the weak-symbol points of review finding F3 (SER 0.00 at SF 2 to 16
-in both revisions, against 0.35 to 0.67 in release 1.0), and with
-`RATE_TRACK` at 1 over 200 intervals at SF 4 and 8 (0.01 and 0.00, against
-0.53 and 0.26). The outlines, pins, top floorplan, top RTL and locked limits
-are those of release 1.0. The RTL and bench changes are patches in
-`eco/release_1_1`, applied to copies by `tools/release_rtl.sh`, and the
-layouts are ECOs of release 1.0's routed slices (`make slice-1.1`,
-`make final-slice-1.1`), with the tops being route-11's layout read with the
-1.1 slices' views (`make top-1.1`, `make final-top-1.1`). `make` still
-builds release 1.0 exactly as before, from `rtl/` and `eco/*.patch`.
+floor of both, so that weak symbols keep lock (SER 0.00 at SF 2 to 16 at
+the weak-symbol points of review finding F3, against 0.35 to 0.67 in
+release 1.0). `ID.MINOR` (bits 19:16) reads 1. A slot chip accepted in the
+cycle after a framing error is chip 0 of its acquisition, where release
+1.0 kept the old chip count and lost every interval of the new
+acquisition, and two losses in one cycle add 2 to `DROPS`. The final
+revision's `RATE` read returns `WORD` 0 from the third cycle after a
+framing-error chip. The outlines, pins, top floorplan, top RTL and
+locked limits are those of release 1.0 (specification section 10).
 
-The figures so far are given in the following table, from the runs named
-there (records `runs/slice_eco_1_1.rst`, `runs/final_slice_eco_1_1.rst` and `runs/slice_eco_2_1_1.rst`), at commit `a41b426` unless a
-row says otherwise.
+The RTL and bench changes are patches in `eco/release_1_1`, applied to
+copies by `tools/release_rtl.sh`; `make` still builds release 1.0 from
+`rtl/` and `eco/*.patch`. `make slice-1.1` and `make final-slice-1.1`
+start from release 1.0's routed slices. Their ECO stage
+(`tools/eco_function.sh`) compares the 1.0 and 1.1 netlists endpoint by
+endpoint and patches the changed cones into the 1.0 layout when every flop
+pairs with one of release 1.0; otherwise it implements the slice again
+from the 1.0 floorplan and power grid, which keeps the outline, pins and
+pin order that the sign-off holds frozen. The `DROPS` mend adds a flop
+(`drop_count[1]`), so both 1.1 slices are implemented again. The patching
+path last ran at commit `7e8533f`, on release 1.1 before the two mends
+(runs `slice-eco-3` and `final-slice-eco-3`, `runs/slice_eco_3_1_1.rst`).
+The 1.1 tops are route-11's layout read with the 1.1 slices' views and
+its ECO stage run again (`make top-1.1`, `make final-top-1.1`).
 
-| Item | Base slice 1.1 | Final slice 1.1 |
-|---|---|---|
-| Function sign-off (lock, design, bench, coverage, mutants; CI) | PASS: lines 97.1 %, branches 93.8 %, mutants 27/30 and 15/20 | PASS: lines 97.8 %, branches 95.8 %, mutants 27/30 and 16/20 |
-| Changed endpoints (of the netlist's) | 30 of 8,474 | 38 of 9,275 |
-| Cells removed / added, nets routed (`slice-eco-1`, `final-slice-eco-1`) | 93 / 201, 348 nets | 186 / 273, 531 nets |
-| Layout left as it was | 99.69 % of cells, 96.82 % of wire | 99.41 % of cells, 96.73 % of wire |
-| Setup at SS, 1.0 and 1.1 (`*-eco-1`) | +23.0 and +15.7 ps | +1.7 and -169.8 ps |
-| Hold at FF, 1.0 and 1.1 (`*-eco-1`) | +6.4 and +6.4 ps | +6.3 and +6.3 ps |
-| Sign-off of the ECO'd slice (`*-eco-1`) | 29 checks pass, `record` fails (no row yet) | 28 pass, `slack` and `record` fail |
+The figures are given in the following table, from runs `slice-eco-4`
+and `final-slice-eco-4` at commit `bef2dd8` (record
+`runs/slice_eco_4_1_1.rst`), built in a clean checkout whose release 1.0
+databases were made by `make` from an empty build folder.
 
-Both `*-eco-1` runs used the ECO stage before it sized and buffered the new
-cells, which the final slice needed: its new integrator cone came straight
-from synthesis and missed setup by 169.8 ps. The stage at `a41b426` sizes
-the new cells with every 1.0 cell held, then buffers with the 1.0 cells'
-footprints kept (on the final slice: -216.0 ps, then -143.9 ps, then
-+6.7 ps before routing). Its first run on the final slice
-(`final-slice-eco-2`) ended its incremental route with 2 violations, so the
-stage fell back to implementing the slice again, which was stopped unfinished;
-the same stage on the base slice (`slice-eco-2`) was stopped by the machine
-running out of memory during detailed routing. Neither slice is therefore
-built yet by the stage as committed. The 1.1 tops on the `*-eco-1` views
-(ECO stage 0 swaps, setup +51.6 ps, hold +2.7 ps) pass 29 checks each and
-fail `levels` and `record`, which follow from their slices; flat timing
-passes on the base revision (hold +2.6 ps at FF, +12.0 ps across the slice
-edge) and fails on the final slice's own -169.8 ps. Loop bound, four-state,
-scan shift, Vt share and the 1.1 bit-off comparison on the netlists pass on
-both revisions.
+| Item | Limit | Base slice 1.1 | Final slice 1.1 |
+|---|---|---|---|
+| Function sign-off (lock, design, bench, coverage, mutants; CI) | | PASS | PASS |
+| Setup at SS (ECO stage; sign-off) | slack >= 0 | +3.8 ps; +10.0 ps | not reached |
+| Hold at FF | slack >= 0 | +5.7 ps | not reached |
+| Cells | at most 36,000 synthesized (1.5 times the 24,000 planned) | 28,964 synthesized, 31,077 routed | 32,112 synthesized |
+| Clock network pins over 60 ps | none | none | not reached |
+| Endpoints of the 1.1 netlist equal in the layout | all | 8,424 of 8,424 | not reached |
+| Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC on 36 of 117 windows) | not run |
+| Router violations after the final stage | none | 160 metal spacing, M1 to M3 | final stage unfinished (retry after DRT-1231 at 697 violations) |
+| Own checks (scan shift, Vt share, loop bound, four-state, bit-off on the netlists) | pass | pass, but for the bit-off comparison, which needs both netlists (8 chains in 563 cycles, SLVT 4.0 %, 11 cycles) | not run |
+
+The final slice's run was still in its final stage when these figures
+were taken: after the hold round (13 buffers, 64 nets routed again) the
+router stopped on a pin without an access point, and the retry's second
+pass started from 697 violations. The base slice's final stage went the
+same way and ended with 160 metal spacing violations (M1 to M3, gated
+clock nets against the rails), which the stage does not check and the
+sign-off's DRC windows did not meet. The 1.1 tops are not built:
+route-11's database was still in detailed routing in the same checkout.
 
 ## Status
 
@@ -159,26 +165,34 @@ views of both levels of both revisions (`make handoff`,
 
 Open:
 
-* Release 1.1 is not signed off at any level (`signoff/pending`): the
-  final slice's ECO needs its incremental route to close (2 violations left
-  in `final-slice-eco-2`), the base slice's needs a run to completion, and
-  then both slices and both tops need their sign-off with `--record`, and
-  `make signoff` of release 1.1 from a clean checkout. Release 1.0 keeps
-  F3, the loss of lock on weak symbols that release 1.1 fixes.
+* Release 1.1 is not signed off (`signoff/pending`). The base slice
+  gives SIGNOFF PASS but keeps 160 router violations from its final
+  stage, which needs a check that fails on them and a route of their nets
+  on the routed database. The final slice's run, the 1.1 tops, their
+  sign-off with `--record`, flat timing, IR drop and scan shift, the
+  hand-off views of release 1.1 (`make handoff-1.1`) and `make signoff` of
+  release 1.1 from a clean checkout are still to run.
+  Release 1.0 keeps F3 and the two slice faults that release 1.1 mends.
 * The sign-off mutant draws of release 1.1 put one mutant on the loop
   filter's new lines (the integral carry, in the base top's draw, caught)
-  and none on the rounded proportional term.
+  and none on the rounded proportional term. In the base slice's draw,
+  survivor 7 holds `mode == MODE_RUNNING` at 0 in the chip writer's
+  candidate logic.
+* `double_drop` reaches two drops in one cycle because the RTL's delays
+  put the reader in that case (the model allows two outcomes, one of them
+  with a single drop), a write to `DROPS` meeting two drops has no case,
+  and the reacquisition cases cover an old acquisition of 7,379 chips,
+  not the shorter one whose ring words are misread (`doc/verification.rst`
+  section 11).
 * Thin margins on route-11: the top's port-register skew is 54.4 ps
   against the 55.6 ps allowed (route-8: 20.2 ps), since the clock stage's
   relays and copies come after it balances the six slice pins, which now
   lie 305 to 367 ps from the `clk` port at SS; flat hold at FF is +2.6 ps.
 * The top's channelizer streams are written for bit-exact comparison
-  through the top. A probe found most of their symbols outside their
-  decision regions in release 1.0; release 1.1 holds every port with
-  `RATE_TRACK` at 0, and with it at 1 ports 0 to 3 lose lock at the slots'
-  `KR_SHIFT` of 16 (`doc/verification.rst` section 9.1, from the model
-  before the proportional term rounded, not run again since). Reception is
-  checked by the slice benches only.
+  through the top. In release 1.0 most of their symbols fall outside their
+  decision regions; release 1.1 holds every port inside with `RATE_TRACK`
+  at 0 and at 1 (`doc/verification.rst` section 9.1). Reception is checked
+  by the slice benches.
 * Clean-up: the top's scan trace repeats a routine of the slice's.
 
 RTL freeze was declared at commit `f42ab02`. The slice's sequencer changed
@@ -207,6 +221,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`). The base top's clock tree, global route and ECO stages time the top with the final slice's views too (corners `ss_final` and `ff_final`), so `make gds LEVEL=dsc_top` builds the final slice and its views first |
 | `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
 | `make top-1.1`, `make final-top-1.1`, `make handoff-1.1` | route-11's routed top read with the 1.1 slices' views, its ECO stage run again, its GDS, and the hand-off views of release 1.1 in `build/handoff/r1_1` |
+| `python3 tools/view_diff.py OLD NEW` | a slice's port timing in two sets of views (release 1.0's and 1.1's, say) side by side per corner, with the two abstracts' outline and pins, which must be equal |
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
