@@ -185,6 +185,7 @@ $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD_RUN) flow/scripts/route.tcl > $(LOGS)/6_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_route.log; exit 1)
 	@grep "DRT-0199" $(LOGS)/6_route.log | tail -1
+	$(PYTHON) tools/check_route_drc.py $(BUILD_DIR)/reports/6_route_drc.rpt || (rm -f $@; exit 1)
 
 $(STAMPS)/extract.hash: $(BUILD_DIR)/6_route.odb FORCE
 	@$(HASH) $@ $< flow/scripts/extract.tcl flow/scripts/parasitics.tcl $(STAGE_TCL)
@@ -201,6 +202,9 @@ $(STAMPS)/final.hash: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef FORCE
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD_RUN) $(FINAL_TCL) > $(LOGS)/6_final.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@if grep -q "nets rerouted after the hold round" $(LOGS)/6_final.log; then \
+	  $(PYTHON) tools/check_route_drc.py $(BUILD_DIR)/reports/6_final_drc.rpt || { rm -f $@; exit 1; }; \
+	else echo "final: no hold round, so the stage routed nothing"; fi
 	$(TOP_TRACE_RUN)
 	@cat $(BUILD_DIR)/reports/6_final_summary.txt
 
@@ -575,10 +579,35 @@ $(STAMPS)/function.hash: $(BUILD_DIR)/1_synth.v $(TOP_START)/7_eco.odb FORCE
 	  flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
 	  $(ECO_FLOORPLAN)/3_pdn.odb $(STAGE_TCL)
 
-$(BUILD_DIR)/6_final.odb: $(STAMPS)/function.hash
+# The function stage's database is kept as 6_function.odb, and the router
+# reports of its last routing runs are the next stage's input; reports of an
+# earlier run are removed first.
+ROUTE_REPORTS := $(addprefix $(BUILD_DIR)/reports/,6_route_drc.rpt 6_final_drc.rpt 6_function_drc.rpt)
+
+$(BUILD_DIR)/6_function.odb: $(STAMPS)/function.hash
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	rm -f $(ROUTE_REPORTS) $(BUILD_DIR)/reports/6_clean_drc.rpt $(BUILD_DIR)/reports/6_clean.txt
 	OPENROAD_RUN="$(OPENROAD_RUN)" PYTHON=$(PYTHON) tools/eco_function.sh
+	mv -f $(BUILD_DIR)/6_final.odb $@
+	mv -f $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_function.def
+	rm -f $(BUILD_DIR)/6_final.spef
 	@cat $(BUILD_DIR)/reports/6_function_changes.txt 2>/dev/null | head -9
+
+# Nets that the function stage's router reports name are routed again, and
+# the stage fails on any router violation left (flow/scripts/route_clean.tcl,
+# tools/check_route_drc.py); the parasitics are extracted again after it.
+$(STAMPS)/route_clean.hash: $(BUILD_DIR)/6_function.odb FORCE
+	@$(HASH) $@ $(BUILD_DIR)/6_function.odb $(wildcard $(ROUTE_REPORTS)) flow/scripts/route_clean.tcl \
+	  flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
+	  tools/check_route_drc.py $(STAGE_TCL)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/route_clean.hash
+	ROUTE_REPORTS="$(wildcard $(ROUTE_REPORTS))" $(OPENROAD_RUN) flow/scripts/route_clean.tcl \
+	  > $(LOGS)/6_clean.log 2>&1 || (tail -20 $(LOGS)/6_clean.log; exit 1)
+	$(PYTHON) tools/check_route_drc.py $(BUILD_DIR)/reports/6_clean_drc.rpt || (rm -f $@; exit 1)
+	@cat $(BUILD_DIR)/reports/6_clean.txt
+	$(OPENROAD_RUN) flow/scripts/eco_extract.tcl > $(LOGS)/6_final_extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_final_extract.log; exit 1)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 	@test -f $@

@@ -35,6 +35,7 @@ out=build/ci
 step slice-function signoff run signoff/dsc_slice.toml --only lock,design,bench -j "$jobs" --out $out/slice_function
 step top-function signoff run signoff/dsc_top.toml --only lock,design,bench -j "$jobs" --out $out/top_function
 step loop-bound python3 tools/check_loop_bound.py
+step route-drc python3 tools/check_route_drc.py --self-test
 
 # Final revision: the patches of eco/ on a copy, its bench against the final
 # model, and the model's bit-off symbols against the base model's, which
