@@ -831,20 +831,20 @@ release 1.1 (section 11.3).
 Run                                                      Bench   Cycles    Result on 1.1
 =======================================================  ======  ========  =============
 ``weak,loop_shifts``                                     base    103,509   PASS
-``framing,reacquire,reacquire_slow``                     base    96,807    PASS
+``framing,reacquire,reacquire_slow,reacquire_short``     base    114,260   PASS
 ``partial,losses,double_drop``                           base    61,500    PASS
 ``weak_off``                                             final   121,795   PASS
 ``third_band,integrator_hold,limits,restart_inflight``   final   166,399   PASS
 ``ramp,ramp_off,weak_track``                             final   137,221   PASS
 ``rate_change,toggle,loop_shifts``                       final   102,935   PASS
-``restart,reacquire,reacquire_slow``                     final   107,139   PASS
+``restart,reacquire,reacquire_slow,reacquire_short``     final   124,592   PASS
 ``losses,double_drop``                                   final   61,161    PASS
 =======================================================  ======  ========  =============
 
-The twelve runs hold 486,216 cycles in the base bench and 887,152 in the
-final bench, where the longest run of release 1.0 holds 57,775. Verilator
-simulated them in 1.7 s and 4.0 s (the ``rtl_simulation_s`` figure of the
-``bench`` check of section 11.3).
+The twelve runs hold 503,669 cycles in the base bench and 904,605 in the
+final bench, where the longest run of release 1.0 holds 57,775. Before
+``reacquire_short`` was added, Verilator simulated them in 1.7 s and 4.0 s
+(the ``rtl_simulation_s`` figure of the ``bench`` check of section 11.3).
 
 The cases are listed in the following table. Every acquisition runs at 900
 Mchip/s with credits always, ``CODE`` 1, the reset loop shifts (``KP_SHIFT``
@@ -1157,6 +1157,11 @@ Case                    Content
 ``reacquire_slow``      the same at 500 Mchip/s, where the error chip (chip 7,379)
                         is the last of a group of nine cycles and the slot chip
                         falls in the next cycle. Eight intervals, reads 1 to 5
+``reacquire_short``     900 Mchip/s, the pilot marker on chip 739 of interval 0, and
+                        the rest of that interval left out of the stream, so that
+                        the next superframe's slot chip follows in the next cycle.
+                        The old acquisition holds 739 chips. Reads 1 to 8 of the
+                        new acquisition must be bit for bit
 ``double_drop``         900 Mchip/s, credits stopped for 1,620 cycles after 343
                         symbols of the read of interval 2. Where the reader waits on
                         the last symbol, its word is overwritten and E_6 becomes
@@ -1165,6 +1170,17 @@ Case                    Content
                         ``DROPS`` must rise by 2, with ``OVERRUN`` set and reads 4
                         to 9 bit for bit
 ======================  ==============================================================
+
+Without the chip writer's mend, the new acquisition's first read starts
+about 2,950 chips plus the old count behind the chip count. Up to an old
+count of about 1,080 chips that read passes the ring check (4,032 chips)
+and takes the wrong ring words at full weight, and above it every interval
+is dropped. ``reacquire`` and ``reacquire_slow`` show the drops, and
+``reacquire_short`` the wrong words, since an error on an interval's last
+chip leaves an old count of at least 1,475. The bound of 1,080 chips was
+found by scratch runs of the bench without the mend (old counts of 300 to
+1,075 chips gave wrong words in every symbol, 1,100 and more none), not from
+the specification.
 
 The segment of the first acquisition ends 32 cycles after the error chip,
 and the bench takes any prefix of its symbols, because the open read stops
@@ -1213,8 +1229,8 @@ given in the following table.
 ==============================================  ========  ========
 Check                                           1.0       1.1
 ==============================================  ========  ========
-``python3 model/gen_slice_cases.py --check``    33 of 33  42 of 42
-``python3 model/gen_final_cases.py --check``    50 of 50  62 of 62
+``python3 model/gen_slice_cases.py --check``    33 of 33  45 of 45
+``python3 model/gen_final_cases.py --check``    50 of 50  66 of 66
 ``python3 model/gen_review_cases.py --check``   none      PASS
 ==============================================  ========  ========
 
@@ -1231,13 +1247,15 @@ options, and all twelve runs of each bench were run with the plusargs of
 the design descriptions. The ten runs without the new cases passed, and the
 two chains that hold them failed, as the following table shows. The
 ``reacquire_slow`` line comes from a run of that case alone, because the
-chain stops at ``reacquire``.
+chain stops at ``reacquire``. ``reacquire_short`` was run alone on copies
+with only the chip writer's patch reversed.
 
 ==================  =====================  =====================
 Case                Base, without mends    Final, without mends
 ==================  =====================  =====================
 ``reacquire``       FAIL, symbol 0         FAIL, symbol 0
 ``reacquire_slow``  FAIL, symbol 0         FAIL, symbol 0
+``reacquire_short``  FAIL, symbol 0         FAIL, symbol 0
 ``double_drop``     FAIL, ``DROPS`` 1      FAIL, ``DROPS`` 1
 ==================  =====================  =====================
 
@@ -1249,5 +1267,14 @@ final bench failed in the same places.
    BENCH FAIL segment 1 symbol 0 (read 0, symbol 0): got 000 000 000 [scenario 0: expected 23f d92 11c        ] (test reacquire, cycle 37629)
    BENCH FAIL segment 1 symbol 0 (read 0, symbol 0): got 000 000 000 [scenario 0: expected 272 e19 128        ] (test reacquire_slow, cycle 21538)
    BENCH FAIL DROPS reads 00000001, expected 0 and the drops of the segment (test double_drop, cycle 61294)
+
+In ``reacquire_short`` all 2,880 symbols of the new acquisition differed
+(2,160 with a sign flip, none all-zero), with the expected weights. Its
+first line in the base bench and in the final bench was the following.
+
+.. code-block:: text
+
+   BENCH FAIL segment 1 symbol 0 (read 0, symbol 0): got 591 9bb 330 [scenario 0: expected 594 9f4 330 ] (test reacquire_short, cycle 5426)
+   BENCH FAIL segment 1 symbol 0 (read 0, symbol 0): got 5a4 9c3 332 [scenario 0: expected 5a8 9ff 332 ] (test reacquire_short, cycle 5426)
 
 Not run with the new cases: ``coverage``, ``mutants`` and ``gatesim``.

@@ -34,9 +34,9 @@ from dsc_slice_model import (INTERVAL_CHIPS, REG_CONTROL, REG_DROPS,  # noqa: E4
 from dsc_stimulus import Channel  # noqa: E402
 from gen_slice_cases import (FLAG_END, FLAG_SCENARIO, FLAG_SEGMENT,  # noqa: E402
                              LATENCY_SETS, STORE_STALL_FIRST, STORE_STALL_SETTINGS, Case,
-                             arguments, case_double_drop, case_reacquire, case_reacquire_slow,
-                             case_registers, case_workload, check_release, entry,
-                             expected_entries, format_word, loop_word, predict,
+                             arguments, case_double_drop, case_reacquire, case_reacquire_short,
+                             case_reacquire_slow, case_registers, case_workload, check_release,
+                             entry, expected_entries, format_word, loop_word, predict,
                              release_folder, release_header, scenarios_of, sf_list)
 
 # The bench timeline builds its register file by class name, so the final
@@ -495,6 +495,12 @@ def case_reacquire_slow_final():
     return case
 
 
+def case_reacquire_short_final():
+    case = case_reacquire_short(RATE_ON)
+    case.rate_reads = {}
+    return case
+
+
 def case_double_drop_final():
     case = case_double_drop(RATE_ON)
     case.rate_reads = {}
@@ -520,6 +526,7 @@ CASES = {
 LATER_CASES = {
     "reacquire": case_reacquire_final,
     "reacquire_slow": case_reacquire_slow_final,
+    "reacquire_short": case_reacquire_short_final,
     "double_drop": case_double_drop_final,
 }
 
@@ -633,6 +640,9 @@ def write_case(case):
     for index, (acquisition, settings, final, base, words, windows) in enumerate(results):
         offset = acquisition.first // INTERVAL_CHIPS
         read = sorted({s.interval for s in final})
+        if not read:
+            print("  acquisition %d: stream interval %d, no interval read" % (index, offset))
+            continue
         rate_on = [k for k in read if settings[k].rate_track]
         if windows != [{}]:
             print("  acquisition %d: scenarios of lost words %s" % (index, windows))

@@ -582,24 +582,40 @@ def case_framing():
     return case
 
 
-# A framing error on the last chip of interval 4 (pilot marker on a data
-# chip), and the next superframe's slot chip in the very next cycle, which
-# must become chip 0 of a new acquisition. Every interval starts a
-# superframe. At 900 Mchip/s the error cuts the open read of interval 2.
-# At 500 Mchip/s chip 7,379 is the last of a group of nine cycles, so the
-# slot chip follows in the next cycle there too.
+# A framing error (pilot marker on a data chip), and the next superframe's
+# slot chip in the very next cycle, which must become chip 0 of a new
+# acquisition. Every interval starts a superframe. With the error on the
+# last chip of interval 4 at 900 Mchip/s the error cuts the open read of
+# interval 2. At 500 Mchip/s chip 7,379 is the last of a group of nine
+# cycles, so the slot chip follows in the next cycle there too.
 REACQUIRE_ERROR = 4
 REACQUIRE_SEGMENT_DELAY = 32
 
+# A new acquisition numbered on from the old count starts its first read
+# about 2,950 chips plus the old count behind the chip count. Up to an old
+# count of about 1,080 chips that passes the ring check (4,032 chips) and
+# the symbols come from the wrong words with full weight, above it every
+# interval is dropped. An error on an interval's last chip leaves at least
+# 1,475 chips, so the short case puts the error inside interval 0.
+REACQUIRE_SHORT_POSITION = 739
+REACQUIRE_SHORT_LIMIT = 1000
 
-def reacquire_case(name, rate, intervals, rng_seed, control=1):
+
+def reacquire_case(name, rate, intervals, rng_seed, control=1, error_interval=REACQUIRE_ERROR,
+                   error_position=INTERVAL_CHIPS - 1):
     seeds = [0x2B4D6]
     formats = [(4, 1)] * intervals
     case = Case(name, rate, intervals, 1, seeds, formats, rng_seed)
     s = case.script
-    error = REACQUIRE_ERROR * INTERVAL_CHIPS + INTERVAL_CHIPS - 1
+    error = error_interval * INTERVAL_CHIPS + error_position
     chip_i, chip_q, _, slot = case.chips[error]
     case.chips[error] = (chip_i, chip_q, 1, slot)
+
+    # An error inside an interval cuts the rest of it from the stream. Its
+    # symbols go too, so that later acquisitions keep their stream intervals.
+    if error_position != INTERVAL_CHIPS - 1:
+        del case.chips[error + 1:(error_interval + 1) * INTERVAL_CHIPS]
+        del case.stream.symbols[error_interval]
     if case.chip_cycle(error + 1) != case.chip_cycle(error) + 1:
         raise RuntimeError("%s: the slot chip does not follow the error chip" % name)
     case.preamble([(REG_FORMAT, format_word(4, 1)), (REG_LOOP, loop_word()),
@@ -607,7 +623,7 @@ def reacquire_case(name, rate, intervals, rng_seed, control=1):
     s.at(case.chip_cycle(error) + REACQUIRE_SEGMENT_DELAY)
     s.next_segment()
     s.read(REG_STATUS)
-    s.symbols((intervals - REACQUIRE_ERROR - 4) * DATA_CHIPS // 4)
+    s.symbols((intervals - error_interval - 4) * DATA_CHIPS // 4)
     s.wait(50)
     s.read(REG_STATUS)
     s.read(REG_DROPS)
@@ -621,6 +637,14 @@ def case_reacquire(control=1):
 
 def case_reacquire_slow(control=1):
     return reacquire_case("reacquire_slow", RATE_FIVE_NINTHS, 13, 23, control)
+
+
+def case_reacquire_short(control=1):
+    if REACQUIRE_SHORT_POSITION >= REACQUIRE_SHORT_LIMIT:
+        raise RuntimeError("reacquire_short: an old acquisition of %d chips is too long"
+                           % REACQUIRE_SHORT_POSITION)
+    return reacquire_case("reacquire_short", RATE_FULL, 12, 25, control, 0,
+                          REACQUIRE_SHORT_POSITION)
 
 
 # Credits stopped for 1,620 cycles near the end of the read of interval 2.
@@ -673,6 +697,7 @@ CASES = {
 LATER_CASES = {
     "reacquire": case_reacquire,
     "reacquire_slow": case_reacquire_slow,
+    "reacquire_short": case_reacquire_short,
     "double_drop": case_double_drop,
 }
 

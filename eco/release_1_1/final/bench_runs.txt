@@ -3,5 +3,5 @@
 +test=third_band,integrator_hold,limits,restart_inflight
 +test=ramp,ramp_off,weak_track
 +test=rate_change,toggle,loop_shifts
-+test=restart,reacquire,reacquire_slow
++test=restart,reacquire,reacquire_slow,reacquire_short
 +test=losses,double_drop
