@@ -573,11 +573,17 @@ $(STAMPS)/synth.hash: release-rtl-1.1
 ECO_FLOORPLAN := build/dsc_slice
 export ECO_FLOORPLAN
 
+# The stamp holds the scripts of both paths, the patch and the
+# re-implementation.
+REIMPLEMENT_TCL := $(addprefix flow/scripts/,floorplan_final.tcl scan_replace.tcl utilization.tcl gpl.tcl \
+                   checks.tcl place.tcl scan_stitch.tcl cts_final.tcl cts.tcl grt_final.tcl grt.tcl route.tcl \
+                   extract.tcl final_dsc_slice.tcl final.tcl reports.tcl)
+
 $(STAMPS)/function.hash: $(BUILD_DIR)/1_synth.v $(TOP_START)/7_eco.odb FORCE
 	@$(HASH) $@ $(BUILD_DIR)/1_synth.v $(TOP_START)/1_synth.v $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.def \
 	  tools/eco_diff.py tools/eco_function.sh flow/scripts/eco_function.tcl flow/scripts/scan_trace.tcl \
 	  flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
-	  $(ECO_FLOORPLAN)/3_pdn.odb $(STAGE_TCL)
+	  $(ECO_FLOORPLAN)/3_pdn.odb $(STAGE_TCL) $(REIMPLEMENT_TCL)
 
 # The function stage's database is kept as 6_function.odb, and the router
 # reports of its last routing runs are the next stage's input; reports of an
