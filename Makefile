@@ -265,6 +265,9 @@ $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(REPAIR_CORNERS) $(OPENROAD_RUN) flow/scripts/eco.tcl > $(LOGS)/7_eco.log 2>&1 \
 	  || (tail -20 $(LOGS)/7_eco.log; exit 1)
+	@grep -q "^eco: clock pins over [0-9.]* ps: [0-9]* before, 0 after" $(LOGS)/7_eco.log \
+	  || (grep "^eco: clock" $(LOGS)/7_eco.log; echo "eco: clock network pins are left over the slew limit"; \
+	      rm -f $@; exit 1)
 	$(ECO_TRACE_RUN)
 	@cat $(BUILD_DIR)/reports/7_eco_changes.txt
 
