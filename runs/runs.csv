@@ -31,3 +31,7 @@ slice-eco-2,a41b426,dsc_slice_1_1 and dsc_slice_final_1_1,ECO stage with new-cel
 slice-eco-3,7e8533f,dsc_slice_1_1,"functional ECO of the 1.0 base slice (1.1 before its two mends), GDS and sign-off",10.4,0.0,6.4,0,0,4541.8,"30 of 8,474 endpoints changed, 93 removed, 201 added, 348 nets routed, 99.69 % of cells and 96.83 % of wire kept; 15 min on 8 threads; SIGNOFF PASS with --record, 29 checks (record runs/slice_eco_3_1_1.rst)"
 final-slice-eco-3,7e8533f,dsc_slice_final_1_1,"functional ECO of the 1.0 final slice (1.1 before its two mends), GDS and sign-off",1.7,0.0,6.3,0,0,5022.2,"38 of 9,275 endpoints changed, 186 removed, 273 added, 10 resized and 6 reconnected 1.0 cells legalized and routed again, 558 nets, route clean in round 0; 40 min on 4 threads; SIGNOFF PASS with --record, 29 checks"
 slice-eco-4,bef2dd8,dsc_slice_1_1,"1.1 with both mends: netlists do not pair (new flop drop_count[1]), implemented again from the 1.0 floorplan, GDS and sign-off",3.8,0.0,5.7,0,160,4489.0,"1 h 25 min on 8 threads; the final stage's hold round (3 buffers) and the router's retry on settings_sampled[22] left 160 metal spacing violations that the stage let pass; SIGNOFF PASS with --record, 28 checks, sign-off setup +10.0 ps (record runs/slice_eco_4_1_1.rst)"
+slice-eco-5,ed9f131,dsc_slice_1_1,"clean-route stage on slice-eco-4's function database, ECO stage, GDS, sign-off",2.9,0.0,5.7,0,0,4489.0,"109 nets routed again (365, 17, 3, 1, 0 violations) in 13 min on 8 threads; SIGNOFF PASS with --record (28 checks) and --release (29), sign-off setup +6.8 ps (record runs/eco_5_1_1.rst)"
+final-slice-eco-5,ed9f131,dsc_slice_final_1_1,"final-slice-eco-4's function stage finished (its last two scripts run again after a session stop), clean-route stage, ECO stage, GDS, sign-off",18.3,0.0,5.5,0,0,5000.9,"final stage left 397 violations after two DRT-1231 retries; 140 nets routed again (423, 46, 22, 3, 3, 0) in 33 min on 4 threads; SIGNOFF PASS with --record (28 checks) and --release (29), sign-off setup +7.0 ps; 3 clock network pins over 60 ps at SS left by the ECO stage"
+top-eco-1,ed9f131,dsc_top_1_1,"route-11's top with slice-eco-5's views, ECO stage, GDS, sign-off, flat timing, IR",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --record (29 checks) and --release (30); flat setup +22.8 ps, hold +2.6 ps, IR 2.32 % total"
+final-top-eco-1,ed9f131,dsc_top_final_1_1,"route-11's top with final-slice-eco-5's views, ECO stage, GDS, sign-off, flat timing, IR",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --record (29 checks) and --release (30); flat timing FAIL on clock slew 72.8 ps at SS inside the final slice, setup +18.3 ps, hold +2.6 ps; IR 2.41 % total"

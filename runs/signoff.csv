@@ -20,13 +20,13 @@ dsc_slice_1_1,core_area_um2,10735.5
 dsc_slice_1_1,die_area_um2,11197.4
 dsc_slice_1_1,excepted_endpoints,0
 dsc_slice_1_1,exceptions,2
-dsc_slice_1_1,hold_slack_ns,0.005736
+dsc_slice_1_1,hold_slack_ns,0.005687
 dsc_slice_1_1,period_ns,1.111
-dsc_slice_1_1,power_mw,31.5097
-dsc_slice_1_1,setup_slack_ns,0.009968
+dsc_slice_1_1,power_mw,31.5092
+dsc_slice_1_1,setup_slack_ns,0.00676
 dsc_slice_1_1,synth_cells,28960
 dsc_slice_1_1,timed_endpoints,16758
-dsc_slice_1_1,wire_length_um,124394
+dsc_slice_1_1,wire_length_um,124385
 dsc_slice_final,bench_chips_per_cycle,1
 dsc_slice_final,bench_cycles,18190
 dsc_slice_final,cell_area_um2,5011.32
@@ -43,18 +43,18 @@ dsc_slice_final,timed_endpoints,18312
 dsc_slice_final,wire_length_um,149650
 dsc_slice_final_1_1,bench_chips_per_cycle,1
 dsc_slice_final_1_1,bench_cycles,18190
-dsc_slice_final_1_1,cell_area_um2,5022.2
+dsc_slice_final_1_1,cell_area_um2,5000.87
 dsc_slice_final_1_1,core_area_um2,10735.5
 dsc_slice_final_1_1,die_area_um2,11197.4
 dsc_slice_final_1_1,excepted_endpoints,0
 dsc_slice_final_1_1,exceptions,2
-dsc_slice_final_1_1,hold_slack_ns,0.006318
+dsc_slice_final_1_1,hold_slack_ns,0.005524
 dsc_slice_final_1_1,period_ns,1.111
-dsc_slice_final_1_1,power_mw,32.0037
-dsc_slice_final_1_1,setup_slack_ns,0.001695
-dsc_slice_final_1_1,synth_cells,32095
-dsc_slice_final_1_1,timed_endpoints,18312
-dsc_slice_final_1_1,wire_length_um,151615
+dsc_slice_final_1_1,power_mw,31.9996
+dsc_slice_final_1_1,setup_slack_ns,0.006958
+dsc_slice_final_1_1,synth_cells,32108
+dsc_slice_final_1_1,timed_endpoints,18316
+dsc_slice_final_1_1,wire_length_um,147746
 dsc_top,bench_chips_per_cycle,1
 dsc_top,bench_cycles,11835
 dsc_top,cell_area_um2,3210.31
@@ -80,7 +80,7 @@ dsc_top_1_1,exceptions,12
 dsc_top_1_1,hold_slack_ns,0.002653
 dsc_top_1_1,max_delays_ns,3.347
 dsc_top_1_1,period_ns,1.111
-dsc_top_1_1,power_mw,196.19
+dsc_top_1_1,power_mw,196.228
 dsc_top_1_1,setup_slack_ns,0.051647
 dsc_top_1_1,synth_cells,14159
 dsc_top_1_1,timed_endpoints,21116
@@ -110,7 +110,7 @@ dsc_top_final_1_1,exceptions,12
 dsc_top_final_1_1,hold_slack_ns,0.002653
 dsc_top_final_1_1,max_delays_ns,3.347
 dsc_top_final_1_1,period_ns,1.111
-dsc_top_final_1_1,power_mw,199.193
+dsc_top_final_1_1,power_mw,199.172
 dsc_top_final_1_1,setup_slack_ns,0.051647
 dsc_top_final_1_1,synth_cells,14159
 dsc_top_final_1_1,timed_endpoints,21116

@@ -165,3 +165,8 @@ so ``make signoff`` from an empty build folder is expected to take about
 pins now lie 305 to 367 ps from the ``clk`` port at SS (route-8: 255 to
 296 ps), since the relays and copies come after the slices' balancing,
 and the port-register skew stands at 54.4 ps of the 55.6 ps allowed.
+
+The 54.4 ps above is the port-register skew of ``clk`` in shift mode at
+SS, whose bar is 500 ps. In func at SS the sign-off of the same top
+database with the 1.1 slices' views reads 16.8 ps of the 55.6 ps allowed
+(run ``top-eco-1``, ``runs/eco_5_1_1.rst``).

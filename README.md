@@ -14,11 +14,13 @@ The final revision adds Doppler-rate tracking to each slice, enabled per
 slice by `CONTROL.RATE_TRACK`, in the same outlines, pins and top
 floorplan; with the bit at 0 its soft symbols equal the base revision's.
 
-Release 1.0 is signed off. Release 1.1 of both revisions is in progress:
-the loop's integral and proportional terms round instead of taking the
-floor, so that weak symbols keep lock (specification sections 3.9 and 10),
-and two faults of the slice are mended (acquisition after a framing error,
-two drops in one cycle).
+Release 1.0 is signed off. Release 1.1 of both revisions rounds the
+loop's integral and proportional terms instead of taking the floor, so that
+weak symbols keep lock (specification sections 3.9 and 10), and mends two
+faults of the slice (acquisition after a framing error, two drops in one
+cycle). Its four levels give SIGNOFF PASS, and the base revision passes
+every own check. The final revision's flat timing still fails on three
+clock network pins of its slice.
 
 ![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
@@ -60,7 +62,7 @@ their typical-only view and are estimates. Sign-off figures are in
 | Hold across the slice edge | at least 6 ps (specification 8.2) | | | +11.8 ps out of the slices, +30.5 ps into them, at FF | | | +10.7 ps out of the slices, +20.0 ps into them, at FF |
 | Clock slew | at most 60 ps | 41.9 ps (register pins), no clock network pin over | 41.7 ps (register pins) | 58.2 ps at SS, none of 34,038 clock network pins over | 27.7 ps (register pins) | 41.7 ps (register pins) | 58.6 ps at SS, none of 37,170 clock network pins over |
 | Signal slew | at most 320 ps | within | within | | within (281.4 ps) | within | |
-| Port-register skew | 5 % of the period (55.6 ps) | 18.3 ps | 54.4 ps | | 20.0 ps | 54.4 ps | |
+| Port-register skew | 5 % of the period (55.6 ps) | 18.3 ps | 54.4 ps in shift (bar 500 ps); 16.8 ps in func in the 1.1 sign-off of the same database | | 20.0 ps | as the base top's | |
 | Outline | 11,197.5 um2 slice, 91,013 um2 top | 129.6 x 86.4 um | 438.912 x 207.36 um | | the base's (frozen) | the base's (frozen, with the slices' places) | |
 | Cells | estimate 24,000 and 14,000; about 2,300 more per final slice | 28,954 synthesized, 31,131 routed | 14,159 synthesized, 17,620 routed | | 32,106 synthesized, 35,025 routed | the base's | |
 | Utilization | 50 % base, about 54 % final | 52.9 % | | | 57.9 % planned, 58.8 % placed | | |
@@ -105,43 +107,66 @@ locked limits are those of release 1.0 (specification section 10).
 The RTL and bench changes are patches in `eco/release_1_1`, applied to
 copies by `tools/release_rtl.sh`; `make` still builds release 1.0 from
 `rtl/` and `eco/*.patch`. `make slice-1.1` and `make final-slice-1.1`
-start from release 1.0's routed slices. Their ECO stage
+start from release 1.0's routed slices. Their function stage
 (`tools/eco_function.sh`) compares the 1.0 and 1.1 netlists endpoint by
 endpoint and patches the changed cones into the 1.0 layout when every flop
 pairs with one of release 1.0; otherwise it implements the slice again
 from the 1.0 floorplan and power grid, which keeps the outline, pins and
 pin order that the sign-off holds frozen. The `DROPS` mend adds a flop
-(`drop_count[1]`), so both 1.1 slices are implemented again. The patching
-path last ran at commit `7e8533f`, on release 1.1 before the two mends
-(runs `slice-eco-3` and `final-slice-eco-3`, `runs/slice_eco_3_1_1.rst`).
-The 1.1 tops are route-11's layout read with the 1.1 slices' views and
-its ECO stage run again (`make top-1.1`, `make final-top-1.1`).
+(`drop_count[1]`), so both 1.1 slices are implemented again. A clean-route
+stage (`flow/scripts/route_clean.tcl`) then routes again every net that
+the function stage's router reports name, and fails on any router
+violation left. The patching path last ran at commit `7e8533f`, on
+release 1.1 before the two mends (runs `slice-eco-3` and
+`final-slice-eco-3`, `runs/slice_eco_3_1_1.rst`). The 1.1 tops are
+route-11's layout read with the 1.1 slices' views and its ECO stage run
+again (`make top-1.1`, `make final-top-1.1`).
 
-The figures are given in the following table, from runs `slice-eco-4`
-and `final-slice-eco-4` at commit `bef2dd8` (record
-`runs/slice_eco_4_1_1.rst`), built in a clean checkout whose release 1.0
-databases were made by `make` from an empty build folder.
+The figures are given in the following table, from runs `slice-eco-5`,
+`final-slice-eco-5`, `top-eco-1` and `final-top-eco-1` at commit
+`ed9f131` (record `runs/eco_5_1_1.rst`). They were built in a clean
+checkout whose release 1.0 databases were made by `make` from an empty
+build folder, and whose 1.1 function stages are those of runs
+`slice-eco-4` and `final-slice-eco-4` (`runs/slice_eco_4_1_1.rst`). The
+function stage of the final slice was stopped by the end of a session in its
+final stage, and its last two scripts were run again by hand with make's
+environment and thread count. Commit `2f95c24` adds the re-implementation
+path's scripts to that stage's stamp, which changes no script.
+Each sign-off ran with `--record`, and again with `--release` in a run of its own.
 
-| Item | Limit | Base slice 1.1 | Final slice 1.1 |
-|---|---|---|---|
-| Function sign-off (lock, design, bench, coverage, mutants; CI) | | PASS | PASS |
-| Setup at SS (ECO stage; sign-off) | slack >= 0 | +3.8 ps; +10.0 ps | not reached |
-| Hold at FF | slack >= 0 | +5.7 ps | not reached |
-| Cells | at most 36,000 synthesized (1.5 times the 24,000 planned) | 28,964 synthesized, 31,077 routed | 32,112 synthesized |
-| Clock network pins over 60 ps | none | none | not reached |
-| Endpoints of the 1.1 netlist equal in the layout | all | 8,424 of 8,424 | not reached |
-| Sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC on 36 of 117 windows) | not run |
-| Router violations after the final stage | none | 160 metal spacing, M1 to M3 | final stage unfinished (retry after DRT-1231 at 697 violations) |
-| Own checks (scan shift, Vt share, loop bound, four-state, bit-off on the netlists) | pass | pass, but for the bit-off comparison, which needs both netlists (8 chains in 563 cycles, SLVT 4.0 %, 11 cycles) | not run |
+| Item | Limit | Base slice 1.1 | Base top 1.1 | Final slice 1.1 | Final top 1.1 |
+|---|---|---|---|---|---|
+| Function sign-off (lock, design, bench, coverage, mutants; CI) | | PASS | PASS | PASS | PASS |
+| Setup at SS (sign-off) | slack >= 0 | +6.8 ps (`scan_out[1]` budget; +22.8 ps between registers) | +51.6 ps | +7.0 ps (`scan_out[0]` budget; +18.3 ps between registers) | +51.6 ps |
+| Hold at FF (sign-off) | slack >= 0 | +5.7 ps | +2.7 ps | +5.5 ps | +2.7 ps |
+| Flat timing | no negative slack, 6 ps across the slice edge | | setup +22.8 ps, hold +2.6 ps, +18.4 ps out of the slices and +22.3 ps into them at FF | | setup +18.3 ps, hold +2.6 ps, +18.4 ps out of the slices and +16.4 ps into them at FF; **fails** on clock slew (below) |
+| Cells | at most 36,000 and 21,000 synthesized (1.5 times the 24,000 and 14,000 planned) | 28,960 synthesized, 31,077 routed | 14,159 synthesized, 17,620 routed | 32,108 synthesized, 34,907 routed | the base top's |
+| Router violations | none | 0 (160 after the function stage, 109 nets routed again) | 0 | 0 (397 after the function stage, 140 nets routed again) | 0 |
+| Endpoints of the 1.1 netlist equal in the layout | all | 8,424 of 8,424 | | 9,214 of 9,214 | |
+| Clock slew | at most 60 ps | within | 41.7 ps (register pins); flat 52.5 ps at most | 27.0 ps at TT (register pins); 72.8 ps at SS on a clock network pin | 41.7 ps (register pins); flat 72.8 ps at SS, over the limit |
+| Port-register skew, `clk` at SS in func | 5 % of the period (55.6 ps) | | 16.8 ps | 26.5 ps | 16.8 ps |
+| Power on the workload at TT | | 31.5 mW | 196.2 mW | 32.0 mW | 199.2 mW |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.63 % | 1.69 %; 2.32 % total, 1.59 % at the slice pins' far ends | 0.69 % | 1.72 %; 2.41 % total, 1.72 % at the slice pins' far ends |
+| DRC, LVS | clean | DRC 0 on 36 of 117 windows, LVS clean | DRC 0 on 185 of 924 windows, LVS clean | DRC 0 on 36 of 117 windows, LVS clean | DRC 0 on 185 of 924 windows, LVS clean |
+| Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % | 90 %, 80 % | 86.7 %, 95 % |
+| Coverage | 90 % lines and branches | 97.1 %, 94.3 % | 97.9 %, 95.2 % | 97.8 %, 96.1 % | 97.4 %, 94.9 % |
+| Sign-off, `--record` and `--release` | SIGNOFF PASS | PASS, 28 checks; PASS, 29 | PASS, 29 checks; PASS, 30 | PASS, 28 checks; PASS, 29 | PASS, 29 checks; PASS, 30 |
+| Own checks | pass | scan shift (8 chains, 563 cycles), Vt share (SLVT 4.0 %), loop bound (11 cycles), four-state | scan shift (9 chains, 3,690 cycles), Vt share (SLVT 1.1 %) | scan shift (8 chains, 611 cycles), Vt share (SLVT 6.7 %), loop bound (11 cycles), four-state, bit-off on the netlists (3,240 of 3,240 equal) | scan shift (9 chains, 3,978 cycles), Vt share (SLVT 1.1 %) |
 
-The final slice's run was still in its final stage when these figures
-were taken: after the hold round (13 buffers, 64 nets routed again) the
-router stopped on a pin without an access point, and the retry's second
-pass started from 697 violations. The base slice's final stage went the
-same way and ended with 160 metal spacing violations (M1 to M3, gated
-clock nets against the rails), which the stage does not check and the
-sign-off's DRC windows did not meet. The 1.1 tops are not built:
-route-11's database was still in detailed routing in the same checkout.
+Every sign-off of the four levels gave SIGNOFF PASS, with `--record`
+and then with `--release` in runs of their own, and `make handoff-1.1`
+wrote the hand-off views of both revisions, whose timing views passed
+their check against each level's own timing. The final revision is still
+open on one item. Flat timing of the final top fails on clock slew at SS:
+three clock network pins of the final 1.1 slice lie over 60 ps, worst
+72.8 ps at the input of `clkbuf_0_u_writer.g_lane[1].lane_clk`, whose
+driver (the lane's clock gate, `ICGx1_ASAP7_75t_R`) stands 20 um from it,
+and 61.0 and 60.5 ps at two banks' clock buffers. The slice's own
+sign-off judges clock slew at TT, where the worst clock network pin is
+56.4 ps in flat timing, and the ECO stage's Vt swap (one driver) did not
+bring them under. The ECO stage let them pass; from commit `0a09617` it
+fails when a clock network pin is left over 60 ps, and the final slice needs a driver sized up or the root
+buffer moved before the final top can pass flat timing.
 
 ## Status
 
@@ -161,33 +186,42 @@ slew under 60 ps at every clock network pin of both revisions, slew under
 320 ps at every pin, scan shift through every chain, the drop at the slice
 pins' far ends, the bit-off comparison on the netlists, the hand-off
 views of both levels of both revisions (`make handoff`,
-`doc/integration.rst`), and release 1.0.
+`doc/integration.rst`), and release 1.0. Of release 1.1: the two slice
+mends with their cases, both revisions' slices and tops laid out with no
+router violation and signed off, the base revision's flat timing, IR drop,
+scan shift and bit-off comparison, and its hand-off views.
 
 Open:
 
-* Release 1.1 is not signed off (`signoff/pending`). The base slice
-  gives SIGNOFF PASS but keeps 160 router violations from its final
-  stage, which needs a check that fails on them and a route of their nets
-  on the routed database. The final slice's run, the 1.1 tops, their
-  sign-off with `--record`, flat timing, IR drop and scan shift, the
-  hand-off views of release 1.1 (`make handoff-1.1`) and `make signoff` of
-  release 1.1 from a clean checkout are still to run.
-  Release 1.0 keeps F3 and the two slice faults that release 1.1 mends.
+* Release 1.1 gives SIGNOFF PASS at both levels of both revisions on one
+  build, with `--record` and with `--release`, but its final revision
+  fails flat timing on clock slew at SS (72.8, 61.0 and 60.5 ps at three
+  clock network pins of the final slice, against 60 ps; section Release
+  1.1), and the release is not yet made by
+  `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff` from a clean checkout
+  (`signoff/pending`). Its build reused the 1.0 databases of that checkout
+  and the function stages of runs `slice-eco-4` and `final-slice-eco-4`,
+  one of which was completed by hand after a session stop
+  (`runs/eco_5_1_1.rst`). Release 1.0 keeps F3 and the two slice faults
+  that release 1.1 mends.
 * The sign-off mutant draws of release 1.1 put one mutant on the loop
   filter's new lines (the integral carry, in the base top's draw, caught)
-  and none on the rounded proportional term. In the base slice's draw,
-  survivor 7 holds `mode == MODE_RUNNING` at 0 in the chip writer's
-  candidate logic.
+  and none on the rounded proportional term. Survivor 7 of the base
+  slice's draw is the chip writer's running compare with bit 0 of `mode`
+  at 0, which mode 3 alone shows, and the writer never reaches mode 3
+  (`doc/verification.rst` section 7.3). That is reasoned from the RTL, and
+  the sign-off did not prove it equivalent.
 * `double_drop` reaches two drops in one cycle because the RTL's delays
   put the reader in that case (the model allows two outcomes, one of them
-  with a single drop), a write to `DROPS` meeting two drops has no case,
-  and the reacquisition cases cover an old acquisition of 7,379 chips,
-  not the shorter one whose ring words are misread (`doc/verification.rst`
-  section 11).
-* Thin margins on route-11: the top's port-register skew is 54.4 ps
-  against the 55.6 ps allowed (route-8: 20.2 ps), since the clock stage's
-  relays and copies come after it balances the six slice pins, which now
-  lie 305 to 367 ps from the `clk` port at SS; flat hold at FF is +2.6 ps.
+  with a single drop), and a write to `DROPS` meeting two drops has no
+  case (`doc/verification.rst` section 11).
+* The final stage of the re-implemented 1.1 slices ends with router
+  violations after the router's DRT-1231 retry (160 and 397), which the
+  clean-route stage then removes. The hold round's rerouting is the
+  likely cause, and it was not looked into further.
+* Thin margins: flat hold at FF is +2.6 ps on both tops, and the 1.1
+  slices keep 5.7 and 5.5 ps of hold at FF and 6.8 and 7.0 ps of setup at
+  their `scan_out` budgets.
 * The top's channelizer streams are written for bit-exact comparison
   through the top. In release 1.0 most of their symbols fall outside their
   decision regions; release 1.1 holds every port inside with `RATE_TRACK`
@@ -210,7 +244,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels of both revisions (the final slice's bench only), the top cases of both revisions written again and compared, the final revision's bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the Vt share, the timing-view check on hand-written models and the top's bump pads against its grid |
+| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels of both revisions (the final slice's bench only), the top cases of both revisions written again and compared, the final revision's bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the router-report check's self-test, the Vt share, the timing-view check on hand-written models and the top's bump pads against its grid |
 | `make place LEVEL=dsc_slice` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make gds LEVEL=dsc_slice` | clock tree, routing, extraction, fill and GDS of one level (`dsc_top` builds the slice first) |
 | `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires, early clock-to-output arcs and their check against the slice's own timing |
@@ -219,8 +253,9 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
 | `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`). The base top's clock tree, global route and ECO stages time the top with the final slice's views too (corners `ss_final` and `ff_final`), so `make gds LEVEL=dsc_top` builds the final slice and its views first |
-| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
+| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), or the slice is implemented again from the 1.0 floorplan where the netlists do not pair (`6_function.odb`); then the nets that the stage's router reports name are routed again and the stage fails on any router violation left (`flow/scripts/route_clean.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
 | `make top-1.1`, `make final-top-1.1`, `make handoff-1.1` | route-11's routed top read with the 1.1 slices' views, its ECO stage run again, its GDS, and the hand-off views of release 1.1 in `build/handoff/r1_1` |
+| `python3 tools/check_route_drc.py REPORT...` | fails unless each detailed-router report (`-output_drc`) is present, read in full and empty of violations; run by the route and final stages and by the 1.1 slices' clean route, and `--self-test` (in CI) shows it fail on the reports of `tests/cases/route_drc` |
 | `python3 tools/view_diff.py OLD NEW` | a slice's port timing in two sets of views (release 1.0's and 1.1's, say) side by side per corner, with the two abstracts' outline and pins, which must be equal |
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
