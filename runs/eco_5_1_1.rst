@@ -216,6 +216,14 @@ check against each level's own timing.
   the final top's flat timing. From commit ``0a09617`` the ECO stage fails
   on them, so ``make final-slice-1.1`` now stops there until the lane
   clock gate is sized up or its root buffer is moved nearer.
+  A timing-only trial on the final slice's ``7_eco.odb`` with its SS
+  parasitics, outside the flow and without routing, swapped the lane's
+  clock gate: ``ICGx1_ASAP7_75t_SL`` gave 51.7 ps at the first pin,
+  ``ICGx2_ASAP7_75t_R`` 39.8 ps and ``ICGx2_ASAP7_75t_SL`` 28.7 ps. The
+  ECO stage's one swap was ``clkbuf_4_7_0_clk_regs`` to SLVT. It also tries the gate's SLVT flavour and keeps a swap only if setup and hold do not get worse, and it refused this one, though its log does not say on which of the two. The two bank clock buffers'
+  inputs (61.0 and 60.5 ps) are loads of ``clkbuf_4_7_0_clk_regs``
+  (``BUFx12f_ASAP7_75t_SL``, already the fastest flavour, 9 pins), about
+  43 um below them, so they need a buffer or a nearer driver.
 * The function stage of the final slice was completed by hand after a
   session stop, and the 1.0 databases of this checkout were built by
   ``make`` here. ``make signoff`` of release 1.1 from a clean checkout has
