@@ -602,21 +602,34 @@ $(BUILD_DIR)/6_function.odb: $(STAMPS)/function.hash
 	rm -f $(BUILD_DIR)/6_final.spef
 	@cat $(BUILD_DIR)/reports/6_function_changes.txt 2>/dev/null | head -9
 
-# Nets that the function stage's router reports name are routed again, and
-# the stage fails on any router violation left (flow/scripts/route_clean.tcl,
-# tools/check_route_drc.py); the parasitics are extracted again after it.
+# Clock gates and buffers that leave a clock network pin over its target
+# at SS are planned one size up (flow/scripts/clock_slew.tcl), and the plan
+# is applied ahead of the clean route. Nets that the function stage's
+# router reports name are routed again, and the stage fails on any router
+# violation left (flow/scripts/route_clean.tcl, tools/check_route_drc.py);
+# the parasitics are extracted again after it.
 $(STAMPS)/route_clean.hash: $(BUILD_DIR)/6_function.odb FORCE
 	@$(HASH) $@ $(BUILD_DIR)/6_function.odb $(wildcard $(ROUTE_REPORTS)) flow/scripts/route_clean.tcl \
-	  flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
-	  tools/check_route_drc.py $(STAGE_TCL)
+	  flow/scripts/clock_slew.tcl flow/scripts/hold_round.tcl flow/scripts/route_retry.tcl \
+	  flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl tools/check_route_drc.py $(STAGE_TCL)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/route_clean.hash
-	ROUTE_REPORTS="$(wildcard $(ROUTE_REPORTS))" $(OPENROAD_RUN) flow/scripts/route_clean.tcl \
-	  > $(LOGS)/6_clean.log 2>&1 || (tail -20 $(LOGS)/6_clean.log; exit 1)
+	$(OPENROAD_RUN) flow/scripts/clock_slew.tcl > $(LOGS)/6_clock_slew.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_clock_slew.log; exit 1)
+	CLOCK_SLEW_PLAN=$(BUILD_DIR)/6_clock_slew.plan ROUTE_REPORTS="$(wildcard $(ROUTE_REPORTS))" \
+	  $(OPENROAD_RUN) flow/scripts/route_clean.tcl > $(LOGS)/6_clean.log 2>&1 || (tail -20 $(LOGS)/6_clean.log; exit 1)
 	$(PYTHON) tools/check_route_drc.py $(BUILD_DIR)/reports/6_clean_drc.rpt || (rm -f $@; exit 1)
 	@cat $(BUILD_DIR)/reports/6_clean.txt
 	$(OPENROAD_RUN) flow/scripts/eco_extract.tcl > $(LOGS)/6_final_extract.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_final_extract.log; exit 1)
+	@if grep -q '^[a-z]' $(BUILD_DIR)/6_clock_slew.plan; then \
+	  echo "hold round after the clock-slew plan (flow/scripts/hold_round.tcl)"; \
+	  $(OPENROAD_RUN) flow/scripts/hold_round.tcl > $(LOGS)/6_hold_round.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_hold_round.log; rm -f $@; exit 1; }; \
+	  $(PYTHON) tools/check_route_drc.py $(BUILD_DIR)/reports/6_hold_drc.rpt || { rm -f $@; exit 1; }; \
+	  $(OPENROAD_RUN) flow/scripts/eco_extract.tcl > $(LOGS)/6_final_extract.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_final_extract.log; rm -f $@; exit 1; }; \
+	else echo "clock-slew plan empty: no hold round"; fi
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 	@test -f $@
