@@ -35,3 +35,5 @@ slice-eco-5,ed9f131,dsc_slice_1_1,"clean-route stage on slice-eco-4's function d
 final-slice-eco-5,ed9f131,dsc_slice_final_1_1,"final-slice-eco-4's function stage finished (its last two scripts run again after a session stop), clean-route stage, ECO stage, GDS, sign-off",18.3,0.0,5.5,0,0,5000.9,"final stage left 397 violations after two DRT-1231 retries; 140 nets routed again (423, 46, 22, 3, 3, 0) in 33 min on 4 threads; SIGNOFF PASS with --record (28 checks) and --release (29), sign-off setup +7.0 ps; 3 clock network pins over 60 ps at SS left by the ECO stage"
 top-eco-1,ed9f131,dsc_top_1_1,"route-11's top with slice-eco-5's views, ECO stage, GDS, sign-off, flat timing, IR",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --record (29 checks) and --release (30); flat setup +22.8 ps, hold +2.6 ps, IR 2.32 % total"
 final-top-eco-1,ed9f131,dsc_top_final_1_1,"route-11's top with final-slice-eco-5's views, ECO stage, GDS, sign-off, flat timing, IR",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --record (29 checks) and --release (30); flat timing FAIL on clock slew 72.8 ps at SS inside the final slice, setup +18.3 ps, hold +2.6 ps; IR 2.41 % total"
+slice-eco-6,17fe622,dsc_slice_1_1,"base 1.1 slice from an empty build folder on a new machine: 1.0 slice, function stage, clock-slew step (empty plan), clean route, ECO stage, GDS, sign-off",2.9,0.0,5.7,0,0,4489.0,"109 nets routed again, 0 violations; 0 ECO swaps; SIGNOFF PASS with --record (29 checks), sign-off setup +6.8 ps, hold +5.7 ps, 31.5 mW"
+final-slice-slew-1,17fe622,dsc_slice_final_1_1,"trial in scratch folders on the function database of make final-slice-1.1 (equal bytes): clock-slew plan, clean route with hold repair, extraction, hold round, ECO stage; no sign-off",18.3,0.0,10.0,0,0,,"8 clock network pins over 55 ps at SS before (worst 72.8 ps); one tree buffer moved 35 um, one BUFx12f to BUFx24, lane 1 gate ICGx1 to ICGx2 (then SLVT in the ECO stage); 139 hold buffers in the clean route and 53 nets routed again in the hold round; both routes 0 violations in 31 min; worst clock network pin 55.4 ps at SS after the ECO stage (record runs/clock_slew_1_1.rst)"

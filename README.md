@@ -20,7 +20,10 @@ weak symbols keep lock (specification sections 3.9 and 10), and mends two
 faults of the slice (acquisition after a framing error, two drops in one
 cycle). Its four levels give SIGNOFF PASS, and the base revision passes
 every own check. The final revision's flat timing still fails on three
-clock network pins of its slice.
+clock network pins of its slice. A clock-slew step added to the 1.1
+slices' flow brings them under the limit in a trial
+(`runs/clock_slew_1_1.rst`); the final slice and top built with it are
+not yet signed off.
 
 ![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
@@ -116,7 +119,18 @@ pin order that the sign-off holds frozen. The `DROPS` mend adds a flop
 (`drop_count[1]`), so both 1.1 slices are implemented again. A clean-route
 stage (`flow/scripts/route_clean.tcl`) then routes again every net that
 the function stage's router reports name, and fails on any router
-violation left. The patching path last ran at commit `7e8533f`, on
+violation left. Ahead of that route, `flow/scripts/clock_slew.tcl` finds
+the clock network pins over 55 ps at SS (the 60 ps limit less 5 ps) on
+the function stage's extracted wires and plans each tree buffer further
+than the tree builder's cluster diameter (20 um) from the centre of its
+loads to move there, and any other driver of such a pin one size up in
+its own flavour; `route_clean.tcl` applies the plan, repairs hold on
+those wires with the final stage's 10 ps margin, legalizes only the
+changed and new cells, and routes their nets with the rest. When the plan
+is not empty, `flow/scripts/hold_round.tcl` times hold again on the
+routed, extracted wires, repairs it where it lies under the slice's 6 ps
+and routes again, and the stage fails on any router violation left. The
+base 1.1 slice's plan is empty. The patching path last ran at commit `7e8533f`, on
 release 1.1 before the two mends (runs `slice-eco-3` and
 `final-slice-eco-3`, `runs/slice_eco_3_1_1.rst`). The 1.1 tops are
 route-11's layout read with the 1.1 slices' views and its ECO stage run
@@ -165,8 +179,21 @@ and 61.0 and 60.5 ps at two banks' clock buffers. The slice's own
 sign-off judges clock slew at TT, where the worst clock network pin is
 56.4 ps in flat timing, and the ECO stage's Vt swap (one driver) did not
 bring them under. The ECO stage let them pass; from commit `0a09617` it
-fails when a clock network pin is left over 60 ps, and the final slice needs a driver sized up or the root
-buffer moved before the final top can pass flat timing.
+fails when a clock network pin is left over 60 ps.
+
+The clock-slew step (commit `17fe622`) was tried on the final 1.1 slice's
+function database, the same bytes that `make final-slice-1.1` writes,
+with the stage's scripts in the Makefile's order (run
+`final-slice-slew-1`, record `runs/clock_slew_1_1.rst`). It found 8 pins
+over 55 ps, moved `clkbuf_4_7_0_clk_regs` 35 um to its loads, took one
+tree buffer from BUFx12f to BUFx24 and the lane 1 gate from ICGx1 to
+ICGx2; both routes ended with no violation, and after the ECO stage
+(which took the gate to SLVT) the worst clock network pin was 55.4 ps at
+SS, with setup +18.3 ps and hold +10.0 ps at FF. The make run of that
+slice, its sign-off, the final 1.1 top and its flat timing have not yet
+finished. The base 1.1 slice was built again from an empty build folder
+(its plan empty) and gave SIGNOFF PASS with `--record` (29 checks),
+setup +6.8 ps and hold +5.7 ps, as in `slice-eco-5`.
 
 ## Status
 
@@ -197,7 +224,10 @@ Open:
   build, with `--record` and with `--release`, but its final revision
   fails flat timing on clock slew at SS (72.8, 61.0 and 60.5 ps at three
   clock network pins of the final slice, against 60 ps; section Release
-  1.1), and the release is not yet made by
+  1.1). The clock-slew step of commit `17fe622` brings the slice's pins
+  to 55.4 ps at most in a trial (`runs/clock_slew_1_1.rst`); the final
+  slice and top built with it are not yet signed off, nor is flat timing
+  run on them. The release is not yet made by
   `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff` from a clean checkout
   (`signoff/pending`). Its build reused the 1.0 databases of that checkout
   and the function stages of runs `slice-eco-4` and `final-slice-eco-4`,
@@ -253,7 +283,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
 | `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`). The base top's clock tree, global route and ECO stages time the top with the final slice's views too (corners `ss_final` and `ff_final`), so `make gds LEVEL=dsc_top` builds the final slice and its views first |
-| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), or the slice is implemented again from the 1.0 floorplan where the netlists do not pair (`6_function.odb`); then the nets that the stage's router reports name are routed again and the stage fails on any router violation left (`flow/scripts/route_clean.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
+| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), or the slice is implemented again from the 1.0 floorplan where the netlists do not pair (`6_function.odb`); then clock drivers that leave a clock network pin over 55 ps at SS are moved or sized up, with hold repair (`flow/scripts/clock_slew.tcl`, `flow/scripts/hold_round.tcl`), the nets that the stage's router reports name are routed again and the stage fails on any router violation left (`flow/scripts/route_clean.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
 | `make top-1.1`, `make final-top-1.1`, `make handoff-1.1` | route-11's routed top read with the 1.1 slices' views, its ECO stage run again, its GDS, and the hand-off views of release 1.1 in `build/handoff/r1_1` |
 | `python3 tools/check_route_drc.py REPORT...` | fails unless each detailed-router report (`-output_drc`) is present, read in full and empty of violations; run by the route and final stages and by the 1.1 slices' clean route, and `--self-test` (in CI) shows it fail on the reports of `tests/cases/route_drc` |
 | `python3 tools/view_diff.py OLD NEW` | a slice's port timing in two sets of views (release 1.0's and 1.1's, say) side by side per corner, with the two abstracts' outline and pins, which must be equal |
