@@ -65,6 +65,25 @@ stage                                     read by ``clock_slew.tcl`` on ``7_eco.
                                           over its 55 ps target
 ========================================  ==================================================
 
+Make run final-slice-eco-6
+--------------------------
+
+``make final-slice-1.1`` read the Makefile at 19:35 UTC, before the hold
+round (``hold_round.tcl`` and its recipe lines) was added; its clock-slew
+step and clean route ran at 22:06 with the scripts of ``17fe622`` but
+for one line of ``hold_round.tcl`` (a count in its report). It therefore
+built the state before the hold round: its ``6_final.def`` and
+``7_eco.def`` equal the trial's, byte for byte. Its ECO stage found one
+clock network pin over 60 ps and none after (the lane gate to SLVT), and
+its record reads 9,214 of 9,214 endpoints of the 1.1 netlist equal in the
+layout, setup +18.3 ps at SS and hold +3.3 ps at FF. ``signoff run
+signoff/dsc_slice_final_1_1.toml`` (no ``--record``, its own ``--out``)
+on that state gave **SIGNOFF PASS**, 30 checks: setup +10.1 ps, hold
++3.3 ps, 32.01 mW, DRC on 36 of 117 windows and LVS clean. The committed
+flow adds the hold round to this state, so this sign-off does not stand
+for it; ``make final-slice-1.1`` redoes the stage from the clock-slew
+step.
+
 Run final-slice-eco-5 (``runs/eco_5_1_1.rst``) had left the same three
 pins over 60 ps that flat timing of its top failed on, with hold +5.5 ps
 at FF.
@@ -75,5 +94,7 @@ What is left
 * The plan's estimate for a resized gate is made on its old wire: the
   lane gate read 39.8 ps as ICGx2 there and 72.0 ps once legalized and
   routed again. The ECO stage's Vt swap then brought it under the limit.
-* The make run of the final 1.1 slice with this stage, its sign-off, the
-  final 1.1 top and its flat timing are still to be run.
+* The final 1.1 slice with the hold round, built by make, its sign-off,
+  the final 1.1 top and its flat timing are still to be run. The release
+  1.0 top that the 1.1 tops start from was built by make in this session
+  (22:17 UTC).

@@ -37,3 +37,4 @@ top-eco-1,ed9f131,dsc_top_1_1,"route-11's top with slice-eco-5's views, ECO stag
 final-top-eco-1,ed9f131,dsc_top_final_1_1,"route-11's top with final-slice-eco-5's views, ECO stage, GDS, sign-off, flat timing, IR",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --record (29 checks) and --release (30); flat timing FAIL on clock slew 72.8 ps at SS inside the final slice, setup +18.3 ps, hold +2.6 ps; IR 2.41 % total"
 slice-eco-6,17fe622,dsc_slice_1_1,"base 1.1 slice from an empty build folder on a new machine: 1.0 slice, function stage, clock-slew step (empty plan), clean route, ECO stage, GDS, sign-off",2.9,0.0,5.7,0,0,4489.0,"109 nets routed again, 0 violations; 0 ECO swaps; SIGNOFF PASS with --record (29 checks), sign-off setup +6.8 ps, hold +5.7 ps, 31.5 mW"
 final-slice-slew-1,17fe622,dsc_slice_final_1_1,"trial in scratch folders on the function database of make final-slice-1.1 (equal bytes): clock-slew plan, clean route with hold repair, extraction, hold round, ECO stage; no sign-off",18.3,0.0,10.0,0,0,,"8 clock network pins over 55 ps at SS before (worst 72.8 ps); one tree buffer moved 35 um, one BUFx12f to BUFx24, lane 1 gate ICGx1 to ICGx2 (then SLVT in the ECO stage); 139 hold buffers in the clean route and 53 nets routed again in the hold round; both routes 0 violations in 31 min; worst clock network pin 55.4 ps at SS after the ECO stage (record runs/clock_slew_1_1.rst)"
+final-slice-eco-6,17fe622,dsc_slice_final_1_1,"make final-slice-1.1 from an empty build folder, with the Makefile read before the hold round was added: clock-slew step and clean route with hold repair, ECO stage, GDS; sign-off without --record",18.3,0.0,3.3,0,0,5015.2,"6_final.def and 7_eco.def equal final-slice-slew-1's before its hold round; 9,214 of 9,214 endpoints equal; ECO: 1 clock network pin over 60 ps before, 0 after; SIGNOFF PASS (30 checks), setup +10.1 ps, hold +3.3 ps, 32.01 mW; not the committed flow's result, which adds the hold round (record runs/clock_slew_1_1.rst)"

@@ -189,11 +189,16 @@ over 55 ps, moved `clkbuf_4_7_0_clk_regs` 35 um to its loads, took one
 tree buffer from BUFx12f to BUFx24 and the lane 1 gate from ICGx1 to
 ICGx2; both routes ended with no violation, and after the ECO stage
 (which took the gate to SLVT) the worst clock network pin was 55.4 ps at
-SS, with setup +18.3 ps and hold +10.0 ps at FF. The make run of that
-slice, its sign-off, the final 1.1 top and its flat timing have not yet
-finished. The base 1.1 slice was built again from an empty build folder
+SS, with setup +18.3 ps and hold +10.0 ps at FF. A make run of the
+slice that had read the Makefile before the hold round was added
+(`final-slice-eco-6`) built the state before it, equal to the trial's,
+and gave SIGNOFF PASS (30 checks, no `--record`) with setup +10.1 ps
+and hold +3.3 ps; the committed flow's slice, with the hold round, its
+sign-off, the final 1.1 top and its flat timing have not yet run. The base 1.1 slice was built again from an empty build folder
 (its plan empty) and gave SIGNOFF PASS with `--record` (29 checks),
-setup +6.8 ps and hold +5.7 ps, as in `slice-eco-5`.
+setup +6.8 ps and hold +5.7 ps, as in `slice-eco-5`; `make slice-1.1`
+at commit `17fe622` then redid its clock-slew and clean-route stage and
+wrote the same `6_final.def`, `7_eco.def` and `7_eco.gds`, byte for byte.
 
 ## Status
 
