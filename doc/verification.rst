@@ -238,8 +238,8 @@ carry of tap 3's a2 accumulator        a2 of tap 3 starts at 106,683 and grows
                                        the carry
 chip writer mode compare               bit 0 of the mode stuck at 0 in the
                                        running compare reads mode 3 as
-                                       running, and no state reaches mode 3
-                                       (section 7.3)
+                                       running, and no state reaches mode 3,
+                                       as proved in section 7.3
 reset of the loop queue count and of   enabling the slice clears the loop
 the applied correction                 before it is used
 bank reads of lost words               no output uses the data
@@ -539,7 +539,8 @@ carry (``dsc_coef_gen.sv:117``)         never 1 in the RTL. A read start
 9: bit 0 of ``mode`` stuck at 0 in      The compare then also takes mode 3
 the running compare of                  as running. The writer assigns only
 ``candidate``                           modes 0, 1 and 2 and resets to 0, so
-(``dsc_chip_writer.sv:48``)             mode 3 is never reached.
+(``dsc_chip_writer.sv:48``)             mode 3 is never reached. This is
+                                        proved by induction (below).
 18: queue count without its reset       The reset clears ``CONTROL.ENABLE``
 (``dsc_phase_loop.sv:151``), and        in its first edge, so ``flush``
 102 (control): the applied              clears both registers one edge later
@@ -586,6 +587,27 @@ inverted in ``tail_load``               with the same data to the same row.
                                         chip has loaded it, and every extra
                                         load repeats the value held.
 ======================================  ======================================
+
+Survivor 7 of release 1.1's base slice draw is the same mutant, on line 49
+of that release's writer. ``tools/check_writer_mode.py`` proves with SBY
+(``smtbmc yices``, depth 6) that the writer's ``mode`` never holds 3 in
+either revision of release 1.1, after a reset in the first cycle and with
+every input, reset included, free from then on (``tests/cases/writer_mode``).
+Since the mutant differs from the RTL in mode 3 alone, it is equivalent to
+it. The results of its run on ``build/r1_1`` are given in the following
+table.
+
+==========================================  ==================================
+Proof                                       Result
+==========================================  ==================================
+base revision                               PASS by k-induction, 0.7 s
+final revision                              PASS by k-induction, 0.7 s
+each writer with ``mode <= 2'd3`` on        FAIL, mode 3 three cycles after
+acceptance (``--self-test``)                the reset cycle, 0.8 and 0.6 s
+==========================================  ==================================
+
+The whole check with ``--self-test`` took 3.1 s. The writer of release 1.0,
+whose mode logic is the same, passes the same proof.
 
 8 Bit-off comparison on netlists
 ================================
@@ -1218,7 +1240,47 @@ scenario b passes the case without the double drop.
 Interface section 2.5 fixes the outcome of a write to ``DROPS`` that meets
 two drops in one cycle. That cycle lies within the slice's free delays
 (specification section 3.5 only bounds it by the first zero symbol), so no
-script can place a write on it, and no case covers that row.
+slice case can place a write on it. The row is covered by a unit testbench
+instead. ``tb/dsc_regs_drops_tb.sv`` drives the requests and ``drop_count``
+of the register block ``dsc_regs`` directly, and a write meets new drops
+when both are at the block's inputs in one cycle.
+
+After reset the bench checks that a ``DROPS`` write with any of the 15
+nonzero strobes clears the counter whatever the data, and that a write
+without strobe bits or to another address leaves it. A write that meets 1
+or 2 new drops must read back 1 or 2, with every strobe and from 0xFFFF.
+Counting by 1 and 2 per cycle is checked up to 0xFFFF, reached by 32,767
+cycles of 2 and by 65,535 cycles of 1, and the counter must read 0xFFFF
+after 2 from 0xFFFD or 0xFFFE, after 1 from 0xFFFE, and after 1 or 2 at
+0xFFFF. Reads never clear it. ``STATUS.OVERRUN`` must be set by every
+drop, stay set when a write of 1 to bit 3 meets a drop, and be cleared by
+that write otherwise.
+A random run of 20,000 steps is then checked against a model of both
+registers. The interface does not fix what a read that meets a drop
+returns, so the bench takes the count before or after the drop there.
+
+``tools/check_drops_write.py`` runs the bench in Icarus Verilog on the
+``dsc_regs.sv`` of both revisions. With ``--self-test`` it also runs it on
+a copy of each in which a write that meets drops loads
+``drop_count != 2'd0`` in place of ``drop_count``, so two drops give 1, and
+fails unless the bench's first failure there is on a write meeting 2. Its
+run on a copy of ``build/r1_1`` whose register blocks equal those of the
+release gave the results in the following table. A check is an answer to
+an access or a value read back.
+
+==============  ============================  ============================
+Run             Base                          Final
+==============  ============================  ============================
+true copy       PASS, 19,132 checks in        PASS, 19,132 checks in
+                443,358 cycles, 11.4 s        443,358 cycles, 9.6 s
+mutated copy    FAIL, 451 of 19,132 checks    FAIL, 451 of 19,132 checks
+==============  ============================  ============================
+
+On both mutated copies the first failure was ``write meeting 2: DROPS
+reads 0x0001, expected 0x0002``. The whole check with ``--self-test``
+took 42 s. With ``--simulator verilator`` (Verilator 5.046) the outcomes
+were the same, with 19,232 checks because its random draws differ, in
+1 min 41 s.
 
 11.3 Runs
 ---------
@@ -1250,14 +1312,14 @@ two chains that hold them failed, as the following table shows. The
 chain stops at ``reacquire``. ``reacquire_short`` was run alone on copies
 with only the chip writer's patch reversed.
 
-==================  =====================  =====================
-Case                Base, without mends    Final, without mends
-==================  =====================  =====================
-``reacquire``       FAIL, symbol 0         FAIL, symbol 0
-``reacquire_slow``  FAIL, symbol 0         FAIL, symbol 0
+===================  =====================  =====================
+Case                 Base, without mends    Final, without mends
+===================  =====================  =====================
+``reacquire``        FAIL, symbol 0         FAIL, symbol 0
+``reacquire_slow``   FAIL, symbol 0         FAIL, symbol 0
 ``reacquire_short``  FAIL, symbol 0         FAIL, symbol 0
-``double_drop``     FAIL, ``DROPS`` 1      FAIL, ``DROPS`` 1
-==================  =====================  =====================
+``double_drop``      FAIL, ``DROPS`` 1      FAIL, ``DROPS`` 1
+===================  =====================  =====================
 
 The first lines of the failures in the base bench were the following. The
 final bench failed in the same places.

@@ -78,13 +78,13 @@ repair reached +5.1 ps, but after the hold buffers and the incremental
 route the worst path read -20.2 ps, 0.2 ps under the stage's floor, and
 the stage stopped.
 
-================================================  ===============
-Worst path after the repair                       Slack at SS
-================================================  ===============
+=======================================================  ===========
+Worst path after the repair                              Slack at SS
+=======================================================  ===========
 ``descrambled_i[3]`` to ``u_correlator.quarter_q[13]``   -20.2 ps
 ``gain_i[0]`` to bank 0 inputs                           -16.5 ps
 ``u_rate.op_rotate`` to ``u_rate.u_cordic.u_z_gate``     -13.3 ps
-================================================  ===============
+=======================================================  ===========
 
 The first path starts at an SDFHx1 that drives 14 fF (185 ps slew, 133 ps
 clock to output) and has 60 ps of clock skew against it. The global route

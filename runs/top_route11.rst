@@ -32,15 +32,15 @@ Before the build, route-10's own global routes (``6_grt.odb``) and its
 routed database (``7_eco.odb`` with ``7_eco.spef``) were read in OpenROAD
 with the four corners and the flow's ``func`` constraints:
 
-==========================  ==================  ==================
-Hold at FF                  global routes       routed
-==========================  ==================  ==================
-base views (``ff``)         +4.4 ps, 32         +3.7 ps, 64
-                            endpoints under     endpoints under
-                            10 ps, none under 0 10 ps, none under 0
-final views (``ff_final``)  -11.2 ps, 66 under  -10.2 ps, 90 under
-                            10 ps, 10 under 0   10 ps, 5 under 0
-==========================  ==================  ==================
+==========================  ====================  ====================
+Hold at FF                  global routes         routed
+==========================  ====================  ====================
+base views (``ff``)         +4.4 ps, 32           +3.7 ps, 64
+                            endpoints under       endpoints under
+                            10 ps, none under 0   10 ps, none under 0
+final views (``ff_final``)  -11.2 ps, 66 under    -10.2 ps, 90 under
+                            10 ps, 10 under 0     10 ps, 5 under 0
+==========================  ====================  ====================
 
 Setup at SS read the same with either view (+73.0 ps and +60.0 ps), its
 worst paths lying inside the top.

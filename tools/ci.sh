@@ -77,6 +77,13 @@ step top-function-1-1 signoff run signoff/dsc_top_1_1.toml --only lock,design,be
 step final-top-function-1-1 signoff run signoff/dsc_top_final_1_1.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out $out/final_top_function_1_1
 
+# DROPS writes meeting one or two drops, on both register blocks, and the
+# bench refusing a block that loads 1 for two
+step drops-write python3 tools/check_drops_write.py --self-test
+
+# Chip writer's mode invariant of both revisions
+step writer-mode python3 tools/check_writer_mode.py --self-test
+
 # Bit-off symbols of release 1.1: the final model's against the base
 # model's, and the final bench's workload_off run on the RTL of both
 # revisions against each other and the base model. The base RTL fails

@@ -242,14 +242,16 @@ Open:
 * The sign-off mutant draws of release 1.1 put one mutant on the loop
   filter's new lines (the integral carry, in the base top's draw, caught)
   and none on the rounded proportional term. Survivor 7 of the base
-  slice's draw is the chip writer's running compare with bit 0 of `mode`
-  at 0, which mode 3 alone shows, and the writer never reaches mode 3
-  (`doc/verification.rst` section 7.3). That is reasoned from the RTL, and
-  the sign-off did not prove it equivalent.
+  slice's draw, the chip writer's running compare with bit 0 of `mode`
+  at 0, differs from the RTL in mode 3 alone, and
+  `tools/check_writer_mode.py` proves by induction that the writer of
+  either revision never reaches mode 3, so the mutant is equivalent by
+  proof (`doc/verification.rst` section 7.3).
 * `double_drop` reaches two drops in one cycle because the RTL's delays
   put the reader in that case (the model allows two outcomes, one of them
-  with a single drop), and a write to `DROPS` meeting two drops has no
-  case (`doc/verification.rst` section 11).
+  with a single drop). A write to `DROPS` meeting two drops has no slice
+  case, and the register block's unit testbench covers it
+  (`doc/verification.rst` section 11.2).
 * The final stage of the re-implemented 1.1 slices ends with router
   violations after the router's DRT-1231 retry (160 and 397), which the
   clean-route stage then removes. The hold round's rerouting is the
@@ -279,7 +281,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels of both revisions (the final slice's bench only), the top cases of both revisions written again and compared, the final revision's bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the router-report check's self-test, the Vt share, the timing-view check on hand-written models and the top's bump pads against its grid |
+| `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants) at both levels of both revisions (the final slice's bench only), the top cases of both revisions written again and compared, the final revision's bit-off comparison on the models, the slice flow through placement with its checks, the floorplan check, `signoff --early` at both levels, the loop-bound check, the router-report check's self-test, the register block's `DROPS` testbench and the chip writer's mode proof of release 1.1, the Vt share, the timing-view check on hand-written models and the top's bump pads against its grid |
 | `make place LEVEL=dsc_slice` | synthesis, floorplan, power grid, scan and placement of one level |
 | `make gds LEVEL=dsc_slice` | clock tree, routing, extraction, fill and GDS of one level (`dsc_top` builds the slice first) |
 | `make abstract LEVEL=dsc_slice` | the slice's LEF and Liberty views, one corner per session, with its extracted wires, early clock-to-output arcs and their check against the slice's own timing |
@@ -295,6 +297,8 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make check-floorplan REVISION=final` | the floorplan check on the final slice, against its planned utilization of 54 % |
 | `python3 tools/run_known_misses.py` | the top runs listed as failing on the RTL as it stands (none at present; section 6 of `doc/verification.rst`); not in CI |
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
+| `python3 tools/check_writer_mode.py [ROOT]` | proves with SBY, by induction, that the chip writer's `mode` never holds 3 after a reset in either revision of release 1.1 (`build/r1_1`), and fails unless both proofs pass; `--self-test` (in CI) also shows it fail on a copy of each writer that assigns mode 3 (section 7.3 of `doc/verification.rst`) |
+| `python3 tools/check_drops_write.py [ROOT]` | the register block's `DROPS` testbench (`tb/dsc_regs_drops_tb.sv`) on the `dsc_regs` of both revisions of release 1.1 (`build/r1_1`), in Icarus Verilog or with `--simulator verilator`, and fails unless both pass; `--self-test` (in CI) also shows it fail on a copy of each that loads 1 for a write meeting two drops (section 11.2 of `doc/verification.rst`) |
 | `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in four branches side by side after the base slice's power grid (base slice, final slice, base top, final top; the base top is placed while the final slice is built, and its clock tree waits for the final slice's views; logs and results in `build/signoff_all/`); 6 h 15 min from an empty build folder in release 1.0, outside CI. `SIGNOFF_RELEASE=1 make signoff` makes each of the four sign-offs a release run (`--release`: every check, nothing pending) |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
