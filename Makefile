@@ -425,9 +425,14 @@ clean-level:
 
 # The final revision's RTL, bench and design description: the base's with
 # the patches of eco/, in build/final.
-.PHONY: final-rtl final-slice final-top
+.PHONY: final-rtl final-slice-synth final-slice final-top
 final-rtl:
 	tools/final_rtl.sh
+
+# The final revision's netlist alone, which release 1.1's function stage
+# compares with its own.
+final-slice-synth: final-rtl
+	env -u RTL_FILES $(MAKE) synth LEVEL=dsc_slice REVISION=final BUILD_DIR=build/final/dsc_slice
 
 # The final revision's slice to its ECO'd GDS, in build/final/dsc_slice.
 # Make exports the base's RTL list, which the final build must not inherit.
@@ -505,7 +510,7 @@ signoff:
 # (TOP_START, as the final top does), and the 1.1 tops are the base top's
 # routed layout with the 1.1 slices' views. The targets below build them,
 # and set RELEASE and ECO_REVISION for their own makes only.
-.PHONY: release-rtl-1.1 slice-1.1 final-slice-1.1 slice-views-1.1 final-slice-views-1.1 top-1.1 \
+.PHONY: release-rtl-1.1 slice-1.1 final-slice-1.1 slice-eco-1.1 final-slice-eco-1.1 slice-views-1.1 final-slice-views-1.1 top-1.1 \
         final-top-1.1 handoff-1.1
 R11_SLICE_base  := LEVEL=dsc_slice BUILD_DIR=build/r1_1/dsc_slice VIEWS_DIR=build/r1_1/views \
                    TOP_START=build/dsc_slice
@@ -524,6 +529,15 @@ slice-1.1: release-rtl-1.1
 
 final-slice-1.1: release-rtl-1.1
 	env -u RTL_FILES $(MAKE) eco-gds RELEASE=1.1 ECO_REVISION=final $(R11_SLICE_final)
+
+# Each 1.1 slice through its ECO stage, short of the record, which
+# compares it with the 1.0 layout: a slice implemented again needs only the
+# 1.0 netlist and floorplan to get there.
+slice-eco-1.1: release-rtl-1.1
+	env -u RTL_FILES $(MAKE) eco RELEASE=1.1 ECO_REVISION=base $(R11_SLICE_base)
+
+final-slice-eco-1.1: release-rtl-1.1
+	env -u RTL_FILES $(MAKE) eco RELEASE=1.1 ECO_REVISION=final $(R11_SLICE_final)
 
 slice-views-1.1:
 	env -u RTL_FILES $(MAKE) abstract RELEASE=1.1 ECO_REVISION=base $(R11_SLICE_base)
@@ -581,12 +595,25 @@ export ECO_FLOORPLAN
 REIMPLEMENT_TCL := $(addprefix flow/scripts/,floorplan_final.tcl scan_replace.tcl utilization.tcl gpl.tcl \
                    checks.tcl place.tcl scan_stitch.tcl cts_final.tcl cts.tcl grt_final.tcl grt.tcl route.tcl \
                    extract.tcl final_dsc_slice.tcl final.tcl reports.tcl)
+FUNCTION_INPUTS := $(BUILD_DIR)/1_synth.v $(TOP_START)/1_synth.v $(BUILD_DIR)/reports/6_function_pair.txt \
+                   tools/eco_diff.py tools/eco_function.sh flow/scripts/eco_function.tcl flow/scripts/scan_trace.tcl \
+                   flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
+                   $(ECO_FLOORPLAN)/3_pdn.odb $(STAGE_TCL) $(REIMPLEMENT_TCL)
 
-$(STAMPS)/function.hash: $(BUILD_DIR)/1_synth.v $(TOP_START)/7_eco.odb FORCE
-	@$(HASH) $@ $(BUILD_DIR)/1_synth.v $(TOP_START)/1_synth.v $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.def \
-	  tools/eco_diff.py tools/eco_function.sh flow/scripts/eco_function.tcl flow/scripts/scan_trace.tcl \
-	  flow/scripts/route_retry.tcl flow/scripts/eco_extract.tcl flow/scripts/parasitics.tcl \
-	  $(ECO_FLOORPLAN)/3_pdn.odb $(STAGE_TCL) $(REIMPLEMENT_TCL)
+# Whether the two netlists pair decides the path, from the netlists alone
+# (tools/eco_diff.py pair). Only the patch reads the 1.0 layout, so only
+# then does the stage wait for it and hold it in its stamp; a slice
+# implemented again starts once the 1.0 netlist and floorplan exist.
+$(STAMPS)/function.hash: $(BUILD_DIR)/1_synth.v $(TOP_START)/1_synth.v FORCE
+	@mkdir -p $(BUILD_DIR)/reports
+	@if $(PYTHON) tools/eco_diff.py pair $(TOP_START)/1_synth.v $(BUILD_DIR)/1_synth.v \
+	     > $(BUILD_DIR)/reports/6_function_pair.txt 2>&1; then \
+	  test -f $(TOP_START)/7_eco.odb -a -f $(TOP_START)/7_eco.def \
+	    || { echo "function: the netlists pair, and the patch needs $(TOP_START)/7_eco.odb and .def"; exit 1; }; \
+	  $(HASH) $@ $(FUNCTION_INPUTS) $(TOP_START)/7_eco.odb $(TOP_START)/7_eco.def; \
+	elif grep -q "^eco_diff: FAIL: the netlists do not pair" $(BUILD_DIR)/reports/6_function_pair.txt; then \
+	  $(HASH) $@ $(FUNCTION_INPUTS); \
+	else cat $(BUILD_DIR)/reports/6_function_pair.txt; exit 1; fi
 
 # The function stage's database is kept as 6_function.odb, and the router
 # reports of its last routing runs are the next stage's input; reports of an
@@ -638,7 +665,8 @@ $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 # endpoint and with the 1.0 layout, and times both at SS and FF.
 eco-gds: $(BUILD_DIR)/reports/7_function.txt
 
-$(BUILD_DIR)/reports/7_function.txt: $(BUILD_DIR)/7_eco.odb tools/eco_diff.py flow/scripts/eco_function_timing.tcl
+$(BUILD_DIR)/reports/7_function.txt: $(BUILD_DIR)/7_eco.odb $(TOP_START)/7_eco.odb tools/eco_diff.py \
+                                     flow/scripts/eco_function_timing.tcl
 	$(PYTHON) tools/eco_diff.py verify $(BUILD_DIR)/1_synth.v --def $(BUILD_DIR)/7_eco.def \
 	  --report $(BUILD_DIR)/reports/7_function_verify.json > $(LOGS)/7_function_verify.log 2>&1 \
 	  || (tail -20 $(LOGS)/7_function_verify.log; exit 1)

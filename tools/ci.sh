@@ -84,6 +84,19 @@ step drops-write python3 tools/check_drops_write.py --self-test
 # Chip writer's mode invariant of both revisions
 step writer-mode python3 tools/check_writer_mode.py --self-test
 
+# The function stage's pairing test, which decides between patching the
+# 1.0 layout and implementing the slice again: a pair of netlists that
+# pairs, and one with a register renamed, which must be refused
+eco_pair() {
+  python3 tools/eco_diff.py pair tests/cases/eco_diff/old.v tests/cases/eco_diff/new.v || return 1
+  if python3 tools/eco_diff.py pair tests/cases/eco_diff/old.v tests/cases/eco_diff/renamed.v; then
+    echo "eco_diff pair accepted a renamed register"
+    return 1
+  fi
+  echo "eco_diff pair refused the renamed register, as it must"
+}
+step eco-pair eco_pair
+
 # Bit-off symbols of release 1.1: the final model's against the base
 # model's, and the final bench's workload_off run on the RTL of both
 # revisions against each other and the base model. The base RTL fails

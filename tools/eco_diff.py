@@ -5,6 +5,7 @@
 """Compare two gate-level netlists of one level endpoint by endpoint, and
 write the patch that turns a routed database of the first into the second.
 
+  pair OLD.v NEW.v                        whether endpoints and sources pair
   compare OLD.v NEW.v                     changed endpoints
   patch OLD.v NEW.v --def ROUTED.def      the same, and the patch for ROUTED
   verify NEW.v --def PATCHED.def          every endpoint of NEW in PATCHED
@@ -779,9 +780,9 @@ def evaluate_point(graph, key_values):
 # Endpoint comparison
 # ----------------------------------------------------------------------------
 
-def compare(old, new, ignore=(), strict=True):
-    """Changed endpoints of two graphs, each decided by a counterexample or a
-    proof. Endpoints and sources must pair by name."""
+def pairing(old, new, ignore=(), strict=True):
+    """Endpoints of OLD, after raising EcoError where the two graphs'
+    endpoints (and, when strict, loaded sources) do not pair by name."""
     def ignored(key):
         return any(re.fullmatch(pattern, key) for pattern in ignore)
 
@@ -800,6 +801,13 @@ def compare(old, new, ignore=(), strict=True):
     if problems:
         raise EcoError("the netlists do not pair:\n  " + "\n  ".join(problems[:40])
                        + (f"\n  ... {len(problems) - 40} more" if len(problems) > 40 else ""))
+    return old_ends
+
+
+def compare(old, new, ignore=(), strict=True):
+    """Changed endpoints of two graphs, each decided by a counterexample or a
+    proof. Endpoints and sources must pair by name."""
+    old_ends = pairing(old, new, ignore, strict)
     old_values = simulate(old)
     new_values = simulate(new)
     old_hash = structure(old)
@@ -1172,7 +1180,7 @@ def load(paths, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("command", choices=["compare", "patch", "verify", "share", "record"])
+    parser.add_argument("command", choices=["pair", "compare", "patch", "verify", "share", "record"])
     parser.add_argument("files", nargs="+")
     parser.add_argument("--def", dest="routed", help="routed database as DEF")
     parser.add_argument("--out", help="patch file (patch)")
@@ -1196,7 +1204,14 @@ def main():
                     print(f"{key:28s} {value:.1f}" if isinstance(value, float) else f"{key:28s} {value}")
         else:
             masters = read_library(*kit_views())
-            if args.command == "verify":
+            if args.command == "pair":
+                if len(args.files) != 2:
+                    raise EcoError("pair takes the old and the new netlist")
+                old, new = load(args.files, masters)
+                ends = pairing(old, new, args.ignore)
+                summary["endpoints"] = len(ends)
+                print(f"eco_diff: the netlists pair ({len(ends)} endpoints)")
+            elif args.command == "verify":
                 if len(args.files) != 1 or not args.routed:
                     raise EcoError("verify takes the new netlist and --def")
                 new, = load(args.files, masters)

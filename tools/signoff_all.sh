@@ -16,8 +16,12 @@
 #                with final slices to GDS, its sign-off and its own checks,
 #                and the hand-off views of both revisions beside them
 # Release 1.1 is built on those release 1.0 layouts, in five more branches:
-#   slice 1.1    one for each revision: its slice ECO once its 1.0 slice is
-#                built, beside the 1.0 top, then its views
+#   slice 1.1    one for each revision: its slice through the ECO stage once
+#                its 1.0 netlist and the base floorplan exist (where the
+#                netlists do not pair, the stage implements the slice again
+#                and needs no 1.0 layout), the record once its 1.0 slice is
+#                built, then its views; the base revision's at nice 10, as
+#                it is off the longest path
 #   checks 1.1   both 1.1 slices' sign-off and the slice level's checks of
 #                release 1.1, once both sets of views are written
 #   top 1.1      one for each revision: its 1.1 top once the 1.0 top and
@@ -120,6 +124,7 @@ base_top() {
 
 final_slice() {
   local final=build/final
+  step final-slice-synth make final-slice-synth
   step final-slice-gds make final-slice
   step final-slice-views make abstract LEVEL=dsc_slice REVISION=final BUILD_DIR=$final/dsc_slice \
     VIEWS_DIR=$final/views
@@ -173,12 +178,15 @@ final_top() {
 # ----------------------------------------------------------------------------
 
 slice_1_1() {
+  step slice-1-1-eco nice -n 10 make slice-eco-1.1
   after slice-gds
-  step slice-1-1-gds make slice-1.1
+  step slice-1-1-gds nice -n 10 make slice-1.1
   step slice-1-1-views make slice-views-1.1
 }
 
 final_slice_1_1() {
+  after final-slice-synth
+  step final-slice-1-1-eco make final-slice-eco-1.1
   after final-slice-gds
   step final-slice-1-1-gds make final-slice-1.1
   step final-slice-1-1-views make final-slice-views-1.1
@@ -269,10 +277,10 @@ top_1_1 "" _1_1 build/r1_1/dsc_top build/r1_1/dsc_slice top-1.1 &
 final_top_1_1 &
 wait
 
-# 32 steps of release 1.0 and 30 of release 1.1
+# 33 steps of release 1.0 and 32 of release 1.1
 passed=$(grep -c '^pass ' "$dir/results")
 failed=$(grep -c '^fail ' "$dir/results")
 skipped=$(grep -c '^skip ' "$dir/results")
 grep '^fail ' "$dir/results" | sed 's/^fail /failed: /'
 echo "$passed passed, $failed failed, $skipped left out"
-[ "$failed" -eq 0 ] && [ $((passed + skipped)) -eq 62 ]
+[ "$failed" -eq 0 ] && [ $((passed + skipped)) -eq 65 ]
