@@ -43,18 +43,18 @@ dsc_slice_final,timed_endpoints,18312
 dsc_slice_final,wire_length_um,149650
 dsc_slice_final_1_1,bench_chips_per_cycle,1
 dsc_slice_final_1_1,bench_cycles,18190
-dsc_slice_final_1_1,cell_area_um2,5000.87
+dsc_slice_final_1_1,cell_area_um2,5018
 dsc_slice_final_1_1,core_area_um2,10735.5
 dsc_slice_final_1_1,die_area_um2,11197.4
 dsc_slice_final_1_1,excepted_endpoints,0
 dsc_slice_final_1_1,exceptions,2
-dsc_slice_final_1_1,hold_slack_ns,0.005524
+dsc_slice_final_1_1,hold_slack_ns,0.01
 dsc_slice_final_1_1,period_ns,1.111
-dsc_slice_final_1_1,power_mw,31.9996
-dsc_slice_final_1_1,setup_slack_ns,0.006958
+dsc_slice_final_1_1,power_mw,32.0121
+dsc_slice_final_1_1,setup_slack_ns,0.007742
 dsc_slice_final_1_1,synth_cells,32108
 dsc_slice_final_1_1,timed_endpoints,18316
-dsc_slice_final_1_1,wire_length_um,147746
+dsc_slice_final_1_1,wire_length_um,148261
 dsc_top,bench_chips_per_cycle,1
 dsc_top,bench_cycles,11835
 dsc_top,cell_area_um2,3210.31

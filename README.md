@@ -18,12 +18,10 @@ Release 1.0 is signed off. Release 1.1 of both revisions rounds the
 loop's integral and proportional terms instead of taking the floor, so that
 weak symbols keep lock (specification sections 3.9 and 10), and mends two
 faults of the slice (acquisition after a framing error, two drops in one
-cycle). Its four levels give SIGNOFF PASS, and the base revision passes
-every own check. The final revision's flat timing still fails on three
-clock network pins of its slice. A clock-slew step added to the 1.1
-slices' flow brings them under the limit in a trial
-(`runs/clock_slew_1_1.rst`); the final slice and top built with it are
-not yet signed off.
+cycle). Release 1.1 is not yet made. Both 1.1 slices, built by the
+committed flow from a clean checkout, give SIGNOFF PASS; the 1.1 tops on
+those slices, their sign-off and flat timing have not yet run (section
+Release 1.1).
 
 ![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
@@ -110,95 +108,82 @@ locked limits are those of release 1.0 (specification section 10).
 The RTL and bench changes are patches in `eco/release_1_1`, applied to
 copies by `tools/release_rtl.sh`; `make` still builds release 1.0 from
 `rtl/` and `eco/*.patch`. `make slice-1.1` and `make final-slice-1.1`
-start from release 1.0's routed slices. Their function stage
-(`tools/eco_function.sh`) compares the 1.0 and 1.1 netlists endpoint by
-endpoint and patches the changed cones into the 1.0 layout when every flop
-pairs with one of release 1.0; otherwise it implements the slice again
-from the 1.0 floorplan and power grid, which keeps the outline, pins and
-pin order that the sign-off holds frozen. The `DROPS` mend adds a flop
-(`drop_count[1]`), so both 1.1 slices are implemented again. A clean-route
-stage (`flow/scripts/route_clean.tcl`) then routes again every net that
-the function stage's router reports name, and fails on any router
-violation left. Ahead of that route, `flow/scripts/clock_slew.tcl` finds
-the clock network pins over 55 ps at SS (the 60 ps limit less 5 ps) on
-the function stage's extracted wires and plans each tree buffer further
-than the tree builder's cluster diameter (20 um) from the centre of its
-loads to move there, and any other driver of such a pin one size up in
-its own flavour; `route_clean.tcl` applies the plan, repairs hold on
-those wires with the final stage's 10 ps margin, legalizes only the
-changed and new cells, and routes their nets with the rest. When the plan
-is not empty, `flow/scripts/hold_round.tcl` times hold again on the
-routed, extracted wires, repairs it where it lies under the slice's 6 ps
-and routes again, and the stage fails on any router violation left. The
-base 1.1 slice's plan is empty. The patching path last ran at commit `7e8533f`, on
-release 1.1 before the two mends (runs `slice-eco-3` and
-`final-slice-eco-3`, `runs/slice_eco_3_1_1.rst`). The 1.1 tops are
-route-11's layout read with the 1.1 slices' views and its ECO stage run
-again (`make top-1.1`, `make final-top-1.1`).
+build each 1.1 slice as a functional ECO of its release 1.0 slice. Their
+function stage (`tools/eco_function.sh`) first asks whether the 1.0 and
+1.1 netlists pair, every endpoint and source by name
+(`tools/eco_diff.py pair`). Where they pair, it patches the changed cones
+into the 1.0 routed layout (`flow/scripts/eco_function.tcl`); that path
+last ran at commit `7e8533f`, on release 1.1 before its two mends (runs
+`slice-eco-3` and `final-slice-eco-3`, `runs/slice_eco_3_1_1.rst`), and
+stays in the flow and outside CI. Where they do not, it implements the
+slice again from the base slice's 1.0 floorplan and power grid, which
+keeps the outline, pins and pin order that the sign-off holds frozen, and
+needs no 1.0 layout, so it starts once the 1.0 netlist and floorplan
+exist. The `DROPS` mend adds a flop (`drop_count[1]`), so both 1.1 slices
+are implemented again.
 
-The figures are given in the following table, from runs `slice-eco-5`,
-`final-slice-eco-5`, `top-eco-1` and `final-top-eco-1` at commit
-`ed9f131` (record `runs/eco_5_1_1.rst`). They were built in a clean
-checkout whose release 1.0 databases were made by `make` from an empty
-build folder, and whose 1.1 function stages are those of runs
-`slice-eco-4` and `final-slice-eco-4` (`runs/slice_eco_4_1_1.rst`). The
-function stage of the final slice was stopped by the end of a session in its
-final stage, and its last two scripts were run again by hand with make's
-environment and thread count. Commit `2f95c24` adds the re-implementation
-path's scripts to that stage's stamp, which changes no script.
-Each sign-off ran with `--record`, and again with `--release` in a run of its own.
+After the function stage, `flow/scripts/clock_slew.tcl` finds the clock
+network pins over 55 ps at SS (the 60 ps limit less 5 ps) on its
+extracted wires and plans each tree buffer further than the tree
+builder's cluster diameter (20 um) from the centre of its loads to move
+there, and any other driver of such a pin one size up in its own flavour.
+The clean-route stage (`flow/scripts/route_clean.tcl`) applies the plan,
+repairs hold on those wires with a 10 ps margin, legalizes only the
+changed and new cells, routes their nets and every net that the function
+stage's router reports name, and fails on any router violation left.
+When the plan is not empty, `flow/scripts/hold_round.tcl` times hold on
+the routed, extracted wires, repairs it where it lies under the slice's
+6 ps, routes again and fails on any router violation. The ECO stage,
+GDS and a record (`reports/7_function.txt`, which compares the slice with
+its 1.0 layout and checks every endpoint of the 1.1 netlist in it)
+follow. The 1.1 tops are route-11's routed top read with the 1.1 slices'
+views and its ECO stage run again (`make top-1.1`, `make final-top-1.1`).
 
-| Item | Limit | Base slice 1.1 | Base top 1.1 | Final slice 1.1 | Final top 1.1 |
+### Figures
+
+The slice columns come from run `signoff-all-1-1`:
+`SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff` in a clean clone of commit
+`277980d` with an empty build folder (record `runs/release_1_1.rst`),
+and from `signoff run ... --record` of each slice on the same build. The
+top columns come from runs `top-eco-1` and `final-top-eco-1` at commit
+`ed9f131` (record `runs/eco_5_1_1.rst`), the last 1.1 tops signed off.
+They were built on the 1.1 slices of that commit, whose base slice gave
+the same sign-off figures as this run's, and whose final slice had no
+clock-slew step, so the final top column is not of this final slice.
+
+| Item | Limit | Base slice 1.1 (`signoff-all-1-1`) | Final slice 1.1 (`signoff-all-1-1`) | Base top 1.1 (`top-eco-1`) | Final top 1.1 (`final-top-eco-1`, older slice) |
 |---|---|---|---|---|---|
 | Function sign-off (lock, design, bench, coverage, mutants; CI) | | PASS | PASS | PASS | PASS |
-| Setup at SS (sign-off) | slack >= 0 | +6.8 ps (`scan_out[1]` budget; +22.8 ps between registers) | +51.6 ps | +7.0 ps (`scan_out[0]` budget; +18.3 ps between registers) | +51.6 ps |
-| Hold at FF (sign-off) | slack >= 0 | +5.7 ps | +2.7 ps | +5.5 ps | +2.7 ps |
-| Flat timing | no negative slack, 6 ps across the slice edge | | setup +22.8 ps, hold +2.6 ps, +18.4 ps out of the slices and +22.3 ps into them at FF | | setup +18.3 ps, hold +2.6 ps, +18.4 ps out of the slices and +16.4 ps into them at FF; **fails** on clock slew (below) |
-| Cells | at most 36,000 and 21,000 synthesized (1.5 times the 24,000 and 14,000 planned) | 28,960 synthesized, 31,077 routed | 14,159 synthesized, 17,620 routed | 32,108 synthesized, 34,907 routed | the base top's |
-| Router violations | none | 0 (160 after the function stage, 109 nets routed again) | 0 | 0 (397 after the function stage, 140 nets routed again) | 0 |
-| Endpoints of the 1.1 netlist equal in the layout | all | 8,424 of 8,424 | | 9,214 of 9,214 | |
-| Clock slew | at most 60 ps | within | 41.7 ps (register pins); flat 52.5 ps at most | 27.0 ps at TT (register pins); 72.8 ps at SS on a clock network pin | 41.7 ps (register pins); flat 72.8 ps at SS, over the limit |
-| Port-register skew, `clk` at SS in func | 5 % of the period (55.6 ps) | | 16.8 ps | 26.5 ps | 16.8 ps |
-| Power on the workload at TT | | 31.5 mW | 196.2 mW | 32.0 mW | 199.2 mW |
-| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.63 % | 1.69 %; 2.32 % total, 1.59 % at the slice pins' far ends | 0.69 % | 1.72 %; 2.41 % total, 1.72 % at the slice pins' far ends |
-| DRC, LVS | clean | DRC 0 on 36 of 117 windows, LVS clean | DRC 0 on 185 of 924 windows, LVS clean | DRC 0 on 36 of 117 windows, LVS clean | DRC 0 on 185 of 924 windows, LVS clean |
-| Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 90 % | 90 %, 80 % | 86.7 %, 95 % |
-| Coverage | 90 % lines and branches | 97.1 %, 94.3 % | 97.9 %, 95.2 % | 97.8 %, 96.1 % | 97.4 %, 94.9 % |
-| Sign-off, `--record` and `--release` | SIGNOFF PASS | PASS, 28 checks; PASS, 29 | PASS, 29 checks; PASS, 30 | PASS, 28 checks; PASS, 29 | PASS, 29 checks; PASS, 30 |
-| Own checks | pass | scan shift (8 chains, 563 cycles), Vt share (SLVT 4.0 %), loop bound (11 cycles), four-state | scan shift (9 chains, 3,690 cycles), Vt share (SLVT 1.1 %) | scan shift (8 chains, 611 cycles), Vt share (SLVT 6.7 %), loop bound (11 cycles), four-state, bit-off on the netlists (3,240 of 3,240 equal) | scan shift (9 chains, 3,978 cycles), Vt share (SLVT 1.1 %) |
+| Setup at SS (sign-off) | slack >= 0 | +6.8 ps (`scan_out[1]` budget; +22.8 ps between registers) | +7.7 ps (output budget; +18.3 ps between registers at SS in the ECO stage) | +51.6 ps | +51.6 ps |
+| Hold at FF (sign-off) | slack >= 0 | +5.7 ps | +10.0 ps | +2.7 ps | +2.7 ps |
+| Flat timing | no negative slack, 6 ps across the slice edge | | not run on this slice | setup +22.8 ps, hold +2.6 ps, +18.4 ps out of the slices and +22.3 ps into them at FF | on the older final slice: setup +18.3 ps, hold +2.6 ps; **failed** on clock slew, 72.8 ps at SS |
+| Cells | at most 36,000 and 21,000 synthesized (1.5 times the 24,000 and 14,000 planned) | 28,960 synthesized, 31,077 placed | 32,108 synthesized, 35,073 placed | 14,159 synthesized, 17,620 routed | the base top's |
+| Router violations | none | 0 (160 after the function stage, 109 nets routed again) | 0 (397 after the function stage; 140 nets routed again with 139 hold buffers; hold round 27 buffers, 53 nets) | 0 | 0 |
+| Endpoints of the 1.1 netlist equal in the layout | all | 8,424 of 8,424 | 9,214 of 9,214 | | |
+| Clock slew | at most 60 ps | plan empty; 31.8 ps at TT (register pins) | plan: one tree buffer moved 35 um, one BUFx12f to BUFx24, the lane 1 gate ICGx1 to ICGx2; ECO stage: 1 clock network pin over 60 ps at SS before, 0 after; 27.0 ps at TT (register pins) | 41.7 ps (register pins); flat 52.5 ps at most | flat 72.8 ps at SS, over the limit |
+| Port-register skew, `clk` at SS in func | 5 % of the period (55.6 ps) | 26.0 ps | 25.5 ps | 16.8 ps | 16.8 ps |
+| Power on the workload at TT | | 31.5 mW | 32.0 mW | 196.2 mW | 199.2 mW |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.63 % | 0.69 % | 1.69 %; 2.32 % total | 1.72 %; 2.41 % total |
+| DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0 on 185 of 924 windows, LVS clean | DRC 0 on 185 of 924 windows, LVS clean |
+| Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 80 % | 90 %, 90 % | 86.7 %, 95 % |
+| Coverage | 90 % lines and branches | 97.1 %, 94.3 % | 97.8 %, 96.1 % | 97.9 %, 95.2 % | 97.4 %, 94.9 % |
+| Sign-off | SIGNOFF PASS | `--record`: PASS, 29 checks; `--release`: PASS, 30 | `--record`: PASS, 29 checks; `--release`: PASS, 30 | `--record`: PASS, 29; `--release`: PASS, 30 | `--record`: PASS, 29; `--release`: PASS, 30 |
+| Own checks | pass | scan shift (8 chains, 563 cycles), Vt share (SLVT 4.0 %), loop bound (11 cycles), four-state | scan shift (8 chains, 611 cycles), Vt share (SLVT 6.7 %), loop bound (11 cycles), four-state, bit-off on the netlists (3,240 of 3,240 equal to the base netlist's and the model's) | scan shift (9 chains, 3,690 cycles), Vt share (SLVT 1.1 %) | scan shift (9 chains, 3,978 cycles), Vt share (SLVT 1.1 %) |
 
-Every sign-off of the four levels gave SIGNOFF PASS, with `--record`
-and then with `--release` in runs of their own, and `make handoff-1.1`
-wrote the hand-off views of both revisions, whose timing views passed
-their check against each level's own timing. The final revision is still
-open on one item. Flat timing of the final top fails on clock slew at SS:
-three clock network pins of the final 1.1 slice lie over 60 ps, worst
-72.8 ps at the input of `clkbuf_0_u_writer.g_lane[1].lane_clk`, whose
-driver (the lane's clock gate, `ICGx1_ASAP7_75t_R`) stands 20 um from it,
-and 61.0 and 60.5 ps at two banks' clock buffers. The slice's own
-sign-off judges clock slew at TT, where the worst clock network pin is
-56.4 ps in flat timing, and the ECO stage's Vt swap (one driver) did not
-bring them under. The ECO stage let them pass; from commit `0a09617` it
-fails when a clock network pin is left over 60 ps.
-
-The clock-slew step (commit `17fe622`) was tried on the final 1.1 slice's
-function database, the same bytes that `make final-slice-1.1` writes,
-with the stage's scripts in the Makefile's order (run
-`final-slice-slew-1`, record `runs/clock_slew_1_1.rst`). It found 8 pins
-over 55 ps, moved `clkbuf_4_7_0_clk_regs` 35 um to its loads, took one
-tree buffer from BUFx12f to BUFx24 and the lane 1 gate from ICGx1 to
-ICGx2; both routes ended with no violation, and after the ECO stage
-(which took the gate to SLVT) the worst clock network pin was 55.4 ps at
-SS, with setup +18.3 ps and hold +10.0 ps at FF. A make run of the
-slice that had read the Makefile before the hold round was added
-(`final-slice-eco-6`) built the state before it, equal to the trial's,
-and gave SIGNOFF PASS (30 checks, no `--record`) with setup +10.1 ps
-and hold +3.3 ps; the committed flow's slice, with the hold round, its
-sign-off, the final 1.1 top and its flat timing have not yet run. The base 1.1 slice was built again from an empty build folder
-(its plan empty) and gave SIGNOFF PASS with `--record` (29 checks),
-setup +6.8 ps and hold +5.7 ps, as in `slice-eco-5`; `make slice-1.1`
-at commit `17fe622` then redid its clock-slew and clean-route stage and
-wrote the same `6_final.def`, `7_eco.def` and `7_eco.gds`, byte for byte.
+Both 1.1 slices of run `signoff-all-1-1` give SIGNOFF PASS with
+`--record` and with `--release`, and pass every own check of the slice
+level. In the same run, the 1.0 tops and both 1.1 tops were built on them
+(`make top-1.1` and `make final-top-1.1`, 20:00 to 20:04 UTC: the ECO
+stage swapped no cell, setup +51.6 ps at SS and hold +2.7 ps at FF, no
+clock network pin of the top over 60 ps at SS), but their sign-off, flat
+timing, IR drop, scan shift and `make handoff-1.1` were still running when
+the run was stopped, and their figures are not known. The final slice's
+ECO stage reports no clock network pin over 60 ps at SS; whether flat
+timing of the final top finds none at any corner and mode is open until
+it runs. The last signed-off 1.1 layouts of both tops are those of commit
+`ed9f131` in the table above. Earlier 1.1 runs are recorded in
+`runs/slice_eco_1_1.rst` to `runs/slice_eco_4_1_1.rst`,
+`runs/eco_5_1_1.rst` and `runs/clock_slew_1_1.rst`.
 
 ## Status
 
@@ -219,26 +204,23 @@ slew under 60 ps at every clock network pin of both revisions, slew under
 pins' far ends, the bit-off comparison on the netlists, the hand-off
 views of both levels of both revisions (`make handoff`,
 `doc/integration.rst`), and release 1.0. Of release 1.1: the two slice
-mends with their cases, both revisions' slices and tops laid out with no
-router violation and signed off, the base revision's flat timing, IR drop,
-scan shift and bit-off comparison, and its hand-off views.
+mends with their cases, and both revisions' slices built by the committed
+flow from a clean checkout with no router violation and signed off with
+`--record` and `--release` (run `signoff-all-1-1`).
 
 Open:
 
-* Release 1.1 gives SIGNOFF PASS at both levels of both revisions on one
-  build, with `--record` and with `--release`, but its final revision
-  fails flat timing on clock slew at SS (72.8, 61.0 and 60.5 ps at three
-  clock network pins of the final slice, against 60 ps; section Release
-  1.1). The clock-slew step of commit `17fe622` brings the slice's pins
-  to 55.4 ps at most in a trial (`runs/clock_slew_1_1.rst`); the final
-  slice and top built with it are not yet signed off, nor is flat timing
-  run on them. The release is not yet made by
-  `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff` from a clean checkout
-  (`signoff/pending`). Its build reused the 1.0 databases of that checkout
-  and the function stages of runs `slice-eco-4` and `final-slice-eco-4`,
-  one of which was completed by hand after a session stop
-  (`runs/eco_5_1_1.rst`). Release 1.0 keeps F3 and the two slice faults
-  that release 1.1 mends.
+* Release 1.1 is not made. `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make
+  signoff` from a clean checkout (run `signoff-all-1-1`) built both 1.1
+  slices and signed them off, but was stopped before the 1.1 tops, their
+  sign-off, flat timing, IR drop, scan shift through the top and
+  `make handoff-1.1` (`signoff/pending`). The last 1.1 tops built
+  (commit `ed9f131`) carry a final slice without the clock-slew step, and
+  their final revision fails flat timing on clock slew at SS (72.8 ps).
+  Whether the new final slice brings flat timing under 60 ps at every
+  clock network pin is not known until its top is built; the slice's ECO
+  stage reports no clock network pin over 60 ps at SS. Release 1.0 keeps
+  F3 and the two slice faults that release 1.1 mends.
 * The sign-off mutant draws of release 1.1 put one mutant on the loop
   filter's new lines (the integral carry, in the base top's draw, caught)
   and none on the rounded proportional term. Survivor 7 of the base
@@ -256,9 +238,10 @@ Open:
   violations after the router's DRT-1231 retry (160 and 397), which the
   clean-route stage then removes. The hold round's rerouting is the
   likely cause, and it was not looked into further.
-* Thin margins: flat hold at FF is +2.6 ps on both tops, and the 1.1
-  slices keep 5.7 and 5.5 ps of hold at FF and 6.8 and 7.0 ps of setup at
-  their `scan_out` budgets.
+* Thin margins: flat hold at FF is +2.6 ps on both 1.0 tops and on the
+  `ed9f131` 1.1 tops; the base 1.1 slice keeps 5.7 ps of hold at FF, and
+  the 1.1 slices 6.8 and 7.7 ps of setup at their output budgets.
+* The clock-slew plan estimates a resized gate's slew on its old wire.
 * The top's channelizer streams are written for bit-exact comparison
   through the top. In release 1.0 most of their symbols fall outside their
   decision regions; release 1.1 holds every port inside with `RATE_TRACK`
@@ -290,7 +273,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `make final-rtl` | the final revision's RTL, bench and design description, the base's with the patches of `eco/`, in `build/final/` (signed off with `signoff/dsc_slice_final.toml`) |
 | `make final-slice` | the final revision's slice to its ECO'd GDS in `build/final/dsc_slice`, placed and routed in the base slice's floorplan database (`build/dsc_slice/3_pdn.odb`); a single stage runs with `REVISION=final`, for example `make place REVISION=final` |
 | `make final-top` | the top with six final slices in `build/final/dsc_top`: the base top's routed layout read with the final slice's abstract, its ECO stage run again on the final slice's views, and its GDS with the final slice's (signed off with `signoff/dsc_top_final.toml`). The base top's clock tree, global route and ECO stages time the top with the final slice's views too (corners `ss_final` and `ff_final`), so `make gds LEVEL=dsc_top` builds the final slice and its views first |
-| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized and compared with the 1.0 netlist endpoint by endpoint (`tools/eco_diff.py`), and the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`), or the slice is implemented again from the 1.0 floorplan where the netlists do not pair (`6_function.odb`); then clock drivers that leave a clock network pin over 55 ps at SS are moved or sized up, with hold repair (`flow/scripts/clock_slew.tcl`, `flow/scripts/hold_round.tcl`), the nets that the stage's router reports name are routed again and the stage fails on any router violation left (`flow/scripts/route_clean.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt` |
+| `make slice-1.1`, `make final-slice-1.1` | release 1.1 of a slice: `tools/release_rtl.sh` writes the patched copies in `build/r1_1`, the 1.1 netlist is synthesized, `tools/eco_diff.py pair` decides whether it pairs with the 1.0 netlist, and either the changed cones replace the old ones in the 1.0 routed database (`flow/scripts/eco_function.tcl`) or the slice is implemented again from the 1.0 floorplan (`6_function.odb`); then clock drivers that leave a clock network pin over 55 ps at SS are moved or sized up, with hold repair (`flow/scripts/clock_slew.tcl`, `flow/scripts/hold_round.tcl`), the nets that the stage's router reports name are routed again and the stage fails on any router violation left (`flow/scripts/route_clean.tcl`), followed by extraction, the repair stage, GDS and a record in `reports/7_function.txt`, which compares the slice with its 1.0 layout and so waits for it; `make slice-eco-1.1` and `make final-slice-eco-1.1` stop short of the record, after the repair stage |
 | `make top-1.1`, `make final-top-1.1`, `make handoff-1.1` | route-11's routed top read with the 1.1 slices' views, its ECO stage run again, its GDS, and the hand-off views of release 1.1 in `build/handoff/r1_1` |
 | `python3 tools/check_route_drc.py REPORT...` | fails unless each detailed-router report (`-output_drc`) is present, read in full and empty of violations; run by the route and final stages and by the 1.1 slices' clean route, and `--self-test` (in CI) shows it fail on the reports of `tests/cases/route_drc` |
 | `python3 tools/view_diff.py OLD NEW` | a slice's port timing in two sets of views (release 1.0's and 1.1's, say) side by side per corner, with the two abstracts' outline and pins, which must be equal |
@@ -299,7 +282,7 @@ Eigen (for the IR solve of `tools/check_ir_pin_ends.py`), and the
 | `python3 tools/check_bit_off_netlist.py` | the final revision's slice bench on the base and final slice netlists with `RATE_TRACK` at 0, and their symbols compared with each other and with the base model's; `--self-test` also shows it fail on a changed symbol and a changed gate (section 8 of `doc/verification.rst`) |
 | `python3 tools/check_writer_mode.py [ROOT]` | proves with SBY, by induction, that the chip writer's `mode` never holds 3 after a reset in either revision of release 1.1 (`build/r1_1`), and fails unless both proofs pass; `--self-test` (in CI) also shows it fail on a copy of each writer that assigns mode 3 (section 7.3 of `doc/verification.rst`) |
 | `python3 tools/check_drops_write.py [ROOT]` | the register block's `DROPS` testbench (`tb/dsc_regs_drops_tb.sv`) on the `dsc_regs` of both revisions of release 1.1 (`build/r1_1`), in Icarus Verilog or with `--simulator verilator`, and fails unless both pass; `--self-test` (in CI) also shows it fail on a copy of each that loads 1 for a write meeting two drops (section 11.2 of `doc/verification.rst`) |
-| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in four branches side by side after the base slice's power grid (base slice, final slice, base top, final top; the base top is placed while the final slice is built, and its clock tree waits for the final slice's views; logs and results in `build/signoff_all/`); 6 h 15 min from an empty build folder in release 1.0, outside CI. `SIGNOFF_RELEASE=1 make signoff` makes each of the four sign-offs a release run (`--release`: every check, nothing pending) |
+| `make signoff` | both levels of both revisions to GDS, the `signoff` command on each, the project's own checks and the hand-off views, in four branches side by side after the base slice's power grid (base slice, final slice, base top, final top; the base top is placed while the final slice is built, and its clock tree waits for the final slice's views; logs and results in `build/signoff_all/`); 6 h 15 min from an empty build folder in release 1.0, outside CI. Release 1.1 adds five branches: each 1.1 slice through its repair stage as soon as its 1.0 netlist and the base floorplan exist (the base one at nice 10), its record and views once its 1.0 slice is built, both slices' sign-off and checks, and each 1.1 top once the 1.0 top and its slice are built, with its sign-off, flat timing, IR drop and the hand-off views of release 1.1. `SIGNOFF_RELEASE=1 make signoff` makes each sign-off a release run (`--release`: every check, nothing pending), and `SIGNOFF_1_0=0` leaves out the sign-off and checks of release 1.0, whose levels are then built only as the start of release 1.1 |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 stage is redone when the content of its inputs changes. Each build runs on
