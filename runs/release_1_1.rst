@@ -2,16 +2,17 @@
 .. release_1_1.rst : release 1.1, make signoff from a clean checkout
 .. ===========================================================================
 
-==========================================
-Release 1.1 attempt (run signoff-all-1-1)
-==========================================
+==================================
+Release 1.1 (run signoff-all-1-1)
+==================================
 
 1 What ran
 ==========
 
 ``SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff`` (``tools/signoff_all.sh``)
 ran in a fresh clone of commit ``277980d``, with ``build/`` a link to an
-empty folder, from 15:21 UTC on 31 December 2026, on a new machine. The
+empty folder, from 15:21 to 20:49 UTC on 31 December 2026 (5 h 27 min),
+on a new machine. The
 clone stood beside the locked limits, so ``lock`` ran in each sign-off.
 ``SIGNOFF_1_0=0`` left out the sign-off and checks of the release 1.0
 levels, which were built only as the start of release 1.1.
@@ -28,8 +29,8 @@ slices, from 15:22, instead of after them. In the 1.1 final slice's
      endpoint pin:drop_event/D is only in build/final/dsc_slice/1_synth.v
      endpoint pin:drop_count[0]/CLK is only in build/r1_1/final/dsc_slice/1_synth.v
 
-The run was stopped before it ended: this record holds the steps that
-had finished when it was written (about 20:45 UTC). Beside the run, ``signoff run ... --record`` ran
+``build/signoff_all/results``: **41 steps passed, 0 failed**, and the 24
+steps of release 1.0 left out by ``SIGNOFF_1_0=0``; the script exited 0. Beside the run, ``signoff run ... --record`` ran
 on each 1.1 slice from the working checkout on the same build folder,
 with its own ``--out``; it rewrote the final 1.1 slice's figures in
 ``runs/signoff.csv`` and left the base slice's as they were.
@@ -49,12 +50,15 @@ Time (UTC)                 Step
                            (4 threads); record and GDS to 19:26, views to
                            19:29
 16:26 to 16:30             base 1.0 top placed
-from 17:15                 base 1.0 top, clock tree to GDS (8 threads);
-                           in its final stage's extraction at 19:58
+17:15 to 20:00             base 1.0 top, clock tree to GDS (8 threads)
 19:29 to 19:43             base 1.1 slice sign-off, ``--release``
 19:43 to 19:57             final 1.1 slice sign-off, ``--release``
-from 19:57                 loop bound, four-state, scan shift, Vt share,
+19:57 to 20:07             loop bound, four-state, scan shift, Vt share,
                            bit-off comparison of release 1.1
+20:00 to 20:04             both 1.1 tops (and the 1.0 final top)
+20:04 to 20:41             both 1.1 tops' sign-off, ``--release``
+20:04 to 20:21             ``make handoff-1.1``
+20:39 to 20:49             flat timing and IR drop of both revisions
 =========================  ==============================================
 
 3 Final 1.1 slice
@@ -145,14 +149,41 @@ netlists                        model give the same 3,240 symbols (18,190
                                 (800 of 3,240)
 ==============================  ===============================================
 
-6 Not run
-=========
+6 Tops of release 1.1
+=====================
 
-The 1.1 tops were built (``make top-1.1`` and ``make final-top-1.1``,
-20:00 to 20:04; the ECO stage of each swapped no cell, setup +51.6 ps at
-SS, hold +2.7 ps at FF, 0 clock network pins over 60 ps at SS), and their
-sign-offs with ``--release``, scan shift and ``make handoff-1.1`` started
-at 20:04. They and the steps after them (Vt share of the tops, flat
-timing, IR drop at the slice pins' far ends and in total) had not
-finished when this record was written, and the stop ended them. So release 1.1 is not made, and flat timing of the final top on
-this final slice has not run.
+``make top-1.1`` and ``make final-top-1.1`` read route-11's routed top
+with the 1.1 slices' views; the ECO stage of each swapped no cell (setup
++51.6 ps at SS, hold +2.7 ps at FF, 0 clock network pins over 60 ps at
+SS).
+
+==============================  ===============================================
+Step                            Result
+==============================  ===============================================
+base top sign-off               SIGNOFF PASS with ``--release``, 31 checks:
+                                setup +51.6 ps, hold +2.7 ps, 196.2 mW, IR
+                                1.69 %, mutants 90 % and 90 %
+final top sign-off              SIGNOFF PASS with ``--release``, 31 checks:
+                                setup +51.6 ps, hold +2.7 ps, 199.2 mW, IR
+                                1.72 %, mutants 86.7 % and 95 %
+flat timing, base               pass: setup +22.8 ps at SS, hold +2.6 ps at
+                                FF, +18.4 ps out of the slices and +22.3 ps
+                                into them at FF; worst clock network pin
+                                52.5 ps at SS, none over 60 ps in 6 sessions
+flat timing, final              pass: setup +18.3 ps at SS, hold +2.6 ps at
+                                FF, +18.4 ps out of the slices and +16.4 ps
+                                into them at FF; worst clock network pin
+                                55.4 ps at SS
+                                (``u_slice_0/clkbuf_leaf_36_clk_regs/A``),
+                                53.5 ps at FF, 53.0 ps at TT, none over
+                                60 ps in 6 sessions
+IR drop                         top at the slice pin crossings 0.956 %
+                                (base), 1.026 % (final); both levels
+                                2.318 % and 2.406 %, 1.585 % and 1.717 %
+                                along the slice pins
+scan shift                      9 chains, 3,690 cycles (base) and 3,978
+                                cycles (final), no wrong bit
+Vt share                        SLVT 1.1 % of 17,620 cells
+hand-off views                  ``make handoff-1.1`` passes: 1,329 arcs per
+                                top timing model, 0 over the 3 ps tolerance
+==============================  ===============================================

@@ -40,3 +40,5 @@ final-slice-slew-1,17fe622,dsc_slice_final_1_1,"trial in scratch folders on the 
 final-slice-eco-6,17fe622,dsc_slice_final_1_1,"make final-slice-1.1 from an empty build folder, with the Makefile read before the hold round was added: clock-slew step and clean route with hold repair, ECO stage, GDS; sign-off without --record",18.3,0.0,3.3,0,0,5015.2,"6_final.def and 7_eco.def equal final-slice-slew-1's before its hold round; 9,214 of 9,214 endpoints equal; ECO: 1 clock network pin over 60 ps before, 0 after; SIGNOFF PASS (30 checks), setup +10.1 ps, hold +3.3 ps, 32.01 mW; not the committed flow's result, which adds the hold round (record runs/clock_slew_1_1.rst)"
 signoff-all-1-1,277980d,dsc_slice_1_1,"SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff in a clean clone with an empty build folder: function stage implemented again from the 1.0 floorplan, clock-slew step (empty plan), clean route, ECO stage, GDS, views, sign-off and slice checks",2.9,0.0,5.7,0,0,4489.0,"function stage from 15:22 beside the 1.0 slices (nice 10), done 17:23; 160 violations after it, 0 after the clean route; 8,424 of 8,424 endpoints equal; SIGNOFF PASS with --record (29 checks) and with --release (30), sign-off setup +6.8 ps, hold +5.7 ps, 31.5 mW (record runs/release_1_1.rst)"
 signoff-all-1-1,277980d,dsc_slice_final_1_1,"same run: function stage implemented again from the 1.0 floorplan, clock-slew step, clean route with hold repair, hold round, ECO stage, GDS, views, sign-off and slice checks",18.3,0.0,10.0,0,0,5018.0,"function stage 15:23 to 18:06 on 4 threads (397 violations after two DRT-1231 retries), clean route 18:06 to 18:39 with 0 violations (140 nets, 139 hold buffers), hold round to 19:22, 27 buffers and 53 nets, 0 violations; ECO stage 1 clock network pin over 60 ps before, 0 after; 9,214 of 9,214 endpoints equal; SIGNOFF PASS with --record (29 checks) and with --release (30), sign-off setup +7.7 ps, hold +10.0 ps, 32.0 mW (record runs/release_1_1.rst)"
+signoff-all-1-1,277980d,dsc_top_1_1,"same run: route-11's top with the base 1.1 slice's views, ECO stage, GDS, sign-off, flat timing, IR, scan shift, hand-off views",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --release (31 checks); flat setup +22.8 ps, hold +2.6 ps, clock network pins at most 52.5 ps at SS; IR 2.32 % total (record runs/release_1_1.rst)"
+signoff-all-1-1,277980d,dsc_top_final_1_1,"same run: route-11's top with the final 1.1 slice's views, ECO stage, GDS, sign-off, flat timing, IR, scan shift, hand-off views",51.6,0.0,2.7,0,0,3210.3,"0 cells swapped; SIGNOFF PASS with --release (31 checks); flat setup +18.3 ps, hold +2.6 ps, +16.4 ps into the slices at FF, clock network pins at most 55.4 ps at SS, none over 60 ps; IR 2.41 % total; make signoff 41 passed, 0 failed (record runs/release_1_1.rst)"

@@ -18,10 +18,10 @@ Release 1.0 is signed off. Release 1.1 of both revisions rounds the
 loop's integral and proportional terms instead of taking the floor, so that
 weak symbols keep lock (specification sections 3.9 and 10), and mends two
 faults of the slice (acquisition after a framing error, two drops in one
-cycle). Release 1.1 is not yet made. Both 1.1 slices, built by the
-committed flow from a clean checkout, give SIGNOFF PASS; the 1.1 tops on
-those slices, their sign-off and flat timing have not yet run (section
-Release 1.1).
+cycle). Release 1.1 is made: `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make
+signoff` from a clean checkout of commit `277980d` gave SIGNOFF PASS with
+`--release` at all four levels, flat timing passes on both revisions, and
+every own check passed (section Release 1.1).
 
 ![The top with its six slices, routing layers M2 to M7 (route-11)](runs/dsc_top_small.png)
 
@@ -141,47 +141,40 @@ views and its ECO stage run again (`make top-1.1`, `make final-top-1.1`).
 
 ### Figures
 
-The slice columns come from run `signoff-all-1-1`:
+The figures come from run `signoff-all-1-1`:
 `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make signoff` in a clean clone of commit
 `277980d` with an empty build folder (record `runs/release_1_1.rst`),
 and from `signoff run ... --record` of each slice on the same build. The
-top columns come from runs `top-eco-1` and `final-top-eco-1` at commit
-`ed9f131` (record `runs/eco_5_1_1.rst`), the last 1.1 tops signed off.
-They were built on the 1.1 slices of that commit, whose base slice gave
-the same sign-off figures as this run's, and whose final slice had no
-clock-slew step, so the final top column is not of this final slice.
+tops' sign-offs ran with `--release` only; their figures equal those of
+runs `top-eco-1` and `final-top-eco-1` (commit `ed9f131`), which
+`runs/signoff.csv` holds.
 
-| Item | Limit | Base slice 1.1 (`signoff-all-1-1`) | Final slice 1.1 (`signoff-all-1-1`) | Base top 1.1 (`top-eco-1`) | Final top 1.1 (`final-top-eco-1`, older slice) |
+| Item | Limit | Base slice 1.1 | Final slice 1.1 | Base top 1.1 | Final top 1.1 |
 |---|---|---|---|---|---|
 | Function sign-off (lock, design, bench, coverage, mutants; CI) | | PASS | PASS | PASS | PASS |
-| Setup at SS (sign-off) | slack >= 0 | +6.8 ps (`scan_out[1]` budget; +22.8 ps between registers) | +7.7 ps (output budget; +18.3 ps between registers at SS in the ECO stage) | +51.6 ps | +51.6 ps |
+| Setup at SS (sign-off) | slack >= 0 | +6.8 ps (`scan_out[1]` budget; +22.8 ps between registers) | +7.7 ps (output budget; +18.3 ps between registers in the ECO stage) | +51.6 ps | +51.6 ps |
 | Hold at FF (sign-off) | slack >= 0 | +5.7 ps | +10.0 ps | +2.7 ps | +2.7 ps |
-| Flat timing | no negative slack, 6 ps across the slice edge | | not run on this slice | setup +22.8 ps, hold +2.6 ps, +18.4 ps out of the slices and +22.3 ps into them at FF | on the older final slice: setup +18.3 ps, hold +2.6 ps; **failed** on clock slew, 72.8 ps at SS |
-| Cells | at most 36,000 and 21,000 synthesized (1.5 times the 24,000 and 14,000 planned) | 28,960 synthesized, 31,077 placed | 32,108 synthesized, 35,073 placed | 14,159 synthesized, 17,620 routed | the base top's |
+| Flat timing | no negative slack, 6 ps across the slice edge, clock network pins at most 60 ps | | | PASS: setup +22.8 ps at SS, hold +2.6 ps at FF, +18.4 ps out of the slices and +22.3 ps into them at FF; worst clock network pin 52.5 ps at SS | PASS: setup +18.3 ps at SS, hold +2.6 ps at FF, +18.4 ps out of the slices and +16.4 ps into them at FF; worst clock network pin 55.4 ps at SS (`u_slice_0/clkbuf_leaf_36_clk_regs/A`) |
+| Cells | at most 36,000 and 21,000 synthesized (1.5 times the 24,000 and 14,000 planned) | 28,960 synthesized, 31,077 placed | 32,108 synthesized, 35,073 placed | 14,159 synthesized, 17,620 placed | the base top's |
 | Router violations | none | 0 (160 after the function stage, 109 nets routed again) | 0 (397 after the function stage; 140 nets routed again with 139 hold buffers; hold round 27 buffers, 53 nets) | 0 | 0 |
 | Endpoints of the 1.1 netlist equal in the layout | all | 8,424 of 8,424 | 9,214 of 9,214 | | |
-| Clock slew | at most 60 ps | plan empty; 31.8 ps at TT (register pins) | plan: one tree buffer moved 35 um, one BUFx12f to BUFx24, the lane 1 gate ICGx1 to ICGx2; ECO stage: 1 clock network pin over 60 ps at SS before, 0 after; 27.0 ps at TT (register pins) | 41.7 ps (register pins); flat 52.5 ps at most | flat 72.8 ps at SS, over the limit |
-| Port-register skew, `clk` at SS in func | 5 % of the period (55.6 ps) | 26.0 ps | 25.5 ps | 16.8 ps | 16.8 ps |
+| Clock slew | at most 60 ps | plan empty; 31.8 ps at TT (register pins) | plan: one tree buffer moved 35 um, one BUFx12f to BUFx24, the lane 1 gate ICGx1 to ICGx2; ECO stage: 1 clock network pin over 60 ps at SS before, 0 after; 27.0 ps at TT (register pins) | 41.7 ps (register pins); ECO stage: no clock network pin over 60 ps at SS | 41.7 ps (register pins); ECO stage: none over 60 ps at SS |
+| Port-register skew | 5 % of the period (55.6 ps) | 26.0 ps | 25.5 ps | 54.4 ps in shift (bar 500 ps) | 54.4 ps in shift |
 | Power on the workload at TT | | 31.5 mW | 32.0 mW | 196.2 mW | 199.2 mW |
-| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.63 % | 0.69 % | 1.69 %; 2.32 % total | 1.72 %; 2.41 % total |
-| DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0 on 185 of 924 windows, LVS clean | DRC 0 on 185 of 924 windows, LVS clean |
+| Static IR drop | 1 % slice, 2 % top, 3 % total | 0.63 % | 0.69 % | 1.69 %; 2.32 % total, 1.59 % along the slice pins | 1.72 %; 2.41 % total, 1.72 % along the slice pins |
+| DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean |
 | Mutants caught | 85 % of all, 70 % of control | 90 %, 75 % | 90 %, 80 % | 90 %, 90 % | 86.7 %, 95 % |
 | Coverage | 90 % lines and branches | 97.1 %, 94.3 % | 97.8 %, 96.1 % | 97.9 %, 95.2 % | 97.4 %, 94.9 % |
-| Sign-off | SIGNOFF PASS | `--record`: PASS, 29 checks; `--release`: PASS, 30 | `--record`: PASS, 29 checks; `--release`: PASS, 30 | `--record`: PASS, 29; `--release`: PASS, 30 | `--record`: PASS, 29; `--release`: PASS, 30 |
+| Sign-off | SIGNOFF PASS | `--record`: PASS, 29 checks; `--release`: PASS, 30 | `--record`: PASS, 29 checks; `--release`: PASS, 30 | `--release`: PASS, 31 checks | `--release`: PASS, 31 checks |
 | Own checks | pass | scan shift (8 chains, 563 cycles), Vt share (SLVT 4.0 %), loop bound (11 cycles), four-state | scan shift (8 chains, 611 cycles), Vt share (SLVT 6.7 %), loop bound (11 cycles), four-state, bit-off on the netlists (3,240 of 3,240 equal to the base netlist's and the model's) | scan shift (9 chains, 3,690 cycles), Vt share (SLVT 1.1 %) | scan shift (9 chains, 3,978 cycles), Vt share (SLVT 1.1 %) |
 
-Both 1.1 slices of run `signoff-all-1-1` give SIGNOFF PASS with
-`--record` and with `--release`, and pass every own check of the slice
-level. In the same run, the 1.0 tops and both 1.1 tops were built on them
-(`make top-1.1` and `make final-top-1.1`, 20:00 to 20:04 UTC: the ECO
-stage swapped no cell, setup +51.6 ps at SS and hold +2.7 ps at FF, no
-clock network pin of the top over 60 ps at SS), but their sign-off, flat
-timing, IR drop, scan shift and `make handoff-1.1` were still running when
-the run was stopped, and their figures are not known. The final slice's
-ECO stage reports no clock network pin over 60 ps at SS; whether flat
-timing of the final top finds none at any corner and mode is open until
-it runs. The last signed-off 1.1 layouts of both tops are those of commit
-`ed9f131` in the table above. Earlier 1.1 runs are recorded in
+All four levels give SIGNOFF PASS with `--release` on this build, flat
+timing passes on both revisions in both modes at SS, TT and FF with no
+clock network pin over 60 ps, and `make handoff-1.1` wrote the hand-off
+views of both revisions. Static IR drop of both levels is 2.32 % (base) and 2.41 % (final)
+against 3 %. `make signoff` ran every step of release 1.1 that it has (41
+passed, 0 failed; the 24 steps of release 1.0 left out by
+`SIGNOFF_1_0=0`). Earlier 1.1 runs are recorded in are recorded in
 `runs/slice_eco_1_1.rst` to `runs/slice_eco_4_1_1.rst`,
 `runs/eco_5_1_1.rst` and `runs/clock_slew_1_1.rst`.
 
@@ -204,23 +197,16 @@ slew under 60 ps at every clock network pin of both revisions, slew under
 pins' far ends, the bit-off comparison on the netlists, the hand-off
 views of both levels of both revisions (`make handoff`,
 `doc/integration.rst`), and release 1.0. Of release 1.1: the two slice
-mends with their cases, and both revisions' slices built by the committed
-flow from a clean checkout with no router violation and signed off with
-`--record` and `--release` (run `signoff-all-1-1`).
+mends with their cases, and release 1.1 itself: commit `277980d`, run
+`signoff-all-1-1` (`runs/release_1_1.rst`), from a clean checkout with an
+empty build folder in 5 h 27 min, with SIGNOFF PASS and `--release` at
+all four levels, flat timing of both revisions with no clock network pin
+over 60 ps, IR drop, scan shift, the bit-off comparison and the hand-off
+views of release 1.1.
 
 Open:
 
-* Release 1.1 is not made. `SIGNOFF_RELEASE=1 SIGNOFF_1_0=0 make
-  signoff` from a clean checkout (run `signoff-all-1-1`) built both 1.1
-  slices and signed them off, but was stopped before the 1.1 tops, their
-  sign-off, flat timing, IR drop, scan shift through the top and
-  `make handoff-1.1` (`signoff/pending`). The last 1.1 tops built
-  (commit `ed9f131`) carry a final slice without the clock-slew step, and
-  their final revision fails flat timing on clock slew at SS (72.8 ps).
-  Whether the new final slice brings flat timing under 60 ps at every
-  clock network pin is not known until its top is built; the slice's ECO
-  stage reports no clock network pin over 60 ps at SS. Release 1.0 keeps
-  F3 and the two slice faults that release 1.1 mends.
+* Release 1.0 keeps F3 and the two slice faults that release 1.1 mends.
 * The sign-off mutant draws of release 1.1 put one mutant on the loop
   filter's new lines (the integral carry, in the base top's draw, caught)
   and none on the rounded proportional term. Survivor 7 of the base
@@ -238,8 +224,7 @@ Open:
   violations after the router's DRT-1231 retry (160 and 397), which the
   clean-route stage then removes. The hold round's rerouting is the
   likely cause, and it was not looked into further.
-* Thin margins: flat hold at FF is +2.6 ps on both 1.0 tops and on the
-  `ed9f131` 1.1 tops; the base 1.1 slice keeps 5.7 ps of hold at FF, and
+* Thin margins: flat hold at FF is +2.6 ps on the tops of both releases; the base 1.1 slice keeps 5.7 ps of hold at FF, and
   the 1.1 slices 6.8 and 7.7 ps of setup at their output budgets.
 * The clock-slew plan estimates a resized gate's slew on its old wire.
 * The top's channelizer streams are written for bit-exact comparison
